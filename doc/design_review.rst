@@ -1,0 +1,171 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work, with only the requirements and the
+plan to go on. The first review of the plan worked concrete cases through it
+and recomputed its budgets, and found eight faults (R1 to R8). A second review
+of the plan, after those fixes, found four more (S1 to S4). Each fix is now
+part of *Daffodil-TNR specification* and *Daffodil-TNR interface*. Nothing
+has run yet, so the last column names the covering test or run and not its
+result. Bench runs are named by their plusarg (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Fixed read slots, two per macro and row set in each quad row, cannot
+       feed the rows. The last quad row must also load the next block's first
+       three rows of both luma sets, four reads on ``u_win_even`` when mv_y is
+       even. mv = (0, +3) needs 17 chroma reads against 16 slots, so a block
+       takes at least 68 cycles. A change of mv_y parity between blocks (+2
+       then +7) overloads one luma macro, and ``u_cur`` at N = 4 needs three
+       reads in some quad rows.
+     - high
+     - Reads on demand, reads before writes, up to four per macro in a quad
+       row. The next block's first rows are read in the last quad row. Luma
+       sets of N + 2 rows with the clamp applied by index, chroma block-vector
+       set of two rows in use and two loading. ``ref_ready`` falls while a
+       holding register is full.
+     - ``vectors``: mv (0, +3) on every block, mv_y alternating +4/+7 and
+       +7/-8, a mix of (+3, -5), (0, 0) and (+2, -4), and +8 and -8 on both
+       axes, each bit-exact with ``cycles_per_block`` at most 64. An
+       assertion that every row a quad uses was loaded before it issues.
+   * - R2
+     - The chroma store held one block. The next block's first chroma pair
+       arrives about 13 cycles after its first issue (cycle 77), before the
+       previous block's chroma word 0 can leave (cycle 78), so either the
+       issue waits (about 79 cycles a block) or the word is overwritten under
+       backpressure.
+     - high
+     - Chroma store as a ring of at least five words, credits counted in
+       quad rows.
+     - ``workload`` (``cycles_per_block`` at most 64). ``backpressure``:
+       ``out_ready`` dropped for 1 to 16 cycles starting at every cycle from
+       luma word 6 to chroma word 3, with random valid gaps, bit-exact.
+   * - R3
+     - Tables copied at the next block's first issue are read by the previous
+       block's last quads, which are still in the alpha stages. A four-word
+       table update can also straddle a block start, so one block gets a
+       mixed table.
+     - medium
+     - CTRL.COMMIT. The core takes the staged set at a block start, each
+       consumer stage loads its working copy when the block's first quad
+       reaches it, and the descriptor fields travel with each quad.
+     - ``commit``: alpha table from all 0 to all 64 with a commit between
+       blocks A and B, checking A's last quad row. Random table writes swept
+       across block starts, with and without commit, each block matching the
+       model with one table set.
+   * - R4
+     - Framing by beat count never recovers. A current block of 11 beats
+       shifts every later block by one beat, and the last block never
+       completes, so the DMA can hang. ``core_rst_n`` alone at ref beat 23
+       leaves the counts 23 beats off for good.
+     - medium
+     - Blocks end at their last flag. A short block is padded with zero
+       beats and a long one drops beats up to its last. Both are counted and
+       flagged. After ``core_rst_n`` alone the DMA restarts both streams at a
+       block boundary.
+     - ``framing``: a short current block, a 49-beat reference block, and
+       ``core_rst_n`` alone at ref beat 23 with the DMA model restarting at a
+       block boundary. Later blocks bit-exact, each counter steps by one, no
+       hang.
+   * - R5
+     - With ``core_rst_n`` alone, an AXI read of a counter is answered from
+       logic in reset. With ``cfg_rst_n`` alone the core copies the reset
+       tables at the next block start and silently changes the video.
+     - medium
+     - Counters and status in the cfg domain, fed by event counts from the
+       core. The core takes tables only at a commit, never because of a cfg
+       reset.
+     - ``reset_core``: a read of each counter and a write-1-to-clear of
+       STATUS in every cycle of a core reset and in the first cycle after it.
+       ``reset_cfg``: ``cfg_rst_n`` alone in mid-traffic, every block checked.
+   * - R6
+     - A reset asserted 300 ps after an edge leaves ``ref_ready`` high until
+       the next edge, since the ready flip-flop resets synchronously. The DMA
+       hands over a beat at that edge while the logic behind the port is in
+       reset. The AXI ready outputs behave alike.
+     - medium
+     - Superseded by S3. Ready and valid now fall after the second clock
+       edge that sees the reset low, one edge before the logic enters reset,
+       and a beat taken before that is lost with the reset.
+     - ``reset_core``: the reset asserted at random points of a cycle with
+       valid and ready high. Ready is low after the second edge, and no beat
+       is taken later.
+   * - R7
+     - The size limit of 94,000 cells lets synthesis hold 141,000 cells, three
+       times the planned 47,000.
+     - medium
+     - None. The limit is twice the estimate on purpose, since synthesis
+       settings alone move the count by half. The planned size is held by
+       choosing SAD_N after the first synthesis and reporting placed cells
+       against 47,000.
+     - First synthesis, cells for each SAD_N, in runs/synth-sad-n.rst.
+   * - R8
+     - Port registers at the far end of the south edge are about 300 um from
+       the macros, not 200 um.
+     - low
+     - Figure corrected to 300 um, about 250 ps at the slow corner, with a
+       second register stage allowed.
+     - Placed timing of the port-to-macro paths at the slow corner, in
+       runs/place-01.rst.
+   * - S1
+     - A bank released after its block's sixth quad row can be overwritten
+       too early. With the output stalled in the seventh quad row the issue
+       stops, and the DMA fills the released bank with the next-but-one
+       block while rows 13 to 15 of the stalled block are still to be read.
+     - high
+     - A bank is released only once its block's last read has been issued,
+       normally in the seventh quad row, never by a count of quad rows.
+     - ``release``: output stalled at the seventh quad row while the DMA
+       keeps sending, every block bit-exact.
+   * - S2
+     - After ``core_rst_n`` alone the core's working tables are back at
+       their reset values (alpha 64, no filtering) while the registers hold
+       the programmed set and COMMIT reads 0. The video passes unfiltered
+       until software commits again.
+     - medium
+     - The cfg domain sets COMMIT while it sees the core in reset, so the
+       first block after it takes the programmed set. Software finishes a
+       half-written set (withdraw, write, commit) before the streams restart.
+     - ``reset_core``: programmed tables, a core reset in mid-traffic, and
+       the first block after it checked with the programmed set.
+   * - S3
+     - The fix of R6 gates ready and valid with the asynchronous reset, so a
+       reset pin edge reaches ``ref_ready`` and the AXI ready outputs within
+       a cycle through an untimed path. The DMA and the AXI master can catch
+       the change in their setup window. The minimum reset length did not
+       count the synchronizer's latency.
+     - medium
+     - Three flip-flops synchronize both the assertion and the release.
+       Ready and valid are gated one edge before the logic reset, and the
+       minimum lengths (four cycles of each domain's clock) count that
+       latency.
+     - ``reset_core``, ``reset_cfg`` and ``reset_both``: each reset at its
+       minimum length, from a random start state and in every cycle of a
+       transfer between the clocks, with an access in the first cycle after
+       it.
+   * - S4
+     - A commit takes effect at the next block start, anywhere in a frame,
+       so per-frame chroma gains written during a frame split that frame
+       between two gain sets.
+     - low
+     - Descriptor bit 19 is frame_start. With CTRL.FRAME_SYNC = 1 a pending
+       commit waits for a block that carries it.
+     - ``commit``: a commit with FRAME_SYNC set, written in mid-frame, taken
+       at the next frame's first block.
+
+The first review also checked and found sound: the outline of 239.8 x 119.9
+um with a 26 um strip under each macro stack, macro orientations that bring
+all four read ports to the middle of their stacks, 809 south pins at 0.30 um
+pitch, about 538 ps inside a pixel port and 824 ps inside an AXI port, about
+600 ps after a macro read, the 17:1 luma shift inside the window for vectors
+up to 8, the blend range without a clip, the 28-bit alpha index product, and
+the chain balance of 15 core chains and one cfg chain.
