@@ -5,6 +5,7 @@
     "rtl/tnr_clock_gate.sv",
     "rtl/tnr_reset_sync.sv",
     "rtl/tnr_sram_64x256.sv",
+    "rtl/tnr_port_frame.sv",
     "rtl/tnr_port_in.sv",
     "rtl/tnr_buffers.sv",
     "rtl/tnr_rows.sv",
@@ -21,14 +22,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "cfg_clk", "period_ns": 1.882, "target_ns": 1.882}
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.882,
+      "target_ns": 1.882
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tnr_tb",
-    "files": ["model/tnr_model_pkg.sv", "tb/tnr_tb.sv"],
+    "files": [
+      "model/tnr_model_pkg.sv",
+      "tb/tnr_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -50,9 +72,22 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/tnr_model_pkg.sv",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tnr_func.sdc"]},
-  "goal": {"figure": "cycles_per_block", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/tnr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cycles_per_block",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
