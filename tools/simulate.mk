@@ -3,9 +3,5 @@
 # Four-state run without timing
 simulate = poppy sim -f $(1) --top $(2) --threads 1 --build-threads 2 -nospecify --seed 1 --timescale 1ns/1ps $(3)
 
-# Two-state fallback where the four-state simulator is missing
-simulate_two_state = verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $(2) \
-	-f $(1) --Mdir $(4)/two_state && $(4)/two_state/V$(2) $(3)
-
 # Options for $(3) that start the registers of module $(1) at random values from seed $(2), in two states
 simulate_random_start = --two-state=random:$(2) --two-state-module $(1)
