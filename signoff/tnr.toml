@@ -1,0 +1,110 @@
+include = "signoff/tnr.limits.toml"
+design = "design.json"
+
+# cfg_clk is core_clk divided by two outside the block with its rising edges aligned.
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/tnr/synth/tnr.v"
+def = "build/tnr/flow/results/asap7/tnr/base/6_final.def"
+gds = "build/tnr/flow/results/asap7/tnr/base/6_final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/tnr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tnr_shift.sdc"]
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, taken through its own three-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous configuration reset, taken through its own three-stage synchronizer on cfg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses both synchronizers, so the tester drives the resets straight to the registers and holds them while the chains shift"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and the 16 chains are stitched by location after global placement; the RTL ties scan_out low"
+
+# Ports that the specification's limits leave open
+# In shift the pixel and AXI neighbours keep their functional budgets while the tester shifts.
+[[timing.port]]
+name = "ref_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "cur_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.030]
+output_ns = [0.0, 1.030]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 6.0
+
+# In functional operation the scan ports keep the budgets of their chain's clock, since the
+# last flop of each chain still drives its scan_out.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 6.0
+
+# Clocks and resets come from the same kind of driver as the other inputs.
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "cfg_clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "core_rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "cfg_rst_n"
+driver = "BUFx2_ASAP7_75t_L"
