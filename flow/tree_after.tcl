@@ -1,0 +1,178 @@
+# After the tree: macro clocks, cfg_clk balance, constraints again, repair
+
+set block [ord::get_db_block]
+
+# Ungated nets of a clock tree
+# Such a net reaches the clock port through buffers alone, so a macro hung on it is never
+# clocked behind a gate.
+proc tnr_ungated_nets {root_name} {
+  set block [ord::get_db_block]
+  set root [$block findNet $root_name]
+  set found [list $root]
+  set queue [list $root]
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
+      if { $cell eq "" || ![get_property $cell is_buffer] } {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend found [$output getNet]
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc tnr_arrival {pin scene clock} {
+  set head "($clock ^) r "
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  set at [string first $head $text]
+  if { $at >= 0 && [scan [string range $text [expr { $at + [string length $head] }] end] \
+      %f:%f early late] == 2 } {
+    return [expr { ($early + $late) / 2 }]
+  }
+  return ""
+}
+
+# Mean clock arrival at a clock's registers, midway between early and late, from a
+# sample of its flops at one corner
+proc tnr_mean_arrival {clock scene {count 150}} {
+  set pins [all_registers -clock $clock -edge_triggered -clock_pins]
+  set step [expr { max(1, [llength $pins] / $count) }]
+  set head "([get_name [get_clocks $clock]] ^) r "
+  set sum 0.0
+  set found 0
+  for {set i 0} {$i < [llength $pins]} {incr i $step} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 [lindex $pins $i]]
+    set at [string first $head $text]
+    if { $at >= 0 && [scan [string range $text [expr { $at + [string length $head] }] end] \
+        %f:%f early late] == 2 } {
+      set sum [expr { $sum + ($early + $late) / 2 }]
+      incr found
+    }
+  }
+  if { $found == 0 } {
+    utl::error FLW 1005 "No clock arrival found for $clock"
+  }
+  return [expr { $sum / $found }]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set scene_name [[lindex [sta::scenes] 0] name]
+
+# Macro clock pins
+# Each macro gets a buffer at its clock pin, fed from the ungated tree net, among the
+# nearest, that brings the pin closest to the registers' mean arrival at the slow corner.
+set candidates_per_macro 10
+set means {}
+foreach entry $::tnr_macro_clock_pins {
+  lassign $entry iterm root_name
+  if { ![dict exists $means $root_name] } {
+    dict set means $root_name [tnr_mean_arrival $root_name $scene_name]
+  }
+  set target [dict get $means $root_name]
+  set inst [$iterm getInst]
+  set box [$iterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set ranked {}
+  foreach net [tnr_ungated_nets $root_name] {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      set bterm [lindex [$net getBTerms] 0]
+      set point [[$bterm getBBox] xMin]
+      lappend ranked [list [expr { abs([[$bterm getBBox] xMin] - $x) + abs([[$bterm getBBox] yMin] - $y) }] $net]
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    lappend ranked [list [expr { abs($dx - $x) + abs($dy - $y) }] $net]
+  }
+  set ranked [lrange [lsort -integer -index 0 $ranked] 0 [expr { $candidates_per_macro - 1 }]]
+  $iterm connect [lindex $ranked 0 1]
+  set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+  set buffer [insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $::env(TNR_MACRO_CLOCK_CELL) \
+    -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] \
+    -buffer_name macro_clock -net_name macro_clock]
+  set buffer_input ""
+  foreach buffer_iterm [[$block findInst [get_name $buffer]] getITerms] {
+    if { [$buffer_iterm isInputSignal] } {
+      set buffer_input $buffer_iterm
+    }
+  }
+  set best ""
+  foreach candidate $ranked {
+    lassign $candidate distance net
+    $buffer_input disconnect
+    $buffer_input connect $net
+    estimate_parasitics -placement
+    set arrival [tnr_arrival [get_pins $pin_name] $scene_name $root_name]
+    if { $arrival ne "" && ($best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target)) } {
+      set best [list $arrival $net $distance]
+    }
+  }
+  lassign $best arrival net distance
+  $buffer_input disconnect
+  $buffer_input connect $net
+  utl::info FLW 1004 "$pin_name clocked from [$net getName] ([format %.1f [expr { $distance / 1000.0 }]] um):\
+    arrival [format %.1f $arrival], register mean [format %.1f $target]"
+}
+estimate_parasitics -placement
+
+# cfg_clk balance
+# cfg_clk has a twentieth of core_clk's registers, so its tree is shallower. Paths between
+# the two clocks are timed, so buffers at the cfg_clk port bring its registers to core_clk's
+# mean arrival at the slow corner.
+set core_mean [tnr_mean_arrival core_clk $scene_name]
+set cfg_mean [tnr_mean_arrival cfg_clk $scene_name]
+utl::info FLW 1006 "Mean arrival at $scene_name before balance: core_clk [format %.1f $core_mean],\
+  cfg_clk [format %.1f $cfg_mean]"
+set cfg_port [$block findBTerm cfg_clk]
+set cfg_box [$cfg_port getBBox]
+set delay_x [expr { ([$cfg_box xMin] + [$cfg_box xMax]) / 2000.0 }]
+set delay_y [expr { [$cfg_box yMin] / 1000.0 - 3.0 }]
+set delay_count 0
+while { $core_mean - $cfg_mean > $::env(TNR_BALANCE_TOLERANCE) && $delay_count < 40 } {
+  set root_net [get_name [get_nets -of_objects [get_ports cfg_clk]]]
+  insert_buffer -net $root_net -buffer_cell $::env(TNR_BALANCE_CELL) \
+    -location [list $delay_x $delay_y] -buffer_name cfg_clk_delay -net_name cfg_clk_delay
+  incr delay_count
+  estimate_parasitics -placement
+  set cfg_mean [tnr_mean_arrival cfg_clk $scene_name]
+}
+utl::info FLW 1007 "cfg_clk gets $delay_count delay buffers: mean arrival [format %.1f $cfg_mean]\
+  against core_clk [format %.1f $core_mean]"
+
+# Constraints again, now with port budgets against the built tree
+set ::clock_tree_built 1
+source $::env(TNR_SDC)
+set_propagated_clock [all_clocks]
+set_max_transition $::env(TNR_CLOCK_SLEW) -clock_path [all_clocks]
+estimate_parasitics -placement
+
+# Tree before repair
+report_clock_latency
+
+# Repair
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Tree figures
+report_clock_skew
+report_clock_latency
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
