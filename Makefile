@@ -1,0 +1,157 @@
+# Daffodil-TNR build: synthesis, the flow through placement, checks and sign-off
+
+TOP := tnr
+THREADS ?= 4
+
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# Sources in the order of the design description
+DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/$(TOP)_func.sdc
+SHIFT_SDC := constraints/$(TOP)_shift.sdc
+
+# Slow-corner cell libraries: LVT first, then SLVT
+lib_set = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+CELL_LIBS := $(call lib_set,LVT) $(call lib_set,SLVT)
+MACRO_LIBS := $(LIB_DIR)/fakeram7_64x256.lib
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+include tools/tools.mk
+
+# Build folders
+BUILD ?= build/$(TOP)
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+FLOW_DIR := $(BUILD)/flow
+RESULTS := $(CURDIR)/$(FLOW_DIR)/results/asap7/$(TOP)/base
+LOGS := $(CURDIR)/$(FLOW_DIR)/logs/asap7/$(TOP)/base
+PLACED_DEF := $(FLOW_DIR)/$(TOP)_place.def
+PLACED_NETLIST := $(FLOW_DIR)/$(TOP)_place.v
+PLACED_FUNCTIONAL_NETLIST := $(FLOW_DIR)/$(TOP)_place_functional.v
+EQUIV_DIR := $(BUILD)/eqcheck
+
+# Scan shift simulation of the placed netlist through every chain
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+include tests/scan_shift/scan_shift.mk
+
+# Four-state reset check of the RTL and of a netlist
+include tests/reset_xcheck/reset_xcheck.mk
+
+comma := ,
+space := $() $()
+EQUIV_LIBS := $(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),"$(lib)"))
+
+.PHONY: all tools synth floorplan place check floorplan-check eqcheck early bench ci signoff clean
+
+all: ci
+
+# Installed tools and flow scripts
+tools:
+	@for command in $(TOOL_COMMANDS) signoff; do \
+		command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	done
+	@test -f $(FLOW_HOME)/Makefile || { echo "missing flow scripts in $(FLOW_HOME)"; exit 1; }
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): export SYNTH_TOP = $(TOP)
+$(SYNTH_NETLIST): export SYNTH_OUT_DIR = $(SYNTH_DIR)
+$(SYNTH_NETLIST): export SYNTH_THREADS = $(THREADS)
+$(SYNTH_NETLIST): export SYNTH_CELL_LIBS = $(CELL_LIBS)
+$(SYNTH_NETLIST): export SYNTH_MACRO_LIBS = $(MACRO_LIBS)
+$(SYNTH_NETLIST): export SYNTH_LEFS = $(CELL_LEFS)
+$(SYNTH_NETLIST): export SYNTH_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+$(SYNTH_NETLIST): export SYNTH_RTL_FILES = $(DESIGN_FILES)
+$(SYNTH_NETLIST): export SYNTH_SDC = $(FUNC_SDC)
+$(SYNTH_NETLIST): $(DESIGN_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(synth_run) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(SYNTH_DIR)/synth.log; exit 1)
+	@if $(call synth_sdc_warnings,$(SYNTH_DIR)/synth.log); then echo "$(FUNC_SDC) does not apply in synthesis"; exit 1; fi
+	cat $(SYNTH_DIR)/vt_share.txt
+
+# Flow through placement
+# The flow starts from our netlist and constraints. Its own synthesis step is skipped by
+# marking both files old, so a new netlist empties the flow's folder first.
+FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
+FLOW_ARGS = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+	WORK_HOME=$(CURDIR)/$(FLOW_DIR) FLOW_VARIANT=base NUM_CORES=$(THREADS) \
+	OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(RESULTS)/1_2_yosys.v \
+	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+FLOW_RUN = $(MAKE) --no-print-directory $(FLOW_ARGS) run \
+	TNR_FUNC_SDC=$(CURDIR)/$(FUNC_SDC) TNR_SHIFT_SDC=$(CURDIR)/$(SHIFT_SDC)
+
+$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FUNC_SDC)
+	rm -rf $(FLOW_DIR)
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+
+floorplan: $(RESULTS)/1_2_yosys.v
+	$(MAKE) --no-print-directory $(FLOW_ARGS) floorplan
+
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/1_2_yosys.v
+	$(MAKE) --no-print-directory $(FLOW_ARGS) place
+
+# Placed design as DEF and Verilog, for sign-off's early run and the equivalence check
+$(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_FUNCTIONAL_NETLIST) &: $(RESULTS)/3_place.odb flow/write_place_views.tcl
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_place_views.tcl RUN_LOG_NAME_STEM=write_place_views \
+		TNR_PLACED_DEF=$(CURDIR)/$(PLACED_DEF) TNR_PLACED_NETLIST=$(CURDIR)/$(PLACED_NETLIST) \
+		TNR_PLACED_FUNCTIONAL_NETLIST=$(CURDIR)/$(PLACED_FUNCTIONAL_NETLIST)
+
+# Unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies
+check: check-func check-shift
+
+check-%: $(RESULTS)/3_place.odb
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_$* \
+		TNR_CHECK_ODB=3_place.odb TNR_CHECK_SDC=$(CURDIR)/constraints/$(TOP)_$*.sdc
+	@awk '/^SDC READ BEGIN/ { inside = 1 } /^SDC READ END/ { inside = 0 } \
+		inside && /(WARNING|ERROR)/ { print; found = 1 } END { exit found }' $(LOGS)/check_place_$*.log \
+		|| (echo "constraints/$(TOP)_$*.sdc names objects that the design lacks"; exit 1)
+	@grep -q '^CHECK PASS' $(LOGS)/check_place_$*.log
+
+# Floorplan and scan targets on the placed design
+floorplan-check: $(PLACED_DEF) $(SYNTH_NETLIST)
+	python3 flow/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST)
+
+scan-shift: $(PLACED_NETLIST)
+
+# Equivalence of the placed netlist with the RTL
+eqcheck: $(PLACED_FUNCTIONAL_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(call reference_run,$(EQUIV_DIR)/in/ref.v) > $(EQUIV_DIR)/reference.log 2>&1 || (tail -20 $(EQUIV_DIR)/reference.log; exit 1)
+	cp $(PLACED_FUNCTIONAL_NETLIST) $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|g' \
+		-e 's|@LIBS@|$(EQUIV_LIBS)|' \
+		$(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(call equiv_run,job.yaml)
+
+# Sign-off
+early: $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+
+ci: tools bench reset-xcheck check floorplan-check scan-shift eqcheck early
+
+signoff: $(RESULTS)/1_2_yosys.v
+	$(MAKE) --no-print-directory $(FLOW_ARGS) finish
+	signoff run signoff/$(TOP).toml
+
+clean:
+	rm -rf $(BUILD)
