@@ -1,0 +1,15 @@
+Runs
+====
+
+One row per run that decided something. WNS, TNS and hold are setup and hold
+worst slack at the slow corner as the run's own report gives them; area is
+standard-cell area after synthesis or placement in um2, without macros.
+
+==============  ==========  ===================  ========  =======  =========  ========  ======  ========
+Run             Commit      Stage reached        WNS (ps)  TNS      Hold (ps)  Overflow  DRC     Area
+==============  ==========  ===================  ========  =======  =========  ========  ======  ========
+synth-sad-n     35b2496     synthesis            -39 est.  -345     n/a        n/a       n/a     6,055
+place-01        55edb22     detailed placement   +45.4     0        -10.9      n/a       n/a     7,279
+==============  ==========  ===================  ========  =======  =========  ========  ======  ========
+
+Records: ``synth-sad-n.rst``, ``place-01.rst``.
