@@ -1,7 +1,7 @@
 # Repairs on the routed database: setup, hold, slew and capacitance on extracted wires
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design 5_2_route_routed.odb 5_1_grt.sdc
 
 # Constraints against the routed tree
 set ::clock_tree_built 1
@@ -16,7 +16,15 @@ proc tnr_report_timing {label} {
     tns [format %.1f [sta::total_negative_slack -max]], hold worst [format %.1f [sta::worst_slack -min]]"
 }
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Timing sees extracted wires only once they are read back as SPEF.
+proc tnr_extract {} {
+  set spef $::env(OBJECTS_DIR)/eco.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+tnr_extract
 tnr_report_timing before
 
 # The router's own repair loop where the tool has one, else one round by hand
@@ -59,9 +67,9 @@ if { [env_var_exists_and_non_empty TNR_ROUTED_REPAIR_TCL] } {
   utl::info FLW 1020 "[dict size $touched] nets routed again"
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
 
+tnr_extract
 tnr_report_timing after
 check_antennas
 if { ![design_is_routed] } {

@@ -33,6 +33,7 @@ proc tnr_ungated_nets {root_name} {
   return $found
 }
 
+# Clock arrival at a pin at one corner, midway between early and late
 proc tnr_arrival {pin scene clock} {
   set head "($clock ^) r "
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
@@ -44,20 +45,16 @@ proc tnr_arrival {pin scene clock} {
   return ""
 }
 
-# Mean clock arrival at a clock's registers, midway between early and late, from a
-# sample of its flops at one corner
+# Mean clock arrival at a clock's registers, from an even sample of its flops
 proc tnr_mean_arrival {clock scene {count 150}} {
   set pins [all_registers -clock $clock -edge_triggered -clock_pins]
   set step [expr { max(1, [llength $pins] / $count) }]
-  set head "([get_name [get_clocks $clock]] ^) r "
   set sum 0.0
   set found 0
   for {set i 0} {$i < [llength $pins]} {incr i $step} {
-    with_output_to_variable text [list report_arrival -scene $scene -digits 3 [lindex $pins $i]]
-    set at [string first $head $text]
-    if { $at >= 0 && [scan [string range $text [expr { $at + [string length $head] }] end] \
-        %f:%f early late] == 2 } {
-      set sum [expr { $sum + ($early + $late) / 2 }]
+    set arrival [tnr_arrival [lindex $pins $i] $scene $clock]
+    if { $arrival ne "" } {
+      set sum [expr { $sum + $arrival }]
       incr found
     }
   }
@@ -91,8 +88,8 @@ foreach entry $::tnr_macro_clock_pins {
     set driver [$net getFirstOutput]
     if { $driver eq "NULL" } {
       set bterm [lindex [$net getBTerms] 0]
-      set point [[$bterm getBBox] xMin]
-      lappend ranked [list [expr { abs([[$bterm getBBox] xMin] - $x) + abs([[$bterm getBBox] yMin] - $y) }] $net]
+      set port_box [$bterm getBBox]
+      lappend ranked [list [expr { abs([$port_box xMin] - $x) + abs([$port_box yMin] - $y) }] $net]
       continue
     }
     lassign [[$driver getInst] getLocation] dx dy
@@ -152,6 +149,26 @@ while { $core_mean - $cfg_mean > $::env(TNR_BALANCE_TOLERANCE) && $delay_count <
 }
 utl::info FLW 1007 "cfg_clk gets $delay_count delay buffers: mean arrival [format %.1f $cfg_mean]\
   against core_clk [format %.1f $core_mean]"
+
+# Output ports driven straight from logic (the scan outputs, stitched after placement)
+# get a buffer next to their pin, as every switching port needs one.
+foreach port [get_ports -quiet [all_outputs]] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    continue
+  }
+  set cell [lindex [get_lib_cells -quiet [[[$driver getInst] getMaster] getName]] 0]
+  if { $cell ne "" && [get_property $cell is_buffer] } {
+    continue
+  }
+  set port_box [$bterm getBBox]
+  insert_buffer -net [$net getName] -buffer_cell $::env(TNR_PORT_BUFFER_CELL) \
+    -location [list [expr { [$port_box xMin] / 1000.0 }] [expr { [$port_box yMin] / 1000.0 - 1.0 }]] \
+    -buffer_name port_buffer -net_name port_buffer
+  utl::info FLW 1008 "[get_full_name $port] gets a port buffer"
+}
 
 # Constraints again, now with port budgets against the built tree
 set ::clock_tree_built 1

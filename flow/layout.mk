@@ -1,0 +1,97 @@
+# Layout after placement: tree, routing, ECO, fill, hand-off views and the project's own
+# measurements. Included by the top Makefile after FLOW_ARGS, FLOW_RUN, RESULTS and BUILD.
+
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow fast
+FINAL_DEF := $(RESULTS)/6_final.def
+
+# Cell libraries of a corner (SS or FF): LVT, SLVT and the macro
+corner_libs = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(MACRO_LIBS)
+corner_kind = $(if $(filter slow,$(1)),SS,FF)
+
+.PHONY: cts grt route eco finish views measure measure-cells measure-faults
+
+# Tree, global and detailed routing
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/tree_before.tcl flow/tree_after.tcl
+	$(MAKE) --no-print-directory $(FLOW_ARGS) cts
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route_global.tcl flow/route_global_after.tcl
+	$(MAKE) --no-print-directory $(FLOW_ARGS) do-5_1_grt
+
+route: $(RESULTS)/5_2_route.odb
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
+	$(MAKE) --no-print-directory $(FLOW_ARGS) do-5_2_route
+
+# ECO on the routed database
+# The router's result is kept as 5_2_route_routed.odb, and the ECO writes 5_2_route.odb,
+# which fill and the final report then read.
+eco: $(RESULTS)/5_2_eco.done
+
+$(RESULTS)/5_2_eco.done: $(RESULTS)/5_2_route.odb flow/eco.tcl
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_routed.odb
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	touch $@
+
+# Fill, final report and GDS
+finish: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds $(FINAL_DEF) &: $(RESULTS)/5_2_eco.done
+	$(MAKE) --no-print-directory $(FLOW_ARGS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# Hand-off views, each timing view written with one corner loaded
+views: $(VIEWS)/tnr.gds
+
+$(VIEWS)/tnr.gds: $(RESULTS)/6_final.gds flow/write_views.tcl
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+		$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			CORNERS=$$corner TNR_VIEWS_DIR=$(CURDIR)/$(VIEWS) TNR_VIEW_CORNERS="$(VIEW_CORNERS)" || exit 1; \
+	done
+	cp $(RESULTS)/6_final.v $(VIEWS)/tnr.v
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/tnr.sdc
+	cp $(RESULTS)/6_final.gds $(VIEWS)/tnr.gds
+
+# Measurements beside sign-off
+# measure_clocks DEF, mode, corner, log: the clock measurement of one mode and corner
+MEASURE_LIMITS = TNR_MAX_SKEW=94 TNR_MAX_IMBALANCE=20 TNR_PORT_WINDOW_SHARE=0.05 TNR_PORT_WINDOW_LEAST=30
+MEASURE_MODES := func shift
+measure_clocks = TNR_MEASURE_DEF=$(1) TNR_MEASURE_LEFS="$(CELL_LEFS)" \
+	TNR_MEASURE_LIBS="$(call corner_libs,$(call corner_kind,$(3)))" \
+	TNR_MEASURE_SPEF=$(VIEWS)/tnr_$(3).spef TNR_MEASURE_SDC=constraints/$(TOP)_$(2).sdc \
+	TNR_MEASURE_CORNER=$(3) TNR_MEASURE_MODE=$(2) $(MEASURE_LIMITS) \
+	openroad -exit -no_splash -threads $(THREADS) flow/measure_clocks.tcl > $(4) 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|  skew|read|clocks)' $(4); test $$status -eq 0
+measure_cells = python3 flow/measure_cells.py --def $(1) $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+	--max-utilization 60 --max-slvt 25
+
+measure: measure-cells $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(VIEW_CORNERS),measure-clocks-$(mode)-$(corner)))
+
+measure-clocks-%: $(VIEWS)/tnr.gds
+	@$(call measure_clocks,$(FINAL_DEF),$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(BUILD)/measure_clocks_$*.log)
+
+measure-cells: $(FINAL_DEF)
+	@$(call measure_cells,$(FINAL_DEF))
+
+# Each measurement must fail on a layout with a known fault: a port register clocked off
+# the tree, and a third of the LVT cells swapped to SLVT.
+measure-faults: $(VIEWS)/tnr.gds
+	@python3 tests/cases/cells_fault.py $(FINAL_DEF) $(BUILD)/fault_cells.def
+	@if $(call measure_cells,$(BUILD)/fault_cells.def); then echo "measure-cells passed a faulty layout"; exit 1; fi
+	@TNR_MEASURE_LEFS="$(CELL_LEFS)" TNR_MEASURE_LIBS="$(call corner_libs,SS)" TNR_MEASURE_DEF=$(FINAL_DEF) \
+		TNR_MEASURE_SDC=constraints/$(TOP)_func.sdc TNR_FAULT_DEF=$(BUILD)/fault_clock.def \
+		openroad -exit -no_splash tests/cases/clock_fault.tcl > $(BUILD)/fault_clock.log 2>&1 \
+		|| { tail -5 $(BUILD)/fault_clock.log; exit 1; }
+	@grep '^fault' $(BUILD)/fault_clock.log
+	@if $(call measure_clocks,$(BUILD)/fault_clock.def,func,slow,$(BUILD)/measure_clocks_fault.log); then \
+		echo "measure-clocks passed a faulty layout"; exit 1; fi
+	@echo "measure-faults: both faults were caught"
