@@ -212,8 +212,17 @@ module tnr_buffers (
 
 
 `ifndef SYNTHESIS
+    // checks start once the reset has acted
+    logic checks_on = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (rst) begin
+        checks_on <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst && checks_on) begin
         assert (!(read_now[macro] && write_now[macro]))
           else $error("macro %0d read and write in one cycle", macro);
       end
@@ -663,8 +672,17 @@ module tnr_buffers (
   assign chroma_load_slots = capture_tag[CHROMA].slots[1:0];
 
 `ifndef SYNTHESIS
+  // checks start once the reset has acted
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_on) begin
       assert (!advance || loads_done)
         else $error("advance before the load phase is done");
       assert ((ref_done & written_final[2:0]) == 3'd0)

@@ -157,8 +157,17 @@ module tnr_port_frame #(
   end
 
 `ifndef SYNTHESIS
+  // checks start once the reset has acted
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_on) begin
       assert (!(push && count == 2'd2 && !pop))
         else $error("port FIFO overflow");
     end

@@ -247,6 +247,15 @@ module tnr_rows (
   assign chroma_vec = {chroma_vector_use[1], chroma_vector_use[0]};
 
 `ifndef SYNTHESIS
+  // checks start once the reset has acted
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // loaded-row tracking for the issue check
   logic [LOADING-1:0] zero_loading_valid;
   logic [LOADING-1:0] vector_loading_valid;
@@ -320,7 +329,7 @@ module tnr_rows (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_on) begin
       assert (!issue_valid || (&zero_use_valid && &vector_use_valid && &cur_use_valid
                                && chroma_cur_use_valid && chroma_zero_use_valid && &chroma_vector_use_valid))
         else $error("quad issued with a row that was not loaded");

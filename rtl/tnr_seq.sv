@@ -146,8 +146,17 @@ module tnr_seq #(
   end
 
 `ifndef SYNTHESIS
+  // checks start once the reset has acted
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_on) begin
       assert (!(advance && row_open && !issue_valid))
         else $error("advance inside a quad row");
       assert (!(pack_credit_return && !credit_take && credits == CREDIT_BITS'(PACK_ROW_CREDITS)))

@@ -73,7 +73,8 @@ module model_check;
     for (int r = 0; r < 16; r++) begin
       /* verilator unroll_disable */
       for (int c = 0; c < 16; c++) begin
-        errors += expect_equal(cur_luma(actual, r, c), cur_luma(expected, r, c), $sformatf("%s luma (%0d,%0d)", what, r, c));
+        errors += expect_equal(cur_luma(actual, r, c), cur_luma(expected, r, c),
+                               $sformatf("%s luma (%0d,%0d)", what, r, c));
       end
     end
     /* verilator unroll_disable */
