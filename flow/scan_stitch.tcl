@@ -61,6 +61,33 @@ proc source_port { net } {
   return ""
 }
 
+# Clock gate above a flop, or the clock port for a flop without one
+# The tree builds one branch per clock gate, so the flops behind a gate see each other's
+# clock with little skew, while two gates can be apart by most of the tree's skew.
+proc clock_group { net } {
+  for { set depth 0 } { $depth < 64 && $net != "NULL" } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver [net_driver $net]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [$inst findITerm CLK] != "NULL" } {
+      return [$inst getName]
+    }
+    set inputs [signal_inputs $inst]
+    if { [llength $inputs] != 1 } {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
 # Pins fed by a net through buffers and inverters
 proc fed_pins { net } {
   set pins {}
@@ -102,8 +129,9 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  set flop [list $inst $x $y]
-  set clock [source_port [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set flop [list $inst $x $y [clock_group $clock_net]]
+  set clock [source_port $clock_net]
   if { $clock == "core_clk" } {
     lappend core_flops $flop
   } elseif { $clock == "cfg_clk" } {
@@ -153,58 +181,122 @@ foreach port {core_rst_n cfg_rst_n} {
 }
 utl::info FLW 975 "Synchronizer first stages: $first_stages"
 
-# Walk in bands of four rows
-# Bands run north to south when going down and south to north when going up, and
-# alternate between west-to-east and east-to-west.
-set band_height [expr { 4 * [[[lindex [$block getRows] 0] getSite] getHeight] }]
-
-proc band_walk { flops band_height direction } {
-  set bands [dict create]
-  foreach flop $flops {
-    dict lappend bands [expr { [lindex $flop 2] / $band_height }] $flop
-  }
-  set keys [lsort -integer [dict keys $bands]]
-  if { $direction == "down" } {
-    set keys [lreverse $keys]
-  }
-  set walk {}
-  set eastward 1
-  foreach key $keys {
-    set band [lsort -integer -index 1 [dict get $bands $key]]
-    if { !$eastward } {
-      set band [lreverse $band]
+# Position along a Hilbert curve over a grid of 1024 by 1024 cells
+proc hilbert_index { x y } {
+  set index 0
+  for { set size 512 } { $size > 0 } { set size [expr { $size / 2 }] } {
+    set rx [expr { ($x & $size) > 0 }]
+    set ry [expr { ($y & $size) > 0 }]
+    incr index [expr { $size * $size * ((3 * $rx) ^ $ry) }]
+    if { $ry == 0 } {
+      if { $rx == 1 } {
+        set x [expr { 1023 - $x }]
+        set y [expr { 1023 - $y }]
+      }
+      lassign [list $y $x] x y
     }
-    lappend walk {*}$band
-    set eastward [expr { !$eastward }]
   }
-  return $walk
+  return $index
 }
 
-# Order inside one strip
-# The west half is walked from north to south and the east half back north, so both
-# ends of the chain lie near the scan pins on the north edge.
-proc strip_order { flops band_height } {
-  set flops [lsort -integer -index 1 $flops]
-  set half [expr { ([llength $flops] + 1) / 2 }]
-  set west [lrange $flops 0 [expr { $half - 1 }]]
-  set east [lrange $flops $half end]
-  return [concat [band_walk $west $band_height down] [band_walk $east $band_height up]]
+proc flop_distance { first second } {
+  return [expr { abs([lindex $first 1] - [lindex $second 1]) + abs([lindex $first 2] - [lindex $second 2]) }]
 }
 
-# Chains 0 to 14 cut the core_clk flops into strips of equal count from west to east,
-# in the order of their pins. The cfg_clk flops form the last chain.
-set core_flops [lsort -integer -index 1 $core_flops]
-set base [expr { [llength $core_flops] / $core_chains }]
-set extra [expr { [llength $core_flops] % $core_chains }]
+# Flops of one clock group along a Hilbert curve over the group's box
+# The curve keeps neighbours close in both directions, so the chain leaves each leaf
+# cluster of the coming tree only a few times.
+proc curve_order { flops } {
+  set x_min [lindex [lsort -integer -index 1 $flops] 0 1]
+  set y_min [lindex [lsort -integer -index 2 $flops] 0 2]
+  set span 1
+  foreach flop $flops {
+    set span [expr { max($span, [lindex $flop 1] - $x_min, [lindex $flop 2] - $y_min) }]
+  }
+  set keyed {}
+  foreach flop $flops {
+    set x [expr { ([lindex $flop 1] - $x_min) * 1023 / $span }]
+    set y [expr { ([lindex $flop 2] - $y_min) * 1023 / $span }]
+    lappend keyed [list [hilbert_index $x $y] $flop]
+  }
+  return [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
+}
+
+# Shorter flop-to-flop wire
+# A stretch of the order is reversed wherever that shortens the two hops at its ends,
+# looking up to 60 flops ahead, as the curve alone leaves many detours.
+proc untangle { flops } {
+  set count [llength $flops]
+  for { set pass 0 } { $pass < 5 } { incr pass } {
+    set changed 0
+    for { set i 0 } { $i < $count - 3 } { incr i } {
+      set first [lindex $flops $i]
+      set second [lindex $flops $i+1]
+      set last [expr { min($count - 1, $i + 60) }]
+      for { set j [expr { $i + 2 }] } { $j < $last } { incr j } {
+        set third [lindex $flops $j]
+        set fourth [lindex $flops $j+1]
+        set now [expr { [flop_distance $first $second] + [flop_distance $third $fourth] }]
+        if { [flop_distance $first $third] + [flop_distance $second $fourth] < $now } {
+          set flops [lreplace $flops $i+1 $j {*}[lreverse [lrange $flops $i+1 $j]]]
+          set second $third
+          set changed 1
+        }
+      }
+    }
+    if { !$changed } {
+      break
+    }
+  }
+  return $flops
+}
+
+# Shift order of a set of flops
+# Neighbours on different clock gates miss hold at the fast corner, since their skew is
+# larger than a short QN to SI hop. So each clock group stays together, and the groups
+# follow one another from west to east by their mean x. A group runs backwards when its
+# far end lies nearer the flop before it.
+proc group_order { flops } {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set keyed {}
+  dict for {group members} $groups {
+    set sum 0
+    foreach flop $members {
+      incr sum [lindex $flop 1]
+    }
+    lappend keyed [list [expr { $sum / [llength $members] }] $members]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    set members [untangle [curve_order [lindex $entry 1]]]
+    if { [llength $order] } {
+      set previous [lindex $order end]
+      if { [flop_distance $previous [lindex $members end]] < [flop_distance $previous [lindex $members 0]] } {
+        set members [lreverse $members]
+      }
+    }
+    lappend order {*}$members
+  }
+  return $order
+}
+
+# Chains 0 to 14 cut the core_clk flops in that order into pieces of equal count, so
+# they lie from west to east in the order of their pins. The cfg_clk flops form the
+# last chain.
+set core_order [group_order $core_flops]
+set base [expr { [llength $core_order] / $core_chains }]
+set extra [expr { [llength $core_order] % $core_chains }]
 set chains {}
 set start 0
 for { set chain 0 } { $chain < $core_chains } { incr chain } {
   set length [expr { $base + ($chain < $extra ? 1 : 0) }]
-  set strip [lrange $core_flops $start [expr { $start + $length - 1 }]]
-  lappend chains [strip_order $strip $band_height]
+  lappend chains [lrange $core_order $start [expr { $start + $length - 1 }]]
   incr start $length
 }
-lappend chains [strip_order $cfg_flops $band_height]
+lappend chains [group_order $cfg_flops]
 
 # Chain ends
 # The last flop drives scan_out, so it must not be a synchronizer first stage and its QN
@@ -235,6 +327,21 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   }
   lset chains $chain $order
 }
+
+# Hops between clock groups and flop-to-flop wire
+set crossings 0
+set wire 0
+foreach order $chains {
+  foreach first [lrange $order 0 end-1] second [lrange $order 1 end] {
+    if { [lindex $first 3] != [lindex $second 3] } {
+      incr crossings
+    }
+    incr wire [flop_distance $first $second]
+  }
+}
+set group_count [llength [lsort -unique [lmap flop [concat $core_flops $cfg_flops] { lindex $flop 3 }]]]
+utl::info FLW 983 [format "%d clock groups, %d hops between groups, %.0f um of flop-to-flop wire" \
+  $group_count $crossings [expr { $wire / 1000.0 }]]
 
 # Connection
 # SDFH has only QN, so each stage inverts the shifted bit.

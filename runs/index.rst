@@ -10,6 +10,7 @@ Run             Commit      Stage reached        WNS (ps)  TNS      Hold (ps)  O
 ==============  ==========  ===================  ========  =======  =========  ========  ======  ========
 synth-sad-n     35b2496     synthesis            -39 est.  -345     n/a        n/a       n/a     6,055
 place-01        55edb22     detailed placement   +45.4     0        -10.9      n/a       n/a     7,279
+scan-order-01   9cdcb17     routed ECO           +51.3     0        +9.1       0         0       n/a
 ==============  ==========  ===================  ========  =======  =========  ========  ======  ========
 
-Records: ``synth-sad-n.rst``, ``place-01.rst``.
+Records: ``synth-sad-n.rst``, ``place-01.rst``, ``layout_trial.rst``, ``scan-order-01.rst``.
