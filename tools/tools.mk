@@ -16,6 +16,9 @@ reference_run = $(SYNTH_EXE) ref --top $(TOP) $(foreach lib,$(CELL_LIBS) $(MACRO
 # Place and route: the flow takes OpenROAD's command line.
 export OPENROAD_EXE := /usr/local/bin/laypnr
 
+# The ECO on the routed database runs the router's own repair loop.
+export TNR_ROUTED_REPAIR_TCL := $(CURDIR)/tools/routed_repair.tcl
+
 # Equivalence
 EQUIV_EXE := eqcheck
 EQUIV_JOB := tools/eqcheck.yaml
