@@ -46,11 +46,30 @@ include tests/scan_shift/scan_shift.mk
 # Four-state reset check of the RTL and of a netlist
 include tests/reset_xcheck/reset_xcheck.mk
 
+# Content stamps
+# The checkout is new in every session while build/ stays, so file dates say nothing about
+# the sources. An expensive stage depends on a stamp that holds the hash of its inputs'
+# content and settings, and the stamp is written again only when that hash changes.
+STAMPS := $(BUILD)/stamps
+# Settings given on make's command line count too, but not the thread count or the
+# outputs of our own checks.
+FLOW_SETTINGS = $(filter-out NUM_CORES=%,$(FLOW_ARGS)) \
+	$(sort $(filter-out THREADS=% BUILD=% SCAN_% RESET_XCHECK_%,$(MAKEOVERRIDES)))
+
+# $(call stamp,NAME,FILES,SETTINGS)
+stamp = @mkdir -p $(STAMPS); \
+	hash=$$({ sha256sum $(2); echo '$(3)'; } | sha256sum | cut -c1-64); \
+	if [ "$$hash" != "$$(cat $(STAMPS)/$(1).sha256 2>/dev/null)" ]; then \
+		echo "$(1): inputs changed"; echo "$$hash" > $(STAMPS)/$(1).sha256; fi
+
 comma := ,
 space := $() $()
 EQUIV_LIBS := $(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),"$(lib)"))
 
-.PHONY: all tools synth floorplan place check floorplan-check eqcheck early bench ci signoff clean
+.PHONY: all tools synth floorplan place check floorplan-check eqcheck early bench ci signoff \
+	final-checks scan-shift-final reset-xcheck-final clean FORCE
+
+FORCE:
 
 all: ci
 
@@ -73,16 +92,19 @@ $(SYNTH_NETLIST): export SYNTH_LEFS = $(CELL_LEFS)
 $(SYNTH_NETLIST): export SYNTH_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 $(SYNTH_NETLIST): export SYNTH_RTL_FILES = $(DESIGN_FILES)
 $(SYNTH_NETLIST): export SYNTH_SDC = $(FUNC_SDC)
-$(SYNTH_NETLIST): $(DESIGN_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(synth_run) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(SYNTH_DIR)/synth.log; exit 1)
 	@if $(call synth_sdc_warnings,$(SYNTH_DIR)/synth.log); then echo "$(FUNC_SDC) does not apply in synthesis"; exit 1; fi
 	cat $(SYNTH_DIR)/vt_share.txt
 
+$(STAMPS)/synth.sha256: FORCE
+	$(call stamp,synth,$(DESIGN_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(TOP) $(CELL_LIBS) $(MACRO_LIBS) $(CELL_LEFS))
+
 # Flow through placement
 # The flow starts from our netlist and constraints. Its own synthesis step is skipped by
-# marking both files old, so a new netlist empties the flow's folder first.
+# marking both files old, so a new netlist or new flow scripts empty the flow's folder first.
 FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
 FLOW_ARGS = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(FLOW_DIR) FLOW_VARIANT=base NUM_CORES=$(THREADS) \
@@ -90,8 +112,14 @@ FLOW_ARGS = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 FLOW_RUN = $(MAKE) --no-print-directory $(FLOW_ARGS) run \
 	TNR_FUNC_SDC=$(CURDIR)/$(FUNC_SDC) TNR_SHIFT_SDC=$(CURDIR)/$(SHIFT_SDC)
+FLOW_CONFIG_FILES := $(FLOW_CONFIG) $(dir $(FLOW_CONFIG))backend.mk tools/tools.mk
+PLACE_SCRIPTS := $(addprefix flow/,outline.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl \
+	scan_insert.tcl guides.tcl global_place.tcl scan_stitch.tcl)
 
-$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FUNC_SDC)
+$(STAMPS)/place.sha256: $(SYNTH_NETLIST) FORCE
+	$(call stamp,place,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_CONFIG_FILES) $(PLACE_SCRIPTS),$(FLOW_SETTINGS))
+
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/place.sha256
 	rm -rf $(FLOW_DIR)
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
@@ -104,6 +132,9 @@ place: $(RESULTS)/3_place.odb
 
 $(RESULTS)/3_place.odb: $(RESULTS)/1_2_yosys.v
 	$(MAKE) --no-print-directory $(FLOW_ARGS) place
+
+# Tree, routing, ECO, fill, hand-off views and the layout measurements
+include flow/layout.mk
 
 # Placed design as DEF and Verilog, for sign-off's early run and the equivalence check
 $(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_FUNCTIONAL_NETLIST) &: $(RESULTS)/3_place.odb flow/write_place_views.tcl
@@ -126,7 +157,7 @@ check-%: $(RESULTS)/3_place.odb
 floorplan-check: $(PLACED_DEF) $(SYNTH_NETLIST)
 	python3 flow/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST)
 
-scan-shift: $(PLACED_NETLIST)
+scan-shift: $(SCAN_NETLIST)
 
 # Equivalence of the placed netlist with the RTL
 eqcheck: $(PLACED_FUNCTIONAL_NETLIST) $(SYNTH_NETLIST)
@@ -145,13 +176,33 @@ early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).bench
 
 ci: tools bench reset-xcheck check floorplan-check scan-shift eqcheck early
 
-signoff: $(RESULTS)/1_2_yosys.v
-	$(MAKE) --no-print-directory $(FLOW_ARGS) finish
-	signoff run signoff/$(TOP).toml
+# Everything from the sources: the layout and its views, the sign-off command, then our own
+# checks on the final layout. Each part runs even when an earlier one fails, and the target
+# fails if any did. SIGNOFF OPEN exits 0.
+signoff: views
+	@status=0; \
+	signoff run -j $(THREADS) signoff/$(TOP).toml || status=1; \
+	$(MAKE) --no-print-directory -k final-checks $(FINAL_HELD) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAILED"; else echo "make signoff: passed"; fi; \
+	exit $$status
+
+# The checks judge the layout that sign-off has just read, so none of it is made again
+# under them, even if a source changed meanwhile.
+FINAL_HELD = -o $(VIEWS)/$(TOP).gds -o $(VIEWS)/$(TOP).v -o $(FINAL_DEF)
+
+final-checks: scan-shift-final reset-xcheck-final measure
+
+# Scan shift through every chain and the four-state reset check, on the final netlist
+scan-shift-final: $(VIEWS)/$(TOP).v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(VIEWS)/$(TOP).v SCAN_SHIFT_DIR=$(BUILD)/scan_shift_final
+
+reset-xcheck-final: $(VIEWS)/$(TOP).v
+	$(MAKE) --no-print-directory reset-xcheck-netlist RESET_XCHECK_NETLIST=$(VIEWS)/$(TOP).v \
+		RESET_XCHECK_DIR=$(BUILD)/reset_xcheck_final
 
 clean:
 	rm -rf $(BUILD)

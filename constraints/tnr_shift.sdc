@@ -74,3 +74,9 @@ set_output_delay {*}$cfg_outside -min 0 $axi_outputs
 set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 # No hold check from an asynchronous input, since the tester holds it still around each edge.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+# The bypassed cfg_clk synchronizer passes cfg_rst_n straight to the gates of the AXI ready
+# and valid outputs. The tester sets the reset before the chains start and holds it until
+# they stop, so this gating never switches in shift, and the 941 ps bound on the reset
+# cannot also absorb the outputs' 1,030 ps budget. In func the gating starts at the
+# synchronizer's flops and is timed there.
+set_false_path -from [get_ports cfg_rst_n] -to [get_ports {axi_awready axi_wready axi_bvalid axi_arready axi_rvalid}]

@@ -1,5 +1,6 @@
 # Layout after placement: tree, routing, ECO, fill, hand-off views and the project's own
-# measurements. Included by the top Makefile after FLOW_ARGS, FLOW_RUN, RESULTS and BUILD.
+# measurements. Included by the top Makefile after FLOW_ARGS, FLOW_RUN, RESULTS, BUILD,
+# the stamp function and the place stamp.
 
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow fast
@@ -16,41 +17,65 @@ corner_kind = $(if $(filter slow,$(1)),SS,FF)
 .PHONY: cts grt route eco finish views measure measure-cells measure-faults
 
 # Tree, global and detailed routing
+# Each stage runs again when its stamp changes (the stage before it, its scripts, the flow's
+# settings or the constraints), so the flow's own targets are called by their do- names.
+LAYOUT_INPUTS := $(FLOW_CONFIG_FILES) $(FUNC_SDC)
+
+$(STAMPS)/cts.sha256: $(STAMPS)/place.sha256 FORCE
+	$(call stamp,cts,$(STAMPS)/place.sha256 $(LAYOUT_INPUTS) flow/tree_before.tcl flow/tree_after.tcl,$(FLOW_SETTINGS))
+
+$(STAMPS)/grt.sha256: $(STAMPS)/cts.sha256 FORCE
+	$(call stamp,grt,$(STAMPS)/cts.sha256 $(LAYOUT_INPUTS) flow/route_global.tcl flow/route_global_after.tcl,$(FLOW_SETTINGS))
+
+$(STAMPS)/route.sha256: $(STAMPS)/grt.sha256 FORCE
+	$(call stamp,route,$(STAMPS)/grt.sha256 $(LAYOUT_INPUTS),$(FLOW_SETTINGS))
+
+$(STAMPS)/eco.sha256: $(STAMPS)/route.sha256 FORCE
+	$(call stamp,eco,$(STAMPS)/route.sha256 $(LAYOUT_INPUTS) flow/eco.tcl $(TNR_ROUTED_REPAIR_TCL),$(FLOW_SETTINGS))
+
+$(STAMPS)/finish.sha256: $(STAMPS)/eco.sha256 FORCE
+	$(call stamp,finish,$(STAMPS)/eco.sha256 $(LAYOUT_INPUTS) flow/layer_rc.tcl,$(FLOW_SETTINGS))
+
+$(STAMPS)/views.sha256: $(STAMPS)/finish.sha256 FORCE
+	$(call stamp,views,$(STAMPS)/finish.sha256 $(LAYOUT_INPUTS) flow/write_views.tcl,$(FLOW_SETTINGS))
+
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/tree_before.tcl flow/tree_after.tcl
-	$(MAKE) --no-print-directory $(FLOW_ARGS) cts
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha256
+	$(MAKE) --no-print-directory $(FLOW_ARGS) do-cts
 
 grt: $(RESULTS)/5_1_grt.odb
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route_global.tcl flow/route_global_after.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha256
 	$(MAKE) --no-print-directory $(FLOW_ARGS) do-5_1_grt
 
-route: $(RESULTS)/5_2_route.odb
+# The router's result is kept as 5_2_route_routed.odb. The ECO reads it and writes
+# 5_2_route.odb, which fill and the final report then read.
+route: $(RESULTS)/5_2_route_routed.odb
 
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_2_route_routed.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha256
 	$(MAKE) --no-print-directory $(FLOW_ARGS) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $@
 
 # ECO on the routed database
-# The router's result is kept as 5_2_route_routed.odb, and the ECO writes 5_2_route.odb,
-# which fill and the final report then read.
 eco: $(RESULTS)/5_2_eco.done
 
-$(RESULTS)/5_2_eco.done: $(RESULTS)/5_2_route.odb flow/eco.tcl
-	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_routed.odb
+$(RESULTS)/5_2_eco.done: $(RESULTS)/5_2_route_routed.odb $(STAMPS)/eco.sha256
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	touch $@
 
 # Fill, final report and GDS
 finish: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds $(FINAL_DEF) &: $(RESULTS)/5_2_eco.done
+$(RESULTS)/6_final.gds $(FINAL_DEF) &: $(RESULTS)/5_2_eco.done $(STAMPS)/finish.sha256
 	$(MAKE) --no-print-directory $(FLOW_ARGS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # Hand-off views, each timing view written with one corner loaded
 views: $(VIEWS)/tnr.gds
 
-$(VIEWS)/tnr.gds: $(RESULTS)/6_final.gds flow/write_views.tcl
+$(VIEWS)/tnr.v $(VIEWS)/tnr.sdc: $(VIEWS)/tnr.gds
+
+$(VIEWS)/tnr.gds: $(RESULTS)/6_final.gds $(STAMPS)/views.sha256
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \

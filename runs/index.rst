@@ -11,6 +11,9 @@ Run             Commit      Stage reached        WNS (ps)  TNS      Hold (ps)  O
 synth-sad-n     35b2496     synthesis            -39 est.  -345     n/a        n/a       n/a     6,055
 place-01        55edb22     detailed placement   +45.4     0        -10.9      n/a       n/a     7,279
 scan-order-01   9cdcb17     routed ECO           +51.3     0        +9.1       0         0       n/a
+signoff-01      192e4c2+    sign-off (PASS)      +58.4     0        +25.7      0         0       7,907
 ==============  ==========  ===================  ========  =======  =========  ========  ======  ========
 
-Records: ``synth-sad-n.rst``, ``place-01.rst``, ``layout_trial.rst``, ``scan-order-01.rst``.
+Records: ``synth-sad-n.rst``, ``place-01.rst``, ``layout_trial.rst``, ``scan-order-01.rst``,
+``signoff-01.rst``. The commit ``192e4c2+`` is that commit with the make chain
+and constraint changes that the record describes.

@@ -41,6 +41,15 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses both synchronizers, so the tester drives the resets straight to the registers and holds them while the chains shift"
 
+# Inputs that the specification leaves unread: the AXI byte offset within a 32-bit
+# register, and the descriptor's reserved bits 31:20.
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]",
+  "cur_desc[20]", "cur_desc[21]", "cur_desc[22]", "cur_desc[23]", "cur_desc[24]", "cur_desc[25]",
+  "cur_desc[26]", "cur_desc[27]", "cur_desc[28]", "cur_desc[29]", "cur_desc[30]", "cur_desc[31]"]
+reason = "registers are word aligned, so address bits 1:0 select no register, and descriptor bits 31:20 are reserved and ignored"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
