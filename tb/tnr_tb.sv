@@ -9,6 +9,9 @@ module tnr_tb;
   localparam int HANG_CYCLES = 4000;
   localparam int RUN_CYCLES = 200000;
 
+  // 48 ref beats and about five holding stalls, with a little room
+  localparam int REF_FILL_CYCLES = 56;
+
   // Run selection
   string test_name = "workload";
   int seed = 1;
@@ -222,6 +225,10 @@ module tnr_tb;
   beat_item_t ref_queue[$];
   beat_item_t cur_queue[$];
   int ref_gap_percent = 0;
+  int ref_block_pause = 0;
+  int ref_pause_left = 0;
+  longint ref_offer_cycle = -1;
+  int ref_fill_cycles[$];
   int cur_gap_percent = 0;
   bit dma_restart = 1'b0;
   int next_block = 0;
@@ -270,6 +277,9 @@ module tnr_tb;
       ref_lasts.push_back(ref_last);
       ref_beat_index = ref_beats.size();
       if (ref_last) begin
+        ref_fill_cycles.push_back(int'(core_cycle - ref_offer_cycle));
+        ref_offer_cycle = -1;
+        ref_pause_left = ref_block_pause;
         void'(frame_ref(ref_beats, ref_lasts, window, framing_error));
         ref_done.push_back(window);
         if (framing_error) begin
@@ -338,6 +348,8 @@ module tnr_tb;
       desc_done.delete();
       number_done.delete();
       ref_beat_index = 0;
+      ref_offer_cycle = -1;
+      ref_pause_left = 0;
     end
 
     // restart both streams at a common block boundary
@@ -355,7 +367,13 @@ module tnr_tb;
     end else begin
       // offer the next beats; a beat once offered stays until it is taken
       if (!(ref_valid === 1'b1 && ref_ready_sampled !== 1'b1)) begin
-        if (ref_queue.size() > 0 && $urandom_range(99) >= ref_gap_percent) begin
+        if (ref_pause_left > 0) begin
+          ref_pause_left--;
+          ref_valid <= #(drive_delay) 1'b0;
+        end else if (ref_queue.size() > 0 && $urandom_range(99) >= ref_gap_percent) begin
+          if (ref_offer_cycle < 0) begin
+            ref_offer_cycle = core_cycle;
+          end
           ref_valid <= #(drive_delay) 1'b1;
           ref_data <= #(drive_delay) ref_queue[0].data;
           ref_last <= #(drive_delay) ref_queue[0].last;
@@ -385,7 +403,9 @@ module tnr_tb;
   int ready_mode = 0;
   int ready_low_percent = 0;
   int hold_block = 2;
+  int hold_word = 6;
   int hold_cycles = 600;
+  int hold_refusals = 0;
   cur_block_t out_block;
   int out_index = 0;
   int out_blocks_seen = 0;
@@ -517,7 +537,8 @@ module tnr_tb;
     end else if (ready_mode == 3) begin
       out_ready <= #(drive_delay) ($urandom_range(99) >= ready_low_percent);
     end else begin
-      if (out_valid_sampled === 1'b1 && out_index == 6 && trigger_block != out_blocks_seen) begin
+      if (out_valid_sampled === 1'b1 && out_index == ((ready_mode == 1) ? 6 : hold_word) &&
+          trigger_block != out_blocks_seen) begin
         trigger_block = out_blocks_seen;
         if (ready_mode == 1) begin
           ready_delay = sweep_delay(out_blocks_seen);
@@ -535,6 +556,9 @@ module tnr_tb;
       end else if (ready_armed && ready_low_left > 0) begin
         ready_low_left--;
         out_ready <= #(drive_delay) 1'b0;
+        if (ref_valid === 1'b1 && ref_ready_sampled !== 1'b1) begin
+          hold_refusals++;
+        end
       end else begin
         ready_armed = 1'b0;
         out_ready <= #(drive_delay) 1'b1;
@@ -906,6 +930,37 @@ module tnr_tb;
     dma_restart = 1'b1;
   endtask
 
+  // Minimum core reset at idle, where both input ports must be ready except from A2 to R3
+  task automatic check_input_ready(input logic expected, input string edge_name);
+    if (ref_ready !== expected || cur_ready !== expected) begin
+      fail($sformatf("after %s of the core reset: ref_ready %b cur_ready %b, expected %b", edge_name, ref_ready,
+                     cur_ready, expected));
+    end
+  endtask
+
+  task automatic idle_core_reset(input real offset_ns);
+    @(posedge core_clk);
+    #(offset_ns);
+    check_input_ready(1'b1, "no edge");
+    core_rst_n = 1'b0;
+    @(posedge core_clk);
+    #(0.3 * period_ns);
+    check_input_ready(1'b1, "A1");
+    @(posedge core_clk);
+    #(0.3 * period_ns);
+    check_input_ready(1'b0, "A2");
+    repeat (2) @(posedge core_clk);
+    #(offset_ns);
+    core_rst_n = 1'b1;
+    dma_restart = 1'b1;
+    repeat (2) @(posedge core_clk);
+    #(0.3 * period_ns);
+    check_input_ready(1'b0, "R2");
+    @(posedge core_clk);
+    #(0.3 * period_ns);
+    check_input_ready(1'b1, "R3");
+  endtask
+
   task automatic cfg_reset(input int cycles, input real offset_ns);
     @(posedge cfg_clk);
     #(offset_ns);
@@ -1035,6 +1090,32 @@ module tnr_tb;
       queue_any();
     end
     drain();
+
+    // ref blocks at full rate with a pause after each, so a bank is free when a block starts and
+    // its fill time shows only the holding stalls
+    ref_gap_percent = 0;
+    cur_gap_percent = 0;
+    ready_mode = 0;
+    ref_block_pause = 16;
+    ref_fill_cycles.delete();
+    /* verilator unroll_disable */
+    for (int i = 0; i < 16; i++) begin
+      queue_any();
+    end
+    drain();
+    ref_block_pause = 0;
+    if (ref_fill_cycles.size() != 16) begin
+      fail($sformatf("%0d ref blocks timed, expected 16", ref_fill_cycles.size()));
+    end
+
+    // the first block has no reads beside it
+    /* verilator unroll_disable */
+    for (int i = 1; i < ref_fill_cycles.size(); i++) begin
+      if (ref_fill_cycles[i] > REF_FILL_CYCLES) begin
+        fail($sformatf("ref block %0d took %0d cycles at full rate with a free bank, limit %0d", i,
+                       ref_fill_cycles[i], REF_FILL_CYCLES));
+      end
+    end
     check_counters("backpressure");
   endtask
 
@@ -1240,7 +1321,26 @@ module tnr_tb;
       wait_ports_free();
       drain();
     end
-    core_reset(4, period_ns * 0.5);
+
+    // reset while an output beat waits for out_ready: out_valid and the beat hold until A2
+    ready_mode = 2;
+    hold_block = out_blocks_seen;
+    hold_word = 3;
+    hold_cycles = 400;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 3; i++) begin
+      queue_any();
+    end
+    while (!(out_ready === 1'b0 && out_valid_sampled === 1'b1)) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(5);
+    core_reset(4, period_ns * 0.3);
+    ready_mode = 0;
+    ready_armed = 1'b0;
+    wait_ports_free();
+    drain();
+    idle_core_reset(period_ns * 0.4);
     wait_ports_free();
     read_expect(ADDR_CTRL, 32'h1, "COMMIT set by the core reset");
 
@@ -1294,6 +1394,36 @@ module tnr_tb;
       required_set[next_block - 1] = working;
     end
     drain();
+
+    // a read response waiting for rready stays valid until A2, and is then lost
+    @(posedge cfg_clk);
+    axi_araddr <= #(drive_delay) ADDR_ID;
+    axi_arvalid <= #(drive_delay) 1'b1;
+    axi_rready <= #(drive_delay) 1'b0;
+    do begin
+      @(posedge cfg_clk);
+    end while (axi_arready_sampled !== 1'b1);
+    axi_arvalid <= #(drive_delay) 1'b0;
+    while (axi_rvalid_sampled !== 1'b1) begin
+      @(posedge cfg_clk);
+    end
+    #(0.3 * period_ns);
+    cfg_rst_n = 1'b0;
+    cfg_was_reset();
+    @(posedge cfg_clk);
+    #(0.3 * period_ns);
+    if (axi_rvalid !== 1'b1) begin
+      fail("axi_rvalid dropped at A1 of the cfg reset");
+    end
+    @(posedge cfg_clk);
+    #(0.3 * period_ns);
+    if (axi_rvalid !== 1'b0) begin
+      fail("axi_rvalid still high after A2 of the cfg reset");
+    end
+    repeat (2) @(posedge cfg_clk);
+    #(0.3 * period_ns);
+    cfg_rst_n = 1'b1;
+    read_expect(ADDR_ID, ID_VALUE, "first access after a cfg reset with a response waiting");
     clear_counters();
     program_tables(random_tables(), 1'b1);
     /* verilator unroll_disable */
@@ -1303,6 +1433,14 @@ module tnr_tb;
     end
     drain();
     check_counters("reset_cfg");
+  endtask
+
+  // The AXI master is idle around these resets, so every AXI ready is high except from A2 to R3
+  task automatic check_axi_ready(input logic expected, input string edge_name);
+    if (axi_awready !== expected || axi_wready !== expected || axi_arready !== expected) begin
+      fail($sformatf("after %s of the cfg reset: awready %b wready %b arready %b, expected %b", edge_name,
+                     axi_awready, axi_wready, axi_arready, expected));
+    end
   endtask
 
   task automatic run_reset_both();
@@ -1335,9 +1473,25 @@ module tnr_tb;
           dma_restart = 1'b1;
         end
         begin
-          repeat (4) @(posedge cfg_clk);
+          @(posedge cfg_clk);
+          #(0.3 * period_ns);
+          check_axi_ready(1'b1, "A1");
+          @(posedge cfg_clk);
+          #(0.3 * period_ns);
+          check_axi_ready(1'b0, "A2");
+          repeat (2) @(posedge cfg_clk);
           #(offset);
           cfg_rst_n = 1'b1;
+          fork
+            begin
+              repeat (2) @(posedge cfg_clk);
+              #(0.3 * period_ns);
+              check_axi_ready(1'b0, "R2");
+              @(posedge cfg_clk);
+              #(0.3 * period_ns);
+              check_axi_ready(1'b1, "R3");
+            end
+          join_none
         end
       join
       read_expect(ADDR_ID, ID_VALUE, "first access after both resets");
@@ -1382,8 +1536,8 @@ module tnr_tb;
     end
     read_expect(ADDR_GAIN, 32'h0, "GAIN reset");
 
-    // ID is read-only
-    axi_write(ADDR_ID, 32'h0, 4'hF, response);
+    // ID is read-only, and a write to it is ignored with OKAY
+    write_okay(ADDR_ID, 32'h0, 4'hF);
     read_expect(ADDR_ID, ID_VALUE, "ID after a write");
 
     // every table register with each strobe
@@ -1542,17 +1696,47 @@ module tnr_tb;
     queue_block(window, block, descriptor(mv_x, mv_y, noise_scale, 1'b0, 1'b0), REF_BEATS, CUR_BEATS);
   endtask
 
+  // A stall must hold the ref stream back once both banks are taken, and never free the bank of
+  // the stalled block before its last rows are read
+  task automatic check_held_back(input string where);
+    if (hold_refusals < hold_cycles / 2) begin
+      fail($sformatf("%s: ref stream refused in only %0d of %0d stalled cycles", where, hold_refusals,
+                     hold_cycles));
+    end
+  endtask
+
   task automatic run_release();
     program_tables(random_tables(), 1'b1);
     clear_counters();
     ready_mode = 2;
+
+    // long stall in the third block, with nine blocks behind it
     hold_block = 2;
+    hold_word = 6;
     hold_cycles = 600;
+    hold_refusals = 0;
     /* verilator unroll_disable */
     for (int i = 0; i < 12; i++) begin
       queue_any();
     end
     drain();
+    check_held_back("stall at word 6");
+
+    // a stall from each output word, so the stalled block waits in each of its quad rows in turn
+    /* verilator unroll_disable */
+    for (int word = 0; word < 12; word++) begin
+      hold_block = out_blocks_seen + 1;
+      hold_word = word;
+      hold_cycles = 300;
+      hold_refusals = 0;
+      /* verilator unroll_disable */
+      for (int i = 0; i < 5; i++) begin
+        queue_any();
+      end
+      drain();
+      check_held_back($sformatf("stall at word %0d", word));
+    end
+    ready_mode = 0;
     check_counters("release");
   endtask
 
