@@ -6,9 +6,10 @@ The plan was reviewed before design work, with only the requirements and the
 plan to go on. The first review of the plan worked concrete cases through it
 and recomputed its budgets, and found eight faults (R1 to R8). A second review
 of the plan, after those fixes, found four more (S1 to S4). Each fix is now
-part of *Daffodil-TNR specification* and *Daffodil-TNR interface*. Nothing
-has run yet, so the last column names the covering test or run and not its
-result. Bench runs are named by their plusarg (``+test=NAME``).
+part of *Daffodil-TNR specification* and *Daffodil-TNR interface*. The last
+column names the covering test or run. Every bench run named there passes on
+the frozen RTL (sign-off run signoff-01 in ``runs/``), and the flow records
+that cover R7 and R8 are in ``runs/``. Bench runs are named by their plusarg (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -149,9 +150,12 @@ result. Bench runs are named by their plusarg (``+test=NAME``).
        minimum lengths (four cycles of each domain's clock) count that
        latency.
      - ``reset_core``, ``reset_cfg`` and ``reset_both``: each reset at its
-       minimum length, from a random start state and in every cycle of a
-       transfer between the clocks, with an access in the first cycle after
-       it.
+       minimum length at random points in traffic and at both phases of
+       cfg_clk, ready and valid checked low after the second edge and high
+       again after the third edge of the release, with an access in the
+       first cycle after it. The four-state reset check
+       (``tests/reset_xcheck``) starts from an unknown and from random
+       states.
    * - S4
      - A commit takes effect at the next block start, anywhere in a frame,
        so per-frame chroma gains written during a frame split that frame
@@ -163,7 +167,8 @@ result. Bench runs are named by their plusarg (``+test=NAME``).
        at the next frame's first block.
 
 The first review also checked and found sound: the outline of 239.8 x 119.9
-um with a 26 um strip under each macro stack, macro orientations that bring
+um with a 26 um strip under each macro stack (since set from the first
+synthesis to 234.36 x 117.18 um with a 21.3 um strip), macro orientations that bring
 all four read ports to the middle of their stacks, 809 south pins at 0.30 um
 pitch, about 538 ps inside a pixel port and 824 ps inside an AXI port, about
 600 ps after a macro read, the 17:1 luma shift inside the window for vectors

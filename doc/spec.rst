@@ -405,9 +405,10 @@ Scan and clock gating
 
 There are 16 scan chains. Chains 0 to 14 hold the core_clk flip-flops and
 chain 15 holds the cfg_clk flip-flops, so no chain crosses clocks and no
-lockup latch is needed. With about 11,200 core flip-flops, a core chain holds
-about 750, close to the 800 of the cfg chain. The chains are stitched by
-location after a first global placement. ASAP7's scan flip-flops have only a
+lockup latch is needed. With 12,657 core flip-flops, a core chain holds 843 or
+844, against the 551 of the cfg chain. The chains are stitched after a first global placement, grouped by clock
+gate and then by location, so that chain neighbours share a branch of the
+clock tree. ASAP7's scan flip-flops have only a
 QN output, so each chain inverts from stage to stage and the scan shift
 simulation expects that. ``scan_out`` is tied low in the RTL until stitching.
 
@@ -424,16 +425,21 @@ Outline
 
 The outline is a 2:1 rectangle sized for 46% starting utilization, counting
 the standard cells after synthesis and the four macros over the core area.
-Before synthesis we estimate 7,000 um2 of standard cells (47,000 cells at
-about 0.15 um2). Each macro is 33.25 x 46.8 um, 1,556 um2, so the four take
-6,224 um2. The core is then::
+The plan estimated 7,000 um2 of standard cells, which would have given a
+239.8 x 119.9 um core. The first synthesis at ``SAD_N`` = 4 gave 6,055 um2 of
+cells (33,341 cells), and each macro is 33.25 x 46.8 um, 1,556 um2, so the
+four take 6,224 um2 (6,070 um2 by their Liberty area)::
 
-   area = (7,000 + 6,224) / 0.46 = 28,750 um2
-   2h * h = 28,750, so h = 119.9 um and w = 239.8 um
+   area = (6,055 + 6,070) / 0.46 = 26,359 um2
+   a core of n rows of 0.27 um is 0.27n high and 2 * 0.27n + 2.16 wide
+   n = 426 rows: core 232.20 x 115.02 um, die 234.36 x 117.18 um
 
-The outline is confirmed after the first synthesis, with the cell area that
-it reports and the chosen ``SAD_N``, and is fixed at RTL freeze. The numbers
-below use 239.8 x 119.9 um.
+The die keeps a margin of 1.08 um on every side, so the die is exactly 2:1.
+The starting utilization reads 45.98%.
+
+RTL freeze. The RTL is frozen with this outline: die 234.36 x 117.18 um,
+core 232.20 x 115.02 um (426 rows). From now on an RTL change needs a reason
+from a report, a review or a failing test, and the outline stays as it is.
 
 Macros
 ------
@@ -441,16 +447,16 @@ Macros
 .. code-block:: text
 
       north: scan, resets | core_clk cfg_clk | axi_*              144 pins
-     0                                                              239.8
-     +-----------+--------------------------------------+-----------+ 119.9
+     0                                                             234.36
+     +-----------+--------------------------------------+-----------+ 117.18
      | u_win_odd | AXI slave and registers (cfg_clk)    | u_cur     |
      | MY      > |                                      | < R0      |
-     |-----------| ref rows   select  SAD  alpha   cur  |-----------| 73.1
+     |-----------| ref rows   select  SAD  alpha   cur  |-----------| 69.3
      | u_win_even|            blend   chroma       rows | u_win_    |
      | R180    > |                                      | < chroma MX
-     +-----------+                                      +-----------+ 26.3
-     | lanes 0-4 |  port registers of lanes 5 to 29,    | lanes 30, |
-     |           |  output packer                       | 31, desc  |
+     +-----------+                                      +-----------+ 22.4
+     | lanes 0-5 |  port registers of lanes 6 to 31,    |           |
+     |           |  descriptor, output packer           |           |
      +-----------+--------------------------------------+-----------+ 0
       south: ref/cur/out bytes 0 to 31 interleaved, cur_desc,
              handshakes                                        809 pins
@@ -464,24 +470,29 @@ chroma and current macros stack at the east end facing west. The lower macro
 of each stack is flipped so that both read ports meet at the middle of the
 stack, next to the row registers.
 
-================  ===========  ===============  =================
-Instance          Orientation  Lower left (um)  Read port
-================  ===========  ===============  =================
-``u_win_odd``     MY           (0, 73.1)        bottom, east side
-``u_win_even``    R180         (0, 26.3)        top, east side
-``u_cur``         R0           (206.55, 73.1)   bottom, west side
-``u_win_chroma``  MX           (206.55, 26.3)   top, west side
-================  ===========  ===============  =================
+================  ===========  =================  =================
+Instance          Orientation  Lower left (um)    Read port
+================  ===========  =================  =================
+``u_win_odd``     MY           (1.08, 69.264)     bottom, east side
+``u_win_even``    R180         (1.08, 22.392)     top, east side
+``u_cur``         R0           (200.03, 69.264)   bottom, west side
+``u_win_chroma``  MX           (200.03, 22.392)   top, west side
+================  ===========  =================  =================
 
-Each stack is 93.6 um high, which leaves a strip of 26.3 um under it for the
-port registers of the outer byte lanes. A band of about 10 um in front of each
+The coordinates are the die's. Each stack is 93.6 um high, and the two
+macros of a stack stand 72 nm apart so that their M4 pins keep their spacing.
+That leaves a strip of 21.3 um under each stack for the port registers of the
+outer byte lanes. A band of about 10 um in front of each
 pin edge gets a partial placement blockage, for pin escape and for the hold
 buffers that the macro inputs need (their Liberty gives 50 ps of setup and
 hold at every corner).
 
-Placement guides keep the reference rows near the luma read ports, the
-current and chroma rows near the east read ports, the select, SAD, alpha and
-blend logic in the centre, and the AXI logic under the north pins.
+Placement guides (regions in ``flow/guides.tcl``) can keep the reference rows
+near the luma read ports, the current and chroma rows near the east read
+ports and the AXI logic under the north pins. They are off. Without them the
+placer already puts these groups where the plan wants them, with the select,
+SAD, alpha and blend logic in the centre, and as fences they cost 30 to 57 ps
+of slack at placement.
 
 Pins
 ----
@@ -489,8 +500,8 @@ Pins
 ==========  ==============================  ====  ============================
 Edge        Ports                           Pins  Pitch and layers
 ==========  ==============================  ====  ============================
-south       ``ref_*``, ``cur_*``,           809   0.288 um, alternating M3 and
-            ``out_*``                             M5
+south       ``ref_*``, ``cur_*``,           809   0.24 um, alternating M5 and
+            ``out_*``                             M3
 north       ``axi_*``, clocks, resets,      144   between the macro stacks, M3
             ``scan_*``                            and M5
 east, west  none                            0
@@ -503,17 +514,17 @@ bit 0 of each byte westmost. ``cur_desc`` bits 0 to 31 and the handshakes
 (``ref_valid``, ``ref_last``, ``ref_ready``, ``cur_valid``, ``cur_last``,
 ``cur_ready``, ``out_valid``, ``out_last``, ``out_ready``) follow at the east
 end. The pitch is the largest multiple of the M5 track (48 nm) that fits 809
-pins in the core width, 0.288 um at 239.8 um, which is also eight M3 tracks.
-The pins span 232.7 um, centred, and pins on one layer are 0.576 um apart.
+pins in the core width, five tracks or 0.24 um. The pins start at the west
+core edge and span 194 um, and pins on one layer are 0.48 um apart.
 
-A byte lane (24 pins) is 6.9 um wide, and its port registers sit under its
-pins. Lanes 0 to 4 and 29 to 31, with the descriptor and handshakes, lie
-wholly or partly under the macro stacks, and the 26.3 um strips hold their
-registers.
+A byte lane (24 pins) is 5.76 um wide. Lanes 0 to 5 lie under the west
+stack, and the descriptor and handshakes end west of the east stack. The
+placer puts the port registers of the outer lanes up to about 40 um inward
+of their pins, so the strips stay nearly empty.
 
 The north edge takes the scan and reset pins west of the middle, the two
-clock pins at the middle and the 106 AXI pins east of it, all between the
-macro stacks (33.25 to 206.55 um).
+clock pins at the middle and the 106 AXI pins east of it, at a pitch of
+0.576 um, all between the macro stacks.
 
 Timing budgets
 ==============

@@ -5,13 +5,13 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-# Cells, macros, blockages and regions; the grid's top straps only with GRID=1
-set layers {M1 M2 M3 M4 M5 M6 M7}
-if { ![info exists ::env(GRID)] || !$::env(GRID) } {
-  lappend layers M8 M9
+# Cells and macros alone, or with the signal wires on M2 to M7 when WIRES=1
+set hidden {M1 M2 M3 M4 M5 M6 M7 M8 M9 V8}
+if { [info exists ::env(WIRES)] && $::env(WIRES) } {
+  set hidden {M1 M8 M9 V8}
 }
 set options {}
-foreach layer $layers {
+foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Misc/Instances/Names false}
