@@ -204,5 +204,12 @@ reset-xcheck-final: $(VIEWS)/$(TOP).v
 	$(MAKE) --no-print-directory reset-xcheck-netlist RESET_XCHECK_NETLIST=$(VIEWS)/$(TOP).v \
 		RESET_XCHECK_DIR=$(BUILD)/reset_xcheck_final
 
+# Picture of the routed layout for the README (doc/images/tnr-routed.png)
+picture: $(VIEWS)/tnr.gds
+	QT_QPA_PLATFORM=offscreen WIRES=1 WIDTH=800 DEF=$(FINAL_DEF) PNG=$(BUILD)/tnr-routed.png \
+		LEFS="$(CELL_LEFS)" openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
+		|| (tail -5 $(BUILD)/picture.log; exit 1)
+	@test -s $(BUILD)/tnr-routed.png
+
 clean:
 	rm -rf $(BUILD)

@@ -12,9 +12,13 @@ section Floorplan.
 Views
 =====
 
-``make`` builds the hand-off views from a clean checkout: the GDS, the LEF
-abstract, Liberty timing views for the slow and fast corners, the final
-netlist, the extracted parasitics (SPEF) and the SDC of each mode. The
+``make views`` builds the hand-off views from a clean checkout into
+``build/tnr/views``: the GDS (``tnr.gds``), the LEF abstract (``tnr.lef``),
+Liberty timing views for the slow and fast corners (``tnr_slow.lib``,
+``tnr_fast.lib``, each written with one corner loaded and without the driving
+cells of the ports), the final netlist (``tnr.v``), the extracted parasitics
+for both corners (``tnr_slow.spef``, ``tnr_fast.spef``) and the functional
+SDC (``tnr.sdc``). The shift-mode constraints are ``constraints/tnr_shift.sdc``. The
 outline is fixed at RTL freeze and does not change after it.
 
 Clocks

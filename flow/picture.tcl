@@ -15,4 +15,8 @@ foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Misc/Instances/Names false}
-save_image -width 2400 {*}$options $::env(PNG)
+set width 2400
+if { [info exists ::env(WIDTH)] } {
+  set width $::env(WIDTH)
+}
+save_image -width $width {*}$options $::env(PNG)

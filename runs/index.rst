@@ -4,16 +4,19 @@ Runs
 One row per run that decided something. WNS, TNS and hold are setup and hold
 worst slack at the slow corner as the run's own report gives them; area is
 standard-cell area after synthesis or placement in um2, without macros.
+Hold at the fast corner, the binding one, is in the records.
 
 ==============  ==========  ===================  ========  =======  =========  ========  ======  ========
 Run             Commit      Stage reached        WNS (ps)  TNS      Hold (ps)  Overflow  DRC     Area
 ==============  ==========  ===================  ========  =======  =========  ========  ======  ========
 synth-sad-n     35b2496     synthesis            -39 est.  -345     n/a        n/a       n/a     6,055
 place-01        55edb22     detailed placement   +45.4     0        -10.9      n/a       n/a     7,279
+layout_trial    55edb22     routed ECO           +52.0     0        +5.3       0         0       n/a
 scan-order-01   9cdcb17     routed ECO           +51.3     0        +9.1       0         0       n/a
 signoff-01      192e4c2+    sign-off (PASS)      +58.4     0        +25.7      0         0       7,907
+signoff-02      fa14c96     sign-off (PASS)      +58.4     0        +25.7      0         0       7,907
 ==============  ==========  ===================  ========  =======  =========  ========  ======  ========
 
 Records: ``synth-sad-n.rst``, ``place-01.rst``, ``layout_trial.rst``, ``scan-order-01.rst``,
-``signoff-01.rst``. The commit ``192e4c2+`` is that commit with the make chain
+``signoff-01.rst``, ``signoff-02.rst``. The commit ``192e4c2+`` is that commit with the make chain
 and constraint changes that the record describes.

@@ -54,3 +54,6 @@ plan (about 250 ps for 300 um) holds with a wide margin, so no second stage
 was needed.
 
 What was not checked: the clock tree, routing and the fast corner.
+
+The placed layout is in ``doc/images/place-01.png`` (``flow/picture.tcl`` on
+the placed DEF, cells and macros only, reduced to 800 pixels wide).
