@@ -37,7 +37,7 @@ LOGS := $(CURDIR)/$(FLOW_DIR)/logs/asap7/$(TOP)/base
 PLACED_DEF := $(FLOW_DIR)/$(TOP)_place.def
 PLACED_NETLIST := $(FLOW_DIR)/$(TOP)_place.v
 PLACED_FUNCTIONAL_NETLIST := $(FLOW_DIR)/$(TOP)_place_functional.v
-EQUIV_DIR := $(BUILD)/eqcheck
+EQUIV_DIR := $(BUILD)/equiv
 
 # Scan shift simulation of the placed netlist through every chain
 SCAN_NETLIST ?= $(PLACED_NETLIST)
@@ -66,7 +66,7 @@ comma := ,
 space := $() $()
 EQUIV_LIBS := $(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),"$(lib)"))
 
-.PHONY: all tools synth floorplan place check floorplan-check eqcheck early bench ci signoff \
+.PHONY: all tools synth floorplan place check floorplan-check equiv early bench ci signoff \
 	final-checks scan-shift-final reset-xcheck-final clean FORCE
 
 FORCE:
@@ -160,7 +160,7 @@ floorplan-check: $(PLACED_DEF) $(SYNTH_NETLIST)
 scan-shift: $(SCAN_NETLIST)
 
 # Equivalence of the placed netlist with the RTL
-eqcheck: $(PLACED_FUNCTIONAL_NETLIST) $(SYNTH_NETLIST)
+equiv: $(PLACED_FUNCTIONAL_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(call reference_run,$(EQUIV_DIR)/in/ref.v) > $(EQUIV_DIR)/reference.log 2>&1 || (tail -20 $(EQUIV_DIR)/reference.log; exit 1)
@@ -178,7 +178,7 @@ early: $(PLACED_DEF)
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).bench
 
-ci: tools bench reset-xcheck check floorplan-check scan-shift eqcheck early
+ci: tools bench reset-xcheck check floorplan-check scan-shift equiv early
 
 # Everything from the sources: the layout and its views, the sign-off command, then our own
 # checks on the final layout. Each part runs even when an earlier one fails, and the target
