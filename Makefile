@@ -66,7 +66,7 @@ comma := ,
 space := $() $()
 EQUIV_LIBS := $(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),"$(lib)"))
 
-.PHONY: all tools synth floorplan place check floorplan-check equiv early bench ci signoff \
+.PHONY: all tools synth floorplan place check floorplan-check floorplan-check-faults check-faults equiv early bench ci signoff \
 	final-checks scan-shift-final reset-xcheck-final clean FORCE
 
 FORCE:
@@ -157,6 +157,23 @@ check-%: $(RESULTS)/3_place.odb
 floorplan-check: $(PLACED_DEF) $(SYNTH_NETLIST)
 	python3 flow/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST)
 
+# The checker must reject each of four faulty copies of the placed design
+FLOORPLAN_FAULTS := flip pin keepout chain
+
+floorplan-check-faults: $(PLACED_DEF) $(SYNTH_NETLIST)
+	mkdir -p $(BUILD)/floorplan_faults
+	@for fault in $(FLOORPLAN_FAULTS); do \
+		python3 tests/cases/floorplan_fault.py $$fault $(PLACED_DEF) $(BUILD)/floorplan_faults/$$fault.def || exit 1; \
+		if python3 flow/check_floorplan.py --def $(BUILD)/floorplan_faults/$$fault.def --netlist $(SYNTH_NETLIST) \
+			> $(BUILD)/floorplan_faults/$$fault.log 2>&1; then \
+			echo "floorplan check passed the faulty layout $$fault"; exit 1; \
+		fi; \
+		echo "floorplan check rejected $$fault:"; grep '^FAIL' $(BUILD)/floorplan_faults/$$fault.log; \
+	done
+
+# Our own checks fail on known bad inputs
+check-faults: floorplan-check-faults scan-shift-broken reset-xcheck-broken
+
 scan-shift: $(SCAN_NETLIST)
 
 # Equivalence of the placed netlist with the RTL
@@ -178,7 +195,7 @@ early: $(PLACED_DEF)
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).bench
 
-ci: tools bench reset-xcheck check floorplan-check scan-shift equiv early
+ci: tools bench reset-xcheck check floorplan-check scan-shift equiv early check-faults
 
 # Everything from the sources: the layout and its views, the sign-off command, then our own
 # checks on the final layout. Each part runs even when an earlier one fails, and the target
