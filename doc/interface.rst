@@ -412,6 +412,10 @@ frame_start). Software that was writing a table set when the reset came
 clears COMMIT, finishes the set and sets COMMIT again before the DMA
 restarts.
 
+The counters keep counting across the core reset. An event of the last one
+or two core_clk cycles before A3 can be missed, since the cfg domain may first
+sample the core's counts in the cycle that already shows the reset.
+
 Cfg reset alone
 ---------------
 

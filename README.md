@@ -58,6 +58,14 @@ through the SRAMs rest on their typical-only timing view and are estimates.
   one track of margin at one spot west of `u_win_chroma` (runs/signoff-01.rst).
 - The port-register skew at the slow corner is 17.9 ps against a window of
   47 ps; the core_clk tree has 255 ps of insertion at the slow corner.
+- The four-state reset check's runs from a random start put the whole block
+  in two states, so only its run from an unknown start tests for unknown
+  outputs; the random runs show that any start reaches idle and passes a block.
+- The bench's fill-time check allows 56 cycles for a reference window with
+  its holding stalls; the specification estimates about 53 and the RTL takes
+  53. The margin is our own choice.
+- An event in the last one or two core cycles before a core reset can miss its
+  counter (doc/interface.rst, section Resets).
 - The SRAM macros have a typical timing view only, so their paths, the power
   and the IR drop are estimates.
 
