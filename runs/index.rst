@@ -20,3 +20,8 @@ signoff-02      fa14c96     sign-off (PASS)      +58.4     0        +25.7      0
 Records: ``synth-sad-n.rst``, ``place-01.rst``, ``layout_trial.rst``, ``scan-order-01.rst``,
 ``signoff-01.rst``, ``signoff-02.rst``. The commit ``192e4c2+`` is that commit with the make chain
 and constraint changes that the record describes.
+
+``signoff.csv`` is generated: the sign-off command writes it with
+``signoff run signoff/tnr.toml --record``, and its record check then holds
+later runs to it. The pictures in ``doc/images`` come from ``flow/picture.tcl``
+(``make picture`` for the routed one).
