@@ -84,3 +84,9 @@ load_ff = 6.0
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 64.0
+
+# Outline, fixed at RTL freeze: a die of 234.36 x 117.18 um.
+[[goal]]
+figure = "die_area_um2"
+min = 27462.0
+max = 27462.6
