@@ -28,3 +28,9 @@ equiv_run = $(EQUIV_EXE) --config $(1)
 SIM_EXE := poppy
 
 TOOL_COMMANDS := $(SYNTH_EXE) $(OPENROAD_EXE) $(EQUIV_EXE) $(SIM_EXE)
+
+# Routability of a layout database by the router's trial route, run through the flow's
+# own make target so that it gets the flow's layer settings, and the router's line that
+# names the tightest area
+ROUTABILITY_SCRIPT := tools/routability.tcl
+routability_summary = grep -E 'GRT-9041|ROUTABILITY' $(1)
