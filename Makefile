@@ -66,7 +66,7 @@ comma := ,
 space := $() $()
 EQUIV_LIBS := $(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),"$(lib)"))
 
-.PHONY: all tools synth floorplan place check floorplan-check floorplan-check-faults check-faults equiv early bench ci signoff \
+.PHONY: all tools synth floorplan place check congestion floorplan-check floorplan-check-faults check-faults equiv early bench ci signoff \
 	final-checks scan-shift-final reset-xcheck-final clean FORCE
 
 FORCE:
@@ -175,6 +175,14 @@ floorplan-check-faults: $(PLACED_DEF) $(SYNTH_NETLIST)
 check-faults: floorplan-check-faults scan-shift-broken reset-xcheck-broken
 
 scan-shift: $(SCAN_NETLIST)
+
+# Routability of the tree database, the stage at which layout changes are judged: the
+# tightest area against what detailed routing fills with ease
+congestion: $(RESULTS)/4_cts.odb
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/$(ROUTABILITY_SCRIPT) RUN_LOG_NAME_STEM=routability \
+		TNR_ROUTABILITY_ODB=$(RESULTS)/4_cts.odb TNR_ROUTABILITY_REPORT=$(CURDIR)/$(BUILD)/routability.rpt \
+		> /dev/null
+	@$(call routability_summary,$(LOGS)/routability.log)
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(PLACED_FUNCTIONAL_NETLIST) $(SYNTH_NETLIST)

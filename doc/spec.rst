@@ -483,9 +483,15 @@ The coordinates are the die's. Each stack is 93.6 um high, and the two
 macros of a stack stand 72 nm apart so that their M4 pins keep their spacing.
 That leaves a strip of 21.3 um under each stack for the port registers of the
 outer byte lanes. A band of about 10 um in front of each
-pin edge gets a partial placement blockage, for pin escape and for the hold
-buffers that the macro inputs need (their Liberty gives 50 ps of setup and
-hold at every corner).
+pin edge gets a partial placement blockage at 50%, which leaves room for pin
+escape. The legalizer would take it as a full blockage and pile the cells at
+its edge, so the band is made soft once global placement is done.
+
+The macro inputs need 50 ps of hold (their Liberty gives 50 ps of setup and
+hold at every corner), while every path into or out of a macro has over
+400 ps of setup slack. The macro clock pins are therefore clocked 60 ps ahead
+of the registers' mean arrival, which meets that hold without buffers in
+front of the pin edges (run layout-band-01).
 
 Placement guides (regions in ``flow/guides.tcl``) can keep the reference rows
 near the luma read ports, the current and chroma rows near the east read
@@ -576,7 +582,8 @@ The core_clk tree is driven from the middle of the north edge. Its leaves at
 the south edge, about 800 port registers, must arrive within 30 ps of their
 mean. ASAP7's window is 30 ps or 5% of the period (47 ps), and we build the
 tree for the smaller figure. The clock-pin slew stays within 60 ps at the typical corner. The macro clock
-pins are hung on the register tree after it is built. The cfg_clk tree is
+pins are hung on the register tree after it is built, 60 ps ahead of the
+registers' mean arrival at the slow corner. The cfg_clk tree is
 balanced to core_clk's insertion delay, since paths between the two are
 timed.
 

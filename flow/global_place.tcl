@@ -5,3 +5,12 @@ if { $::env(TNR_SCAN) } {
 }
 
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def
+
+# Bands in front of the macro pin edges
+# The legalizer takes a partial blockage as a full one and would move every cell that
+# global placement put into a band out to its edge, so the bands are made soft now.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if { [$blockage getMaxDensity] < 100.0 && ![$blockage isSoft] } {
+    $blockage setSoft
+  }
+}

@@ -49,10 +49,11 @@ place_stacked $win_even $core_left [expr { $west_middle - $m4_pitch }] R180
 set east_middle [place_stacked $cur [expr { $core_right - $width }] $core_top R0]
 place_stacked $win_chroma [expr { $core_right - $width }] [expr { $east_middle - $m4_pitch }] MX
 
-# Partial blockage in front of each pin edge, for pin escape and the hold buffers
-# that the macro inputs need. The rows stop short of the macro by the row halo
-# and end in an end cap; the band starts behind that cap, since the placement
-# check rejects fixed cells under a blockage.
+# Partial blockage in front of each pin edge, for pin escape. Global placement
+# fills it to half, and flow/global_place.tcl makes it soft before legalization.
+# The rows stop short of the macro by the row halo and end in an end cap; the
+# band starts behind that cap, since the placement check rejects fixed cells
+# under a blockage.
 set keepout $::env(TNR_KEEPOUT)
 set density [expr { 100.0 * $::env(TNR_KEEPOUT_DENSITY) }]
 set cap [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]

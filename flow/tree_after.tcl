@@ -70,15 +70,18 @@ set scene_name [[lindex [sta::scenes] 0] name]
 
 # Macro clock pins
 # Each macro gets a buffer at its clock pin, fed from the ungated tree net, among the
-# nearest, that brings the pin closest to the registers' mean arrival at the slow corner.
-set candidates_per_macro 10
+# nearest, that brings the pin closest to its target at the slow corner. The target is
+# the registers' mean arrival less TNR_MACRO_CLOCK_ADVANCE. The macro inputs need 50 ps
+# of hold, while every path into or out of a macro has over 400 ps of setup slack, so an
+# early macro clock meets that hold without hold buffers in front of the pin edge.
+set candidates_per_macro 40
 set means {}
 foreach entry $::tnr_macro_clock_pins {
   lassign $entry iterm root_name
   if { ![dict exists $means $root_name] } {
     dict set means $root_name [tnr_mean_arrival $root_name $scene_name]
   }
-  set target [dict get $means $root_name]
+  set target [expr { [dict get $means $root_name] - $::env(TNR_MACRO_CLOCK_ADVANCE) }]
   set inst [$iterm getInst]
   set box [$iterm getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
@@ -122,7 +125,7 @@ foreach entry $::tnr_macro_clock_pins {
   $buffer_input disconnect
   $buffer_input connect $net
   utl::info FLW 1004 "$pin_name clocked from [$net getName] ([format %.1f [expr { $distance / 1000.0 }]] um):\
-    arrival [format %.1f $arrival], register mean [format %.1f $target]"
+    arrival [format %.1f $arrival], target [format %.1f $target]"
 }
 estimate_parasitics -placement
 
