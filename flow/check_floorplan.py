@@ -296,7 +296,7 @@ def main():
                 and (0 <= b["box"][0] - x2 <= row_halo + 1 if side == "west" else 0 <= x1 - b["box"][2] <= row_halo + 1)]
         reach = max(((b[2] - x2) if side == "west" else (x1 - b[0]) for b in band), default=0)
         check(reach >= keepout - KEEPOUT_SHORTFALL, f"keep-out {pattern}",
-              f"partial blockage reaching {reach:.2f} um from the pin edge, {keepout} wanted")
+              f"placement blockage reaching {reach:.2f} um from the pin edge, {keepout} wanted")
 
     # Placement guides
     regions = {text.split()[1] for text in statements(sections["REGIONS"])}

@@ -9,8 +9,10 @@ write_def $::env(RESULTS_DIR)/3_3_place_gp.def
 # Bands in front of the macro pin edges
 # The legalizer takes a partial blockage as a full one and would move every cell that
 # global placement put into a band out to its edge, so the bands are made soft now.
+# A DEF blockage is either soft or partial, so the density goes.
 foreach blockage [[ord::get_db_block] getBlockages] {
-  if { [$blockage getMaxDensity] < 100.0 && ![$blockage isSoft] } {
+  if { [$blockage getMaxDensity] > 0.0 && [$blockage getMaxDensity] < 100.0 } {
     $blockage setSoft
+    $blockage setMaxDensity 0.0
   }
 }
