@@ -51,14 +51,17 @@ include tests/reset_xcheck/reset_xcheck.mk
 # the sources. An expensive stage depends on a stamp that holds the hash of its inputs'
 # content and settings, and the stamp is written again only when that hash changes.
 STAMPS := $(BUILD)/stamps
-# Settings given on make's command line count too, but not the thread count or the
-# outputs of our own checks.
-FLOW_SETTINGS = $(filter-out NUM_CORES=%,$(FLOW_ARGS)) \
+# Settings given on make's command line count too, but not the thread count, the
+# outputs of our own checks or where the checkout and the build folder lie.
+FLOW_SETTINGS = $(subst $(CURDIR)/$(BUILD)/,,$(filter-out NUM_CORES=%,$(FLOW_ARGS))) \
 	$(sort $(filter-out THREADS=% BUILD=% SCAN_% RESET_XCHECK_%,$(MAKEOVERRIDES)))
 
 # $(call stamp,NAME,FILES,SETTINGS)
+# Only the files' content counts, not their names, so a build folder copied elsewhere
+# or a checkout at another path keeps its stamps.
 stamp = @mkdir -p $(STAMPS); \
-	hash=$$({ sha256sum $(2); echo '$(3)'; } | sha256sum | cut -c1-64); \
+	hash=$$({ for file in $(2); do sha256sum < $$file; done; echo '$(subst $(CURDIR)/,,$(3))'; } \
+		| sha256sum | cut -c1-64); \
 	if [ "$$hash" != "$$(cat $(STAMPS)/$(1).sha256 2>/dev/null)" ]; then \
 		echo "$(1): inputs changed"; echo "$$hash" > $(STAMPS)/$(1).sha256; fi
 
