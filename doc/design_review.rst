@@ -106,8 +106,9 @@ that cover R7 and R8 are in ``runs/``. Bench runs are named by their plusarg (``
      - medium
      - None. The limit is twice the estimate on purpose, since synthesis
        settings alone move the count by half. The planned size is held by
-       choosing SAD_N after the first synthesis and reporting placed cells
-       against 47,000.
+       choosing SAD_N after the first synthesis. That gave SAD_N = 4 and a
+       planned size corrected to about 42,500 placed cells, against which
+       the placed count is reported.
      - First synthesis, cells for each SAD_N, in runs/synth-sad-n.rst.
    * - R8
      - Port registers at the far end of the south edge are about 300 um from

@@ -508,8 +508,8 @@ Edge        Ports                           Pins  Pitch and layers
 ==========  ==============================  ====  ============================
 south       ``ref_*``, ``cur_*``,           809   0.24 um, alternating M5 and
             ``out_*``                             M3
-north       ``axi_*``, clocks, resets,      144   between the macro stacks, M3
-            ``scan_*``                            and M5
+north       ``axi_*``, clocks, resets,      144   0.576 um between the macro
+            ``scan_*``                            stacks, M5
 east, west  none                            0
 ==========  ==============================  ====  ============================
 
@@ -604,8 +604,13 @@ Vt                                                         LVT, SLVT on at
 ``SAD_N`` sets the patch edge, from 2 to 4, and moves the size most, through
 the row registers, the select network and the SAD trees. It does not change
 the throughput. The first synthesis is run for each value, and ``SAD_N`` is
-then set to the value whose placed cell count comes nearest 47,000. The
-count is reported against 47,000 in the run table.
+then set to the value whose placed cell count comes nearest 47,000.
+
+The first synthesis gave 26,699, 29,524 and 33,341 cells for ``SAD_N`` of 2,
+3 and 4 (run synth-sad-n), all below the estimate, so ``SAD_N`` is 4. The
+planned size is corrected to the measured one, about 42,500 placed cells,
+and the estimate of 47,000 above is its origin. No logic is added to reach
+the estimate. Placed cells are reported against 42,500 in the run table.
 
 Verification
 ============
