@@ -19,10 +19,21 @@ puts "read $::env(TNR_MEASURE_DEF), $::env(TNR_MEASURE_SPEF) and $::env(TNR_MEAS
 
 # Register clock pins
 # Macros and clock gates are not sinks of the tree, as in the port budgets of the SDC.
+# The macros are clocked early on purpose, so their clock pins are listed apart.
 set latencies {}
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macros [$inst getName]
+  }
+}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [get_cells -of_objects $pin]
-  if { [get_property $inst is_macro] } {
+  if { [get_full_name $inst] in $macros } {
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    foreach {all clock early late} [regexp -all -inline {\((\S+) \^\) r ([-\d.]+):([-\d.]+)} $text] {
+      puts [format "macro clock pin %s: %.1f ps" [get_full_name $pin] [expr { ($early + $late) / 2.0 }]]
+    }
     continue
   }
   set gate 0
@@ -93,6 +104,9 @@ dict for {clock pins} $latencies {
   puts [format "%s clock %s: %d registers, insertion mean %.1f min %.1f max %.1f ps" \
     [verdict $skew $::env(TNR_MAX_SKEW)] $clock [llength $values] $mean $low $high]
   puts [format "  skew %.1f ps (limit %.1f)" $skew $::env(TNR_MAX_SKEW)]
+  set order [lsort -real -stride 2 -index 1 $pins]
+  puts [format "  earliest %s at %.1f ps, latest %s at %.1f ps" [lindex $order 0] [lindex $order 1] \
+    [lindex $order end-1] [lindex $order end]]
 
   set period [get_property [get_clocks $clock] period]
   set window [expr { max($::env(TNR_PORT_WINDOW_SHARE) * $period, $::env(TNR_PORT_WINDOW_LEAST)) }]
