@@ -37,7 +37,8 @@ $(STAMPS)/finish.sha256: $(STAMPS)/eco.sha256 FORCE
 	$(call stamp,finish,$(STAMPS)/eco.sha256 $(LAYOUT_INPUTS) flow/layer_rc.tcl,$(FLOW_SETTINGS))
 
 $(STAMPS)/views.sha256: $(STAMPS)/finish.sha256 FORCE
-	$(call stamp,views,$(STAMPS)/finish.sha256 $(LAYOUT_INPUTS) flow/write_views.tcl,$(FLOW_SETTINGS))
+	$(call stamp,views,$(STAMPS)/finish.sha256 $(LAYOUT_INPUTS) $(SHIFT_SDC) flow/write_views.tcl \
+		flow/scan_order.tcl,$(FLOW_SETTINGS))
 
 cts: $(RESULTS)/4_cts.odb
 
@@ -70,21 +71,71 @@ finish: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds $(FINAL_DEF) &: $(RESULTS)/5_2_eco.done $(STAMPS)/finish.sha256
 	$(MAKE) --no-print-directory $(FLOW_ARGS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
-# Hand-off views, each timing view written with one corner loaded
+# Hand-off views, each written with one corner loaded: SPEF, Liberty and the LEF first,
+# then the SDC of each mode from that corner's parasitics, and the scan order
+VIEW_MODES := func shift
+VIEW_OUTLINE := 234.36 117.18
+VIEW_FILES = tnr.gds tnr.lef tnr.v tnr_scan_order.txt $(foreach corner,$(VIEW_CORNERS),tnr_$(corner).lib \
+	tnr_$(corner).spef $(foreach mode,$(VIEW_MODES),tnr_$(mode)_$(corner).sdc))
+
 views: $(VIEWS)/tnr.gds
 
-$(VIEWS)/tnr.v $(VIEWS)/tnr.sdc: $(VIEWS)/tnr.gds
+$(VIEWS)/tnr.v: $(VIEWS)/tnr.gds
 
 $(VIEWS)/tnr.gds: $(RESULTS)/6_final.gds $(STAMPS)/views.sha256
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
-		$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			CORNERS=$$corner TNR_VIEWS_DIR=$(CURDIR)/$(VIEWS) TNR_VIEW_CORNERS="$(VIEW_CORNERS)" || exit 1; \
+		for part in model $(VIEW_MODES); do \
+			$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$${corner}_$$part \
+				CORNERS=$$corner TNR_VIEW_PART=$$part TNR_VIEWS_DIR=$(CURDIR)/$(VIEWS) \
+				TNR_VIEW_CORNERS="$(VIEW_CORNERS)" || exit 1; \
+		done; \
 	done
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/scan_order.tcl RUN_LOG_NAME_STEM=views_scan_order \
+		CORNERS=$(firstword $(VIEW_CORNERS)) TNR_SCAN_ORDER=$(CURDIR)/$(VIEWS)/tnr_scan_order.txt
 	cp $(RESULTS)/6_final.v $(VIEWS)/tnr.v
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/tnr.sdc
 	cp $(RESULTS)/6_final.gds $(VIEWS)/tnr.gds
+	@cd $(VIEWS) && ls $(VIEW_FILES) > /dev/null
+	@if grep -a -l -E '/(work|var|opt|tmp|home|root)/|build/' $(addprefix $(VIEWS)/,$(VIEW_FILES)); then \
+		echo "these views name a path of this machine"; rm $(VIEWS)/tnr.gds; exit 1; fi
+
+# Read-back of every view with the open tools: figures for the integration notes
+READBACK := $(BUILD)/views_readback
+READBACK_PARTS := lef gds $(foreach corner,$(VIEW_CORNERS),liberty_$(corner) \
+	$(foreach mode,$(VIEW_MODES),timing_$(mode)_$(corner)))
+readback_run = TNR_VIEWS_DIR=$(VIEWS) TNR_READBACK_WRAPPER=$(READBACK)/soc.v TNR_OUTLINE="$(VIEW_OUTLINE)" \
+	TNR_READBACK_OUT=$(READBACK)/$(1).txt $(2) flow/read_views.tcl > $(READBACK)/$(1).log 2>&1 \
+	|| { tail -5 $(READBACK)/$(1).log; exit 1; }
+
+.PHONY: views-readback
+
+views-readback: $(VIEWS)/readback.txt
+
+$(VIEWS)/readback.txt: $(VIEWS)/tnr.gds flow/read_views.tcl flow/read_views.py
+	rm -rf $(READBACK)
+	mkdir -p $(READBACK)
+	$(MAKE) --no-print-directory -j $(THREADS) $(foreach part,$(READBACK_PARTS),$(READBACK)/$(part).txt)
+	cat $(foreach part,$(READBACK_PARTS),$(READBACK)/$(part).txt) > $@
+	cat $@
+
+$(READBACK)/lef.txt:
+	$(call readback_run,lef,TNR_READBACK_PART=lef TNR_READBACK_LEFS="$(CELL_LEFS)" openroad -exit -no_splash -threads 1)
+
+$(READBACK)/gds.txt:
+	python3 flow/read_views.py $(VIEWS)/tnr.gds --outline $(VIEW_OUTLINE) --out $@
+
+# The Liberty is read beside the corner's buffers only, which drive the ports.
+$(READBACK)/liberty_%.txt: $(READBACK)/lef.txt
+	$(call readback_run,liberty_$*,TNR_READBACK_PART=liberty TNR_READBACK_CORNER=$* \
+		TNR_READBACK_LIBS="$(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_$(call corner_kind,$*)_nldm_220122.lib.gz" \
+		sta -exit -no_splash -threads 1)
+
+$(READBACK)/timing_%.txt:
+	$(call readback_run,timing_$*,TNR_READBACK_PART=timing TNR_READBACK_MODE=$(word 1,$(subst _, ,$*)) \
+		TNR_READBACK_CORNER=$(word 2,$(subst _, ,$*)) \
+		TNR_READBACK_LIBS="$(call corner_libs,$(call corner_kind,$(word 2,$(subst _, ,$*))))" \
+		sta -exit -no_splash -threads 1)
 
 # Measurements beside sign-off
 # measure_clocks DEF, mode, corner, log: the clock measurement of one mode and corner
