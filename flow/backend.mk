@@ -23,4 +23,4 @@ export PRE_GLOBAL_ROUTE_TCL   = $(BACKEND_DIR)/route_global.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(BACKEND_DIR)/route_global_after.tcl
 
 # ECO on the routed database (flow/eco.tcl, run by the top Makefile between routing and fill)
-export TNR_ECO_HOLD_MARGIN ?= 5
+export TNR_ECO_HOLD_MARGIN ?= 10
