@@ -139,6 +139,49 @@ $(RESULTS)/3_place.odb: $(RESULTS)/1_2_yosys.v
 # Tree, routing, ECO, fill, hand-off views and the layout measurements
 include flow/layout.mk
 
+# Worst paths on record: setup at the slow corner, hold at the fast one, one corner a session.
+# They are read with the last sign-off run's parasitics, with which the slacks equal
+# sign-off's; the hand-off views' own extraction reads setup about 7 ps lower.
+PATHS_DIR = $(BUILD)/paths
+SIGNOFF_REPORT = build/signoff/$(TOP)/report.json
+paths_spef = build/signoff/$(TOP)/parasitics/$(call corner_kind,$(1)).spef
+paths_check = $(if $(filter slow,$(1)),setup,hold)
+paths_figure = $(if $(filter slow,$(1)),setup_slack_func_SS_ns,hold_slack_func_FF_ns)
+
+.PHONY: paths paths-slow paths-fast ir-compare ir-compare-SS ir-compare-TT
+
+paths: paths-slow paths-fast
+
+paths-slow paths-fast: paths-%: $(VIEWS)/tnr.gds
+	@test -f $(call paths_spef,$*) || { echo "no sign-off parasitics, run make signoff first"; exit 1; }
+	mkdir -p $(PATHS_DIR)
+	PATHS_LEFS="$(CELL_LEFS)" PATHS_LAYOUT=$(FINAL_DEF) PATHS_LIBS="$(call corner_libs,$(call corner_kind,$*))" \
+		PATHS_SPEF=$(call paths_spef,$*) PATHS_SDC=$(FUNC_SDC) PATHS_CHECK=$(call paths_check,$*) PATHS_COUNT=5 \
+		PATHS_REPORT=$(PATHS_DIR)/$*.rpt openroad -exit -no_splash -threads $(THREADS) flow/report_paths.tcl \
+		> $(PATHS_DIR)/$*.log 2>&1 || { tail -5 $(PATHS_DIR)/$*.log; exit 1; }
+	python3 flow/summarize_paths.py $(PATHS_DIR)/$*.rpt --label "$(call paths_check,$*), func, $*" --def $(FINAL_DEF) \
+		$(if $(wildcard $(SIGNOFF_REPORT)),--signoff $(SIGNOFF_REPORT) --figure $(call paths_figure,$*))
+
+# Static drop under the flow's settings and sign-off's, one factor at a time, at SS and TT.
+# The workload's activity comes from the last sign-off run.
+IR_COMPARE_DIR = $(BUILD)/ir_compare
+IR_ACTIVITY = build/signoff/$(TOP)/activity/activity.tcl
+IR_SUPPLY_SS = 0.63
+IR_SUPPLY_TT = 0.70
+
+ir-compare: ir-compare-SS ir-compare-TT
+
+ir-compare-SS ir-compare-TT: ir-compare-%: $(VIEWS)/tnr.gds
+	@test -f $(IR_ACTIVITY) || { echo "no workload activity, run make signoff first: $(IR_ACTIVITY)"; exit 1; }
+	mkdir -p $(IR_COMPARE_DIR)
+	IR_LEFS="$(CELL_LEFS)" IR_LAYOUT=$(FINAL_DEF) IR_CORNER=$* IR_LIBS="$(call corner_libs,$*)" \
+		IR_SUPPLY=$(IR_SUPPLY_$*) IR_SDC=$(FUNC_SDC) IR_SPEF=$(RESULTS)/6_final.spef \
+		IR_RC_SCRIPTS="$(PLATFORM_DIR)/setRC.tcl flow/layer_rc.tcl" IR_TOP_SHEET=0.401 IR_MACRO_MW=2.5 \
+		IR_ACTIVITY=$(IR_ACTIVITY) IR_OUT=$(IR_COMPARE_DIR)/$* \
+		openroad -exit -no_splash -threads 2 flow/ir_compare.tcl > $(IR_COMPARE_DIR)/$*.log 2>&1 \
+		|| { tail -5 $(IR_COMPARE_DIR)/$*.log; exit 1; }
+	sed -n '/^Static drop/,$$p' $(IR_COMPARE_DIR)/$*.log
+
 # Placed design as DEF and Verilog, for sign-off's early run and the equivalence check
 $(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_FUNCTIONAL_NETLIST) &: $(RESULTS)/3_place.odb flow/write_place_views.tcl
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_place_views.tcl RUN_LOG_NAME_STEM=write_place_views \
