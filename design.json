@@ -57,15 +57,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=vectors",
+      "+test=vectors,history",
       "+test=backpressure",
       "+test=commit",
       "+test=framing",
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_both",
+      "+test=reset_cross",
       "+test=registers",
-      "+test=history",
       "+test=release",
       "+test=random +seed=7"
     ]

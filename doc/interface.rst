@@ -405,37 +405,51 @@ cleared, and its working tables return to the reset values (curve 16, alpha
 the next beat of each stream after the reset is beat 0 of a block.
 
 The cfg domain keeps its registers and counters and answers every access
-during the reset. It sets STATUS.CORE_RESET and CTRL.COMMIT in every cfg_clk
-cycle in which it sees the core in reset, so the first block after the reset
+during the reset. It sees the core in reset at each rising edge of cfg_clk
+after the core's A3, up to and including its R3, and sets STATUS.CORE_RESET
+and CTRL.COMMIT in every cfg_clk cycle in which it sees the core in reset. A
+reset of minimum length is always seen, so the first block after the reset
 takes the programmed set (with FRAME_SYNC = 1, the first block that carries
-frame_start). Software that was writing a table set when the reset came
-clears COMMIT, finishes the set and sets COMMIT again before the DMA
-restarts.
+frame_start). A take in the cycles just before the reset is lost with its
+block. COMMIT is set again whether or not the cfg domain had already cleared
+it for that take, so the first block after the reset takes the same staged
+set. Software that was writing a table set when the reset came clears COMMIT,
+finishes the set and sets COMMIT again before the DMA restarts.
 
-The counters keep counting across the core reset. An event of the last one
-or two core_clk cycles before A3 can be missed, since the cfg domain may first
-sample the core's counts in the cycle that already shows the reset.
+The counters keep counting across the core reset. The cfg domain takes an
+event over at the first rising edge of cfg_clk after the core_clk edge of the
+event, and the event is lost if the cfg domain sees the core in reset there.
+So an event at A3 is lost, an event at the edge before A3 counts only when A3
+is a rising edge of cfg_clk, and every earlier event counts. For example, an
+output block whose last beat is taken at A1 always counts in CNT_BLOCKS, and
+one whose last beat is taken at A2 counts only when A3 falls on a rising edge
+of cfg_clk.
 
 Cfg reset alone
 ---------------
 
-Every register returns to its reset value, so the staged tables are the
-defaults, COMMIT and FRAME_SYNC are 0 and the counters are 0. An AXI
+Every register returns to its reset value at A4, so the staged tables are
+the defaults, COMMIT and FRAME_SYNC are 0 and the counters are 0. An AXI
 response that was waiting is lost, and the master must be reset with the
 block or drop its outstanding accesses. The core keeps running on the
-tables it took last. Events during the cfg reset and up to the edge after
-R3 (R4) are not counted, and the counters restart from 0 with the events
-from R4 on.
+tables it took last. A block whose first quad is issued at A4 of cfg_clk or
+earlier takes a pending commit's whole set, and a later block keeps the set
+in use. A take that the cfg domain has not yet acknowledged at A4 is never
+acknowledged, and it does not clear a commit written after the reset. Events
+before R4 of cfg_clk are not counted, including those that a counter had
+already taken before A4, and the counters restart from 0 with the events at
+R4 and later.
 
 Both resets
 -----------
 
 Each reset must meet its own minimum length. Both domains come out as after
 their own resets, and every register reads its reset value, with one
-exception. If the core is still in reset in a cfg_clk cycle after the cfg
-domain has left its reset, STATUS.CORE_RESET and CTRL.COMMIT read 1. When
-both pins are released together, the core leaves reset first and both read 0.
-Either way the first block uses the reset tables.
+exception. If the cfg domain sees the core in reset at its own R4 or later,
+which happens when the core's R3 is no earlier than R4 of cfg_clk,
+STATUS.CORE_RESET and CTRL.COMMIT read 1. When both pins are released
+together, the core's R3 comes first and both read 0. Either way the first
+block uses the reset tables.
 
 First access after a reset
 --------------------------

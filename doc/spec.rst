@@ -636,6 +636,10 @@ Run               What it drives
                   an access in the first cycle after it
 ``reset_cfg``     cfg reset alone, likewise
 ``reset_both``    both resets together, likewise
+``reset_cross``   core, cfg and both resets at their minimum length, stepped
+                  one core_clk cycle at a time across the commit and its
+                  acknowledge, an event reaching its counter, and the
+                  core-in-reset status (290 cases)
 ``registers``     register map, access types, strobes and responses
 ``history``       history_reset on random blocks
 ``release``       output stalled in the seventh quad row while the DMA keeps
@@ -643,4 +647,7 @@ Run               What it drives
 ``random``        random traffic, vectors, tables and backpressure from a seed
 ================  ============================================================
 
-The cases behind each run are listed in *Design review*.
+The sign-off command takes at most twelve runs, so ``vectors`` and
+``history`` share one entry (``+test=vectors,history``), in which the bench
+runs them in turn and lets the block go idle between them. The cases behind
+each run are listed in *Design review*.

@@ -485,4 +485,39 @@ package tnr_model_pkg;
     return taken ? staged : working;
   endfunction
 
+  // Reset outcomes at the clock crossings
+  // Arguments are core_clk edge numbers. cfg_clk rises on the core_clk edges whose number has the
+  // parity cfg_parity. A3, R3 and R4 are the reset edges of *Daffodil-TNR interface*, section Resets.
+
+  // First rising edge of cfg_clk after a core_clk edge
+  function automatic longint next_cfg_edge(longint core_edge, int cfg_parity);
+    longint next;
+    next = core_edge + 1;
+    if (int'(next % 2) != cfg_parity) begin
+      next++;
+    end
+    return next;
+  endfunction
+
+  // A core event is lost when the core's A3 comes before the cfg edge that would count it
+  function automatic bit core_reset_keeps_event(longint event_edge, longint core_a3, int cfg_parity);
+    return event_edge > core_a3 || next_cfg_edge(event_edge, cfg_parity) <= core_a3;
+  endfunction
+
+  // A cfg reset counts only the events from its R4 on
+  function automatic bit cfg_reset_keeps_event(longint event_edge, longint cfg_r4);
+    return event_edge >= cfg_r4;
+  endfunction
+
+  // A cfg reset withdraws a pending commit at its A4, so a take at that edge still happens
+  function automatic bit cfg_reset_keeps_take(longint take_edge, longint cfg_a4);
+    return take_edge <= cfg_a4;
+  endfunction
+
+  // After a cfg reset, STATUS.CORE_RESET and CTRL.COMMIT are set again only by a core reset that
+  // the cfg domain still sees at its R4 or later
+  function automatic bit core_reset_seen_after(longint core_r3, longint cfg_r4);
+    return core_r3 >= cfg_r4;
+  endfunction
+
 endpackage

@@ -196,6 +196,36 @@ module tnr_tb;
     end
   end
 
+  // Edges of the core events and of the reset steps since the crossing logs were cleared, numbered
+  // by core_cycle as the processes of each edge see it
+  bit log_events = 1'b0;
+  longint block_edges[$];
+  longint stall_edges[$];
+  longint core_a3_edges[$];
+  longint core_r3_edges[$];
+  longint cfg_a4_edge = -1;
+  longint cfg_r4_edge = -1;
+  int cfg_parity = 0;
+
+  always @(posedge core_clk) begin
+    if (log_events && core_sync[1] && !core_sync[2]) begin
+      core_a3_edges.push_back(core_cycle);
+    end
+    if (log_events && !core_sync[1] && core_sync[2]) begin
+      core_r3_edges.push_back(core_cycle);
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    cfg_parity = int'(core_cycle % 2);
+    if (log_events && cfg_sync[1] && !cfg_sync[2]) begin
+      cfg_a4_edge = core_cycle + 2;
+    end
+    if (log_events && !cfg_sync[1] && cfg_sync[2]) begin
+      cfg_r4_edge = core_cycle + 2;
+    end
+  end
+
   // Expected events since the counters were last cleared
   int count_blocks = 0;
   int count_ref_errors = 0;
@@ -419,6 +449,7 @@ module tnr_tb;
   int ready_low_left = 0;
   bit ready_armed = 1'b0;
   bit core_reset_seen = 1'b0;
+  longint last_beat_edge = 0;
 
   function automatic int sweep_delay(int block);
     return block % 16;
@@ -489,6 +520,9 @@ module tnr_tb;
     held_last = out_last_sampled;
     if (monitors_on && out_valid_sampled === 1'b1 && out_ready === 1'b0) begin
       count_stalls++;
+      if (log_events) begin
+        stall_edges.push_back(core_cycle);
+      end
     end
 
     if (monitors_on && out_valid_sampled === 1'b1 && out_ready === 1'b1) begin
@@ -503,6 +537,9 @@ module tnr_tb;
         out_index = 0;
         out_blocks_seen++;
         count_blocks++;
+        if (log_events) begin
+          block_edges.push_back(core_cycle);
+        end
         done_cycles.push_back(core_cycle);
       end else begin
         out_index++;
@@ -536,6 +573,8 @@ module tnr_tb;
       out_ready <= #(drive_delay) 1'b1;
     end else if (ready_mode == 3) begin
       out_ready <= #(drive_delay) ($urandom_range(99) >= ready_low_percent);
+    end else if (ready_mode == 4) begin
+      out_ready <= #(drive_delay) (out_index != 11 || core_cycle + 1 >= last_beat_edge);
     end else begin
       if (out_valid_sampled === 1'b1 && out_index == ((ready_mode == 1) ? 6 : hold_word) &&
           trigger_block != out_blocks_seen) begin
@@ -1788,8 +1827,411 @@ module tnr_tb;
                 int'($urandom_range(1, 15)));
   endtask
 
+  // Reset crossing sweeps
+  // Each case asserts a minimum-length reset with its pin falling 0.3 of a period after a chosen
+  // core_clk edge, and the sweeps step that edge one cycle at a time across a crossing.
+  localparam int KIND_CORE = 0;
+  localparam int KIND_CFG = 1;
+  localparam int KIND_BOTH = 2;
+
+  // The block's first quad, where the core takes a pending commit, follows its first ref beat by
+  // this many cycles when both streams start from idle at full rate. It only places the commit
+  // sweep, whose cfg cases must then show both outcomes.
+  localparam int TAKE_AFTER_FIRST_REF = 59;
+
+  string kind_names[3] = '{"core", "cfg", "both"};
+  string case_outcomes = "";
+  int crossing_cases = 0;
+  int blocks_counted = 0;
+  int stalls_counted = 0;
+
+  // Pins low in the cycles after edges start to start + 3 for each core pulse, and start to
+  // start + 7 for the cfg pulse (none when cfg_start is negative)
+  task automatic drive_reset_pins(input longint core_starts[$], input longint cfg_start);
+    longint first;
+    longint last;
+    bit core_low;
+    bit cfg_low;
+    first = (cfg_start >= 0) ? cfg_start : core_starts[0];
+    last = (cfg_start >= 0) ? cfg_start + 8 : 0;
+    foreach (core_starts[i]) begin
+      if (core_starts[i] < first) begin
+        first = core_starts[i];
+      end
+      if (core_starts[i] + 4 > last) begin
+        last = core_starts[i] + 4;
+      end
+    end
+    /* verilator unroll_disable */
+    for (longint edge_number = first; edge_number <= last; edge_number++) begin
+      wait_edge(edge_number);
+      #(0.3 * period_ns);
+      core_low = 1'b0;
+      foreach (core_starts[i]) begin
+        if (edge_number >= core_starts[i] && edge_number < core_starts[i] + 4) begin
+          core_low = 1'b1;
+        end
+      end
+      cfg_low = cfg_start >= 0 && edge_number >= cfg_start && edge_number < cfg_start + 8;
+      if (cfg_low && cfg_rst_n) begin
+        cfg_was_reset();
+      end
+      if (!core_low && !core_rst_n) begin
+        dma_restart = 1'b1;
+      end
+      core_rst_n = !core_low;
+      cfg_rst_n = !cfg_low;
+    end
+  endtask
+
+  task automatic wait_edge(input longint edge_number);
+    do begin
+      @(posedge core_clk);
+    end while (core_cycle < edge_number);
+  endtask
+
+  task automatic start_crossing_case();
+    write_okay(ADDR_STATUS, 32'h1F, 4'h1);
+    block_edges.delete();
+    stall_edges.delete();
+    core_a3_edges.delete();
+    core_r3_edges.delete();
+    cfg_a4_edge = -1;
+    cfg_r4_edge = -1;
+    log_events = 1'b1;
+    crossing_cases++;
+  endtask
+
+  // Counter value that the crossing rules give for the case's events, on top of the value before
+  // the case
+  function automatic int crossing_count(longint edges[$], input int start_value);
+    int count;
+    bit kept;
+    count = (cfg_r4_edge < 0) ? start_value : 0;
+    foreach (edges[i]) begin
+      kept = cfg_r4_edge < 0 || cfg_reset_keeps_event(edges[i], cfg_r4_edge);
+      foreach (core_a3_edges[j]) begin
+        kept &= core_reset_keeps_event(edges[i], core_a3_edges[j], cfg_parity);
+      end
+      count += int'(kept);
+    end
+    return count;
+  endfunction
+
+  // STATUS.CORE_RESET and CTRL.COMMIT after the case's resets
+  function automatic bit crossing_core_seen();
+    if (core_r3_edges.size() == 0) begin
+      return 1'b0;
+    end
+    if (cfg_r4_edge < 0) begin
+      return 1'b1;
+    end
+    return core_reset_seen_after(core_r3_edges[core_r3_edges.size() - 1], cfg_r4_edge);
+  endfunction
+
+  // Set of the next block: the core keeps its set unless a core reset put it back to the reset
+  // values and COMMIT, set again by that reset, takes the staged set
+  function automatic tables_t crossing_next_set();
+    if (core_r3_edges.size() == 0) begin
+      return table_sets[set_low];
+    end
+    return crossing_core_seen() ? staged : reset_tables();
+  endfunction
+
+  task automatic check_crossing_registers(input string where, input bit seen);
+    read_expect(ADDR_CTRL, {31'd0, seen}, {where, " CTRL"});
+    read_expect(ADDR_STATUS, {28'd0, seen, 3'd0}, {where, " STATUS"});
+  endtask
+
+  // A miss is reported once, and the next case counts on from the value read
+  task automatic read_counter(input logic [11:0] address, inout int expected, input string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== RESP_OKAY || data !== expected) begin
+      fail($sformatf("%s: read %03h gave %08h resp %0d, expected %08h", what, address, data, response, expected));
+    end
+    expected = int'(data);
+  endtask
+
+  task automatic check_crossing_counters(input string where);
+    blocks_counted = crossing_count(block_edges, blocks_counted);
+    stalls_counted = crossing_count(stall_edges, stalls_counted);
+    read_counter(ADDR_CNT_BLOCKS, blocks_counted, {where, " CNT_BLOCKS"});
+    read_counter(ADDR_CNT_OUT_STALL, stalls_counted, {where, " CNT_OUT_STALL"});
+  endtask
+
+  // The next block runs on the given set
+  task automatic queue_on_set(input tables_t tables);
+    table_sets.push_back(tables);
+    set_low = table_sets.size() - 1;
+    queue_random(random_component(), random_component(), int'($urandom_range(3)), 1'b0, 1'b0);
+    required_set[next_block - 1] = set_low;
+  endtask
+
+  // Wait for a core_clk edge whose cfg phase is phase (0: cfg_clk rises there), then for the
+  // middle of that cycle
+  task automatic align_phase(input int phase);
+    @(posedge core_clk);
+    if (int'(core_cycle % 2) != (cfg_parity + phase) % 2) begin
+      @(posedge core_clk);
+    end
+    #(0.3 * period_ns);
+  endtask
+
+  // Transfer 1: the core takes a committed set and the cfg domain clears COMMIT. Returns the cfg
+  // A4 relative to the first ref beat and whether the block ran on the new set.
+  task automatic cross_commit(input int kind, input int offset, input int phase, output longint a4_from_anchor,
+                              output bit took_new);
+    int new_set;
+    longint anchor;
+    longint start;
+    longint core_starts[$];
+    bit seen;
+    string where;
+    where = $sformatf("commit %s phase %0d offset %0d", kind_names[kind], phase, offset);
+    start_crossing_case();
+    program_tables(random_tables(), 1'b1);
+    new_set = table_sets.size() - 1;
+    read_expect(ADDR_CTRL, 32'h1, {where, " COMMIT before the block"});
+    align_phase(phase);
+    queue_random(3, -2, 3, 1'b0, 1'b0);
+    do begin
+      @(posedge core_clk);
+    end while (!(ref_valid === 1'b1 && ref_ready_sampled === 1'b1));
+    anchor = core_cycle;
+    start = anchor + TAKE_AFTER_FIRST_REF + offset;
+    if (kind != KIND_CFG) begin
+      core_starts.push_back(start);
+    end
+    drive_reset_pins(core_starts, (kind != KIND_CORE) ? start : -1);
+    wait_ports_free();
+    seen = crossing_core_seen();
+    check_crossing_registers(where, seen);
+    a4_from_anchor = cfg_a4_edge - anchor;
+    took_new = 1'b0;
+    if (kind == KIND_CFG) begin
+      drain();
+      took_new = (set_low == new_set);
+      case_outcomes = {case_outcomes, took_new ? "N" : "O"};
+    end else begin
+      case_outcomes = {case_outcomes, seen ? "S" : "R"};
+    end
+    queue_on_set(crossing_next_set());
+    drain();
+    check_crossing_counters(where);
+    wait_commit_taken();
+  endtask
+
+  // Transfer 2: the last beat of an output block, taken at edge T after a stall, steps CNT_BLOCKS,
+  // and each stalled cycle steps CNT_OUT_STALL
+  task automatic cross_event(input int kind, input int offset, input int phase);
+    longint stall_start;
+    longint start;
+    longint core_starts[$];
+    int blocks_before;
+    string where;
+    where = $sformatf("event %s phase %0d offset %0d", kind_names[kind], phase, offset);
+    start_crossing_case();
+    blocks_before = out_blocks_seen;
+    last_beat_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    ready_mode = 4;
+    queue_random(random_component(), random_component(), int'($urandom_range(3)), 1'b0, 1'b0);
+    do begin
+      @(posedge core_clk);
+    end while (!(out_valid_sampled === 1'b1 && out_last_sampled === 1'b1 && out_ready === 1'b0));
+    stall_start = core_cycle;
+    last_beat_edge = stall_start + 20;
+    if (int'(last_beat_edge % 2) != (cfg_parity + phase) % 2) begin
+      last_beat_edge++;
+    end
+    start = last_beat_edge + offset;
+    if (kind != KIND_CFG) begin
+      core_starts.push_back(start);
+    end
+    drive_reset_pins(core_starts, (kind != KIND_CORE) ? start : -1);
+    wait_ports_free();
+    if (core_cycle <= last_beat_edge) begin
+      wait_edge(last_beat_edge + 1);
+    end
+    ready_mode = 0;
+    check_crossing_registers(where, crossing_core_seen());
+    if (out_blocks_seen == blocks_before) begin
+      case_outcomes = {case_outcomes, "-"};
+    end else if (crossing_count(block_edges, 0) == 1) begin
+      case_outcomes = {case_outcomes, "c"};
+    end else if (cfg_r4_edge >= 0) begin
+      case_outcomes = {case_outcomes, "x"};
+    end else begin
+      case_outcomes = {case_outcomes, "l"};
+    end
+    queue_on_set(crossing_next_set());
+    drain();
+    check_crossing_counters(where);
+    wait_commit_taken();
+  endtask
+
+  // Transfer 3: a core reset sets STATUS.CORE_RESET and CTRL.COMMIT. A first core pulse has its A3
+  // at edge P, and the stepped resets start at P + offset.
+  task automatic cross_status(input int kind, input int offset, input int phase);
+    longint first_pulse;
+    longint start;
+    longint core_starts[$];
+    bit seen;
+    string where;
+    where = $sformatf("status %s phase %0d offset %0d", kind_names[kind], phase, offset);
+    table_reg_write(ADDR_CURVE0, $urandom, 4'hF);
+    table_reg_write(ADDR_ALPHA0, $urandom & 32'h7F7F7F7F, 4'hF);
+    table_reg_write(ADDR_GAIN, $urandom, 4'h3);
+    start_crossing_case();
+    first_pulse = core_cycle + 16;
+    if (int'((first_pulse + 3) % 2) != (cfg_parity + phase) % 2) begin
+      first_pulse++;
+    end
+    core_starts.push_back(first_pulse);
+    start = first_pulse + 3 + offset;
+    if (kind != KIND_CFG) begin
+      core_starts.push_back(start);
+    end
+    drive_reset_pins(core_starts, (kind != KIND_CORE) ? start : -1);
+    wait_ports_free();
+    seen = crossing_core_seen();
+    check_crossing_registers(where, seen);
+    case_outcomes = {case_outcomes, seen ? "1" : "0"};
+    queue_on_set(crossing_next_set());
+    drain();
+    check_crossing_counters(where);
+    wait_commit_taken();
+  endtask
+
+  task automatic run_reset_cross();
+    int low;
+    int high;
+    longint a4_from_anchor[$];
+    bit took_new[$];
+    longint a4;
+    bit new_set;
+    int take_low;
+    int take_high;
+    int consistent;
+    bit seen_old;
+    bit seen_new;
+    program_tables(random_tables(), 1'b1);
+    queue_any();
+    drain();
+    wait_commit_taken();
+    clear_counters();
+
+    // commit take and acknowledge
+    /* verilator unroll_disable */
+    for (int phase = 0; phase < 2; phase++) begin
+      /* verilator unroll_disable */
+      for (int kind = 0; kind < 3; kind++) begin
+        case_outcomes = "";
+        a4_from_anchor.delete();
+        took_new.delete();
+        /* verilator unroll_disable */
+        for (int offset = -10; offset <= 3; offset++) begin
+          cross_commit(kind, offset, phase, a4, new_set);
+          a4_from_anchor.push_back(a4);
+          took_new.push_back(new_set);
+        end
+        $display("commit %-4s phase %0d offsets -10..3: %s", kind_names[kind], phase, case_outcomes);
+        if (kind == KIND_CFG) begin
+          // one take edge must explain every case, and the sweep must see both outcomes
+          seen_old = 1'b0;
+          seen_new = 1'b0;
+          foreach (took_new[i]) begin
+            seen_old |= !took_new[i];
+            seen_new |= took_new[i];
+          end
+          if (!(seen_old && seen_new)) begin
+            fail($sformatf("commit sweep phase %0d did not cross the take: %s", phase, case_outcomes));
+          end
+          take_low = 1000;
+          take_high = -1000;
+          /* verilator unroll_disable */
+          for (int take = -20; take <= 200; take++) begin
+            consistent = 1;
+            foreach (took_new[i]) begin
+              if (cfg_reset_keeps_take(longint'(take), a4_from_anchor[i]) != took_new[i]) begin
+                consistent = 0;
+              end
+            end
+            if (consistent == 1) begin
+              take_low = (take < take_low) ? take : take_low;
+              take_high = (take > take_high) ? take : take_high;
+            end
+          end
+          if (take_high < take_low) begin
+            fail($sformatf("commit sweep phase %0d: no take edge explains %s", phase, case_outcomes));
+          end else begin
+            $display("commit take %0d to %0d cycles after the first ref beat", take_low, take_high);
+          end
+        end
+      end
+    end
+
+    // core event to its counter
+    /* verilator unroll_disable */
+    for (int phase = 0; phase < 2; phase++) begin
+      /* verilator unroll_disable */
+      for (int kind = 0; kind < 3; kind++) begin
+        low = (kind == KIND_CORE) ? -5 : -19;
+        high = 2;
+        case_outcomes = "";
+        /* verilator unroll_disable */
+        for (int offset = low; offset <= high; offset++) begin
+          cross_event(kind, offset, phase);
+        end
+        $display("event  %-4s phase %0d offsets %0d..%0d: %s", kind_names[kind], phase, low, high, case_outcomes);
+      end
+    end
+
+    // core reset status
+    /* verilator unroll_disable */
+    for (int phase = 0; phase < 2; phase++) begin
+      /* verilator unroll_disable */
+      for (int kind = 0; kind < 3; kind++) begin
+        low = (kind == KIND_CORE) ? -5 : -14;
+        high = 5;
+        case_outcomes = "";
+        /* verilator unroll_disable */
+        for (int offset = low; offset <= high; offset++) begin
+          cross_status(kind, offset, phase);
+        end
+        $display("status %-4s phase %0d offsets %0d..%0d: %s", kind_names[kind], phase, low, high, case_outcomes);
+      end
+    end
+    log_events = 1'b0;
+    read_expect(ADDR_CNT_REF_ERR, 32'h0, "reset_cross CNT_REF_ERR");
+    read_expect(ADDR_CNT_CUR_ERR, 32'h0, "reset_cross CNT_CUR_ERR");
+    read_expect(ADDR_CNT_MV_CLAMP, 32'h0, "reset_cross CNT_MV_CLAMP");
+    $display("%0d crossing cases", crossing_cases);
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": run_workload();
+      "vectors": run_vectors();
+      "backpressure": run_backpressure();
+      "commit": run_commit();
+      "framing": run_framing();
+      "reset_core": run_reset_core();
+      "reset_cfg": run_reset_cfg();
+      "reset_both": run_reset_both();
+      "reset_cross": run_reset_cross();
+      "registers": run_registers();
+      "history": run_history();
+      "release": run_release();
+      "random": run_random();
+      default: fail($sformatf("unknown run %s", name));
+    endcase
+  endtask
+
   // Sequence
   initial begin
+    int first;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -1809,21 +2251,21 @@ module tnr_tb;
     set_low = 0;
     $display("run %s, seed %0d, SAD_N %0d", test_name, seed, SAD_N);
 
-    case (test_name)
-      "workload": run_workload();
-      "vectors": run_vectors();
-      "backpressure": run_backpressure();
-      "commit": run_commit();
-      "framing": run_framing();
-      "reset_core": run_reset_core();
-      "reset_cfg": run_reset_cfg();
-      "reset_both": run_reset_both();
-      "registers": run_registers();
-      "history": run_history();
-      "release": run_release();
-      "random": run_random();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
+    // a comma-separated list runs its tests one after the other, each from an idle block with
+    // no commit pending
+    first = 0;
+    /* verilator unroll_disable */
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name.getc(i) == ",") begin
+        if (first > 0) begin
+          drain();
+          wait_commit_taken();
+          drain();
+        end
+        run_test(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
 
     $display("%0d blocks checked, %0d core cycles", out_blocks_seen, core_cycle);
     if (errors == 0) begin
