@@ -46,6 +46,9 @@ include tests/scan_shift/scan_shift.mk
 # Four-state reset check of the RTL and of a netlist
 include tests/reset_xcheck/reset_xcheck.mk
 
+# Formal equivalence runs for the mutants that sign-off leaves as survivors
+include tests/mutant_proofs/mutant_proofs.mk
+
 # Content stamps
 # The checkout is new in every session while build/ stays, so file dates say nothing about
 # the sources. An expensive stage depends on a stamp that holds the hash of its inputs'
@@ -249,7 +252,7 @@ early: $(PLACED_DEF)
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).bench
 
-ci: tools bench reset-xcheck check floorplan-check scan-shift equiv early check-faults
+ci: tools bench reset-xcheck check floorplan-check scan-shift equiv early check-faults mutant-proofs
 
 # Everything from the sources: the layout and its views, the sign-off command, then our own
 # checks on the final layout. Each part runs even when an earlier one fails, and the target

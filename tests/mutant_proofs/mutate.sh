@@ -1,0 +1,72 @@
+#!/bin/sh
+# Write a copy of one RTL file with one mutant: mutate.sh NAME OUTPUT_DIR
+# The copy must differ from the original in exactly the lines given, or the script fails.
+set -eu
+
+mutant=$1
+output=$2
+
+case $mutant in
+  # u_buffers.loads_done without its access_valid term
+  98)
+    file=rtl/tnr_buffers.sv
+    lines=1
+    edit="582s/ & (access_valid == 4'd0)//"
+    ;;
+
+  # u_seq.frame_start loads in every cycle but those of advance && last_row
+  99)
+    file=rtl/tnr_seq.sv
+    lines=2
+    edit='112s/frame_start <= load_frame_start;/frame_start <= frame_start;/
+113s/^    end$/    end else begin frame_start <= load_frame_start; end/'
+    ;;
+
+  # u_chroma.correct_valid high in every cycle after a reset
+  109)
+    file=rtl/tnr_chroma.sv
+    lines=1
+    edit="175s/correct_valid <= wait_valid;/correct_valid <= 1'b1;/"
+    ;;
+
+  # u_seq.commit_toggle held at 0, caught by the bench
+  0)
+    file=rtl/tnr_seq.sv
+    lines=2
+    edit="144s/commit_toggle <= ~commit_toggle;/commit_toggle <= 1'b0;/
+145s/^    end\$/    end else begin commit_toggle <= 1'b0; end/"
+    ;;
+
+  # Not drawn by sign-off: the change of 109 one stage later, where the valid is an output of
+  # the region (u_blend.blend_valid high in every cycle after a reset)
+  blend_valid)
+    file=rtl/tnr_blend.sv
+    lines=1
+    edit="171s/blend_valid <= weigh_valid;/blend_valid <= 1'b1;/"
+    ;;
+
+  # u_buffers.loads_done without its capture_valid term, caught by the bench
+  29)
+    file=rtl/tnr_buffers.sv
+    lines=2
+    edit="582s/$/;/
+583s/^ *& (capture_valid == 4'd0);$//"
+    ;;
+
+  *)
+    echo "mutate.sh: no mutant $mutant" >&2
+    exit 1
+    ;;
+esac
+
+mkdir -p "$output"
+copy=$output/$(basename "$file")
+sed -e "$edit" "$file" > "$copy"
+
+changed=$(diff "$file" "$copy" | grep -c '^>' || true)
+if [ "$changed" -ne "$lines" ]; then
+  echo "mutate.sh: mutant $mutant changed $changed lines of $file, expected $lines" >&2
+  exit 1
+fi
+echo "mutant $mutant in $copy:"
+diff "$file" "$copy" || true
