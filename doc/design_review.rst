@@ -175,3 +175,67 @@ pitch, about 538 ps inside a pixel port and 824 ps inside an AXI port, about
 600 ps after a macro read, the 17:1 luma shift inside the window for vectors
 up to 8, the blend range without a clip, the 28-bit alpha index product, and
 the chain balance of 15 core chains and one cfg chain.
+
+Findings on the signed-off layout
+=================================
+
+Reading the constraints, flow scripts, records and testbench of the first
+signed-off layout (signoff-02) against the complete locked limits found
+seven more points (T1 to T7). None needed a change of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - The lock and the outline goal were not judged in a clean checkout
+       without the locked limits beside it.
+     - medium
+     - Limits copied in again, and ``make signoff`` run with the lock beside
+       the checkout.
+     - signoff-03, signoff-04: lock and goals pass.
+   * - T2
+     - The reset runs place a reset at random offsets, so no run steps it
+       across the cycles of a transfer between the two clocks.
+     - medium
+     - The Resets section gives the exact outcome at each edge.
+     - ``reset_cross``: 290 cases over the commit, counter and core-in-reset
+       crossings.
+   * - T3
+     - Three control mutants survive the sign-off draw, argued equivalent
+       only by reasoning.
+     - low
+     - Formal equivalence runs with the state each needs.
+     - mutants-01, ``make mutant-proofs``.
+   * - T4
+     - West of ``u_win_chroma`` global route keeps about one track of margin
+       (120% of easy capacity), so a metal ECO would start from no room.
+     - medium
+     - The legalizer took the 50% pin bands as full blockages and piled the
+       cells at their edge, and macro input hold buffers crowded the same
+       rows. The bands are soft after global placement and the macros are
+       clocked 60 ps early.
+     - layout-band-01: 109%, none over 115%.
+   * - T5
+     - The flow's static drop (2.16%) and sign-off's (0.49%) differ by more
+       than their power explains.
+     - low
+     - The flow used the timer's default activity. Sign-off's workload figure
+       answers the limit; the grid stays.
+     - ir-grid-01, ``make ir-compare``.
+   * - T6
+     - The records give WNS and TNS but no paths.
+     - low
+     - Five worst setup and hold paths on record, with units, depth and
+       wire share.
+     - signoff-04, ``make paths``.
+   * - T7
+     - The planned size of 47,000 cells no longer matches the chosen SAD_N.
+     - low
+     - Planned size corrected to about 42,500 placed cells.
+     - *Daffodil-TNR specification*, section Sizes; synth-sad-n.
