@@ -3,8 +3,8 @@ Daffodil-TNR release 1.0
 ==========================
 
 Release 1.0 is the first hand-off of ``tnr`` to the SoC top, as a flat hard
-block on ASAP7 with four 64x256 SRAMs at 1.0625 GHz (941 ps). It is tagged
-``v1.0``. Its layout is the one signed off in run
+block on ASAP7 with four 64x256 SRAMs at 1.0625 GHz (941 ps). It is commit
+06c3c9e, tagged ``v1.0``. Its layout is the one signed off in run
 signoff-04 (commit a7d5131). Later commits up to the release change only
 documents, records and checks that read the layout, and the release's own
 clean-checkout run, signoff-05, rebuilt the same layout.

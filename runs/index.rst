@@ -19,15 +19,16 @@ signoff-03      ab7e7b6+    sign-off (PASS)      +58.4     0        +25.7      0
 layout-band-01  fca3988     global route         +33.7     0        +5.4       0         n/a     n/a
 ir-grid-01      fa14c96     static drop study    n/a       n/a      n/a        n/a       n/a     n/a
 signoff-04      a7d5131     sign-off (PASS)      +44.4     0        +18.9      0         0       7,852
-mutants-01      a7d5131     formal proofs        n/a       n/a      n/a        n/a       n/a     n/a
+mutants-01      ca1460f     formal proofs        n/a       n/a      n/a        n/a       n/a     n/a
+signoff-05      06c3c9e     release (PASS)       +44.4     0        +18.9      0         0       7,852
 ==============  ==========  ===================  ========  =======  =========  ========  ======  ========
 
 Records: ``synth-sad-n.rst``, ``place-01.rst``, ``layout_trial.rst``, ``scan-order-01.rst``,
 ``signoff-01.rst``, ``signoff-02.rst``, ``signoff-03.rst``, ``layout-band-01.rst``,
-``ir-grid-01.rst``, ``signoff-04.rst``, ``mutants-01.rst``. The commit ``192e4c2+`` is that commit with the make
+``ir-grid-01.rst``, ``signoff-04.rst``, ``mutants-01.rst``, ``signoff-05.rst``. The commit ``192e4c2+`` is that commit with the make
 chain and constraint changes that the record describes, and ``ab7e7b6+`` is that commit with
 the locked limits copied in (commit 27774c2). Hold at the fast corner is +8.4 ps in
-signoff-02 and signoff-03 and +11.0 ps in signoff-04.
+signoff-02 and signoff-03 and +11.0 ps in signoff-04 and signoff-05.
 
 ``signoff.csv`` is generated: the sign-off command writes it with
 ``signoff run signoff/tnr.toml --record``, and its record check then holds

@@ -21,15 +21,15 @@ along the south edge.
 
 ## Status
 
-This is release 1.0 (tag `v1.0`), described in the
+This is release 1.0, commit 06c3c9e (tag `v1.0`), described in the
 [release note](doc/release-1.0.rst). RTL is frozen with the outline
 234.36 x 117.18 um (see [the specification](doc/spec.rst), section
 Floorplan). `make signoff` on a clean checkout of commit a7d5131, with the
 locked limits beside it (run signoff-04), gives **SIGNOFF PASS** with every
 check judged that applies, and the project's own checks pass. The release
 commit changes no source of the layout since then, and its own clean-checkout
-run, signoff-05, gives SIGNOFF PASS and passes `signoff run --release` with
-nothing open. Every figure below is from signoff-04 unless its row names
+run, signoff-05, gives SIGNOFF PASS with the same figures and passes `signoff
+run --release` with nothing open. Later commits change only documents. Every figure below is from signoff-04 unless its row names
 another run. Figures from paths through the SRAMs rest on their typical-only
 timing view and are estimates.
 
