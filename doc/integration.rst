@@ -105,8 +105,28 @@ core_clk path leads to the SRAMs, which are clocked about 75 ps ahead of the
 registers on purpose (*Daffodil-TNR specification*, section Floorplan).
 Because of this
 insertion the setup times in the Liberty views are negative and the hold
-times large, for example -95.6 ps and 175.3 ps on ``ref_data[0]`` at SS, and
-the clock to output of ``out_data[0]`` is 375.8 to 395.6 ps from the pin.
+times large. The read-back gives these for a few pins, from the clock pin,
+with every input driven by BUFx2 and the outputs loaded as in the block's
+SDC (min / max for clock to output):
+
+=================  ========  ===============  ===============  ===============  ===============
+Pin                Clock     Setup, hold SS   Output SS        Setup, hold FF   Output FF
+=================  ========  ===============  ===============  ===============  ===============
+``ref_data[0]``    core_clk  -95.6, 175.3                      -64.8, 111.7
+``cur_data[0]``    core_clk  -123.2, 208.0                     -74.3, 117.5
+``ref_valid``      core_clk  84.6, 163.6                       34.2, 104.5
+``out_ready``      core_clk  122.2, 178.2                      54.5, 110.7
+``out_data[0]``    core_clk                   375.8 / 395.6                     210.5 / 218.0
+``out_valid``      core_clk                   426.2 / 577.0                     239.8 / 316.6
+``ref_ready``      core_clk                   440.3 / 564.4                     243.1 / 308.4
+``axi_wdata[0]``   cfg_clk   -121.6, 203.2                     -75.0, 120.4
+``axi_wvalid``     cfg_clk   -24.8, 206.2                      -17.7, 119.0
+``axi_rdata[0]``   cfg_clk                    372.5 / 393.7                     206.0 / 214.2
+``axi_rvalid``     cfg_clk                    386.4 / 464.6                     213.1 / 256.5
+=================  ========  ===============  ===============  ===============  ===============
+
+All figures are in ps. The handshake inputs and outputs read later than the
+data, since they pass through the ports' control logic and the reset gating.
 
 Paths between core_clk and cfg_clk are timed inside the block in one core_clk
 period, with no synchronizer, and the timing models leave them out. A skew
