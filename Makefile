@@ -3,12 +3,38 @@
 TOP := tnr
 THREADS ?= 4
 
+# Speed grade. Empty builds release 1.0 at 941 ps; GRADE=1250 builds the 1.25 GHz grade at
+# 800 ps. The grade selects its build folder, design description, sign-off configuration,
+# flow settings, the periods and reset bound that the constraints take, and its view names.
+GRADE ?=
+ifeq ($(GRADE),)
+GRADE_NAME := $(TOP)
+DESIGN_JSON := design.json
+FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
+export TNR_CORE_PERIOD := 941
+export TNR_CFG_PERIOD := 1882
+export TNR_RESET_BOUND := 941
+else ifeq ($(GRADE),1250)
+GRADE_NAME := $(TOP)_1250
+DESIGN_JSON := design_1250.json
+FLOW_CONFIG ?= $(CURDIR)/flow/config_1250.mk
+export TNR_CORE_PERIOD := 800
+export TNR_CFG_PERIOD := 1600
+export TNR_RESET_BOUND := 800
+else
+$(error GRADE=$(GRADE) is no speed grade: leave it empty for 941 ps or give 1250)
+endif
+SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
+# Hand-off views carry the grade's name: tnr.gds for 1.0, tnr_1250.gds for the grade
+VIEW := $(GRADE_NAME)
+GRADE_SDC_VALUES = core $(TNR_CORE_PERIOD) cfg $(TNR_CFG_PERIOD) reset $(TNR_RESET_BOUND)
+
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 # Sources in the order of the design description
-DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FUNC_SDC := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
 
@@ -28,7 +54,7 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 include tools/tools.mk
 
 # Build folders
-BUILD ?= build/$(TOP)
+BUILD ?= build/$(GRADE_NAME)
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_DIR := $(BUILD)/flow
@@ -57,7 +83,7 @@ STAMPS := $(BUILD)/stamps
 # Settings given on make's command line count too, but not the thread count, the
 # outputs of our own checks or where the checkout and the build folder lie.
 FLOW_SETTINGS = $(subst $(CURDIR)/$(BUILD)/,,$(filter-out NUM_CORES=%,$(FLOW_ARGS))) \
-	$(sort $(filter-out THREADS=% BUILD=% SCAN_% RESET_XCHECK_%,$(MAKEOVERRIDES)))
+	$(sort $(filter-out THREADS=% BUILD=% SCAN_% RESET_XCHECK_%,$(MAKEOVERRIDES))) $(GRADE_SDC_VALUES)
 
 # $(call stamp,NAME,FILES,SETTINGS)
 # Only the files' content counts, not their names, so a build folder copied elsewhere
@@ -106,19 +132,18 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 	cat $(SYNTH_DIR)/vt_share.txt
 
 $(STAMPS)/synth.sha256: FORCE
-	$(call stamp,synth,$(DESIGN_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(TOP) $(CELL_LIBS) $(MACRO_LIBS) $(CELL_LEFS))
+	$(call stamp,synth,$(DESIGN_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(TOP) $(GRADE_SDC_VALUES) $(CELL_LIBS) $(MACRO_LIBS) $(CELL_LEFS))
 
 # Flow through placement
 # The flow starts from our netlist and constraints. Its own synthesis step is skipped by
 # marking both files old, so a new netlist or new flow scripts empty the flow's folder first.
-FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
 FLOW_ARGS = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(FLOW_DIR) FLOW_VARIANT=base NUM_CORES=$(THREADS) \
 	OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(RESULTS)/1_2_yosys.v \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 FLOW_RUN = $(MAKE) --no-print-directory $(FLOW_ARGS) run \
 	TNR_FUNC_SDC=$(CURDIR)/$(FUNC_SDC) TNR_SHIFT_SDC=$(CURDIR)/$(SHIFT_SDC)
-FLOW_CONFIG_FILES := $(FLOW_CONFIG) $(dir $(FLOW_CONFIG))backend.mk tools/tools.mk
+FLOW_CONFIG_FILES := $(sort $(FLOW_CONFIG) flow/config.mk flow/backend.mk) tools/tools.mk
 PLACE_SCRIPTS := $(addprefix flow/,outline.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl \
 	scan_insert.tcl guides.tcl global_place.tcl scan_stitch.tcl)
 
@@ -146,8 +171,8 @@ include flow/layout.mk
 # They are read with the last sign-off run's parasitics, with which the slacks equal
 # sign-off's; the hand-off views' own extraction reads setup about 7 ps lower.
 PATHS_DIR = $(BUILD)/paths
-SIGNOFF_REPORT = build/signoff/$(TOP)/report.json
-paths_spef = build/signoff/$(TOP)/parasitics/$(call corner_kind,$(1)).spef
+SIGNOFF_REPORT = build/signoff/$(GRADE_NAME)/report.json
+paths_spef = build/signoff/$(GRADE_NAME)/parasitics/$(call corner_kind,$(1)).spef
 paths_check = $(if $(filter slow,$(1)),setup,hold)
 paths_figure = $(if $(filter slow,$(1)),setup_slack_func_SS_ns,hold_slack_func_FF_ns)
 
@@ -155,7 +180,7 @@ paths_figure = $(if $(filter slow,$(1)),setup_slack_func_SS_ns,hold_slack_func_F
 
 paths: paths-slow paths-fast
 
-paths-slow paths-fast: paths-%: $(VIEWS)/tnr.gds
+paths-slow paths-fast: paths-%: $(VIEWS)/$(VIEW).gds
 	@test -f $(call paths_spef,$*) || { echo "no sign-off parasitics, run make signoff first"; exit 1; }
 	mkdir -p $(PATHS_DIR)
 	PATHS_LEFS="$(CELL_LEFS)" PATHS_LAYOUT=$(FINAL_DEF) PATHS_LIBS="$(call corner_libs,$(call corner_kind,$*))" \
@@ -168,13 +193,13 @@ paths-slow paths-fast: paths-%: $(VIEWS)/tnr.gds
 # Static drop under the flow's settings and sign-off's, one factor at a time, at SS and TT.
 # The workload's activity comes from the last sign-off run.
 IR_COMPARE_DIR = $(BUILD)/ir_compare
-IR_ACTIVITY = build/signoff/$(TOP)/activity/activity.tcl
+IR_ACTIVITY = build/signoff/$(GRADE_NAME)/activity/activity.tcl
 IR_SUPPLY_SS = 0.63
 IR_SUPPLY_TT = 0.70
 
 ir-compare: ir-compare-SS ir-compare-TT
 
-ir-compare-SS ir-compare-TT: ir-compare-%: $(VIEWS)/tnr.gds
+ir-compare-SS ir-compare-TT: ir-compare-%: $(VIEWS)/$(VIEW).gds
 	@test -f $(IR_ACTIVITY) || { echo "no workload activity, run make signoff first: $(IR_ACTIVITY)"; exit 1; }
 	mkdir -p $(IR_COMPARE_DIR)
 	IR_LEFS="$(CELL_LEFS)" IR_LAYOUT=$(FINAL_DEF) IR_CORNER=$* IR_LIBS="$(call corner_libs,$*)" \
@@ -247,10 +272,10 @@ equiv: $(PLACED_FUNCTIONAL_NETLIST) $(SYNTH_NETLIST)
 
 # Sign-off
 early: $(PLACED_DEF)
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(GRADE_NAME).bench
 
 ci: tools bench reset-xcheck check floorplan-check scan-shift equiv early check-faults mutant-proofs
 
@@ -259,31 +284,31 @@ ci: tools bench reset-xcheck check floorplan-check scan-shift equiv early check-
 # fails if any did. SIGNOFF OPEN exits 0.
 signoff: views
 	@status=0; \
-	signoff run -j $(THREADS) signoff/$(TOP).toml || status=1; \
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory -k final-checks $(FINAL_HELD) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED"; else echo "make signoff: passed"; fi; \
 	exit $$status
 
 # The checks judge the layout that sign-off has just read, so none of it is made again
 # under them, even if a source changed meanwhile.
-FINAL_HELD = -o $(VIEWS)/$(TOP).gds -o $(VIEWS)/$(TOP).v -o $(FINAL_DEF)
+FINAL_HELD = -o $(VIEWS)/$(VIEW).gds -o $(VIEWS)/$(VIEW).v -o $(FINAL_DEF)
 
 final-checks: scan-shift-final reset-xcheck-final measure
 
 # Scan shift through every chain and the four-state reset check, on the final netlist
-scan-shift-final: $(VIEWS)/$(TOP).v
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(VIEWS)/$(TOP).v SCAN_SHIFT_DIR=$(BUILD)/scan_shift_final
+scan-shift-final: $(VIEWS)/$(VIEW).v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(VIEWS)/$(VIEW).v SCAN_SHIFT_DIR=$(BUILD)/scan_shift_final
 
-reset-xcheck-final: $(VIEWS)/$(TOP).v
-	$(MAKE) --no-print-directory reset-xcheck-netlist RESET_XCHECK_NETLIST=$(VIEWS)/$(TOP).v \
+reset-xcheck-final: $(VIEWS)/$(VIEW).v
+	$(MAKE) --no-print-directory reset-xcheck-netlist RESET_XCHECK_NETLIST=$(VIEWS)/$(VIEW).v \
 		RESET_XCHECK_DIR=$(BUILD)/reset_xcheck_final
 
 # Picture of the routed layout for the README (doc/images/tnr-routed.png)
-picture: $(VIEWS)/tnr.gds
-	QT_QPA_PLATFORM=offscreen WIRES=1 WIDTH=800 DEF=$(FINAL_DEF) PNG=$(BUILD)/tnr-routed.png \
+picture: $(VIEWS)/$(VIEW).gds
+	QT_QPA_PLATFORM=offscreen WIRES=1 WIDTH=800 DEF=$(FINAL_DEF) PNG=$(BUILD)/$(VIEW)-routed.png \
 		LEFS="$(CELL_LEFS)" openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
 		|| (tail -5 $(BUILD)/picture.log; exit 1)
-	@test -s $(BUILD)/tnr-routed.png
+	@test -s $(BUILD)/$(VIEW)-routed.png
 
 clean:
 	rm -rf $(BUILD)

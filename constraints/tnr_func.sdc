@@ -3,8 +3,17 @@
 # Clocks
 # cfg_clk is core_clk divided by two outside the block with its rising edges aligned, so both
 # start at their ports with one origin and the paths between them stay timed.
-create_clock -name core_clk -period 941 -waveform {0 470.5} [get_ports core_clk]
-create_clock -name cfg_clk -period 1882 -waveform {0 941} [get_ports cfg_clk]
+# The speed grade sets both periods and the reset bound: sign-off passes them as mode
+# variables and the Makefile through the environment. Release 1.0's values are the defaults.
+foreach {name value} {TNR_CORE_PERIOD 941 TNR_CFG_PERIOD 1882 TNR_RESET_BOUND 941} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    set ::env($name) $value
+  }
+}
+set core_period $::env(TNR_CORE_PERIOD)
+set cfg_period $::env(TNR_CFG_PERIOD)
+create_clock -name core_clk -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports core_clk]
+create_clock -name cfg_clk -period $cfg_period -waveform [list 0 [expr {$cfg_period / 2.0}]] [get_ports cfg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -72,6 +81,6 @@ set_output_delay {*}$cfg_outside -min 0 $cfg_scan_outputs
 # Resets
 # core_rst_n and cfg_rst_n are asynchronous and only reach the first stage of their
 # synchronizer, so the wire gets a one-cycle bound.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+set_max_delay $::env(TNR_RESET_BOUND) -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 # No hold check from an asynchronous input, since the synchronizer takes either value.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

@@ -1,5 +1,11 @@
 # Scan shift mode (times in ps, capacitance in fF)
 
+# The speed grade sets the reset bound of one core_clk cycle: sign-off passes it as a mode
+# variable and the Makefile through the environment. Release 1.0's value is the default.
+if {![info exists ::env(TNR_RESET_BOUND)] || $::env(TNR_RESET_BOUND) eq ""} {
+  set ::env(TNR_RESET_BOUND) 941
+}
+
 # Clocks
 # The tester drives both clock ports at 100 MHz with one origin.
 create_clock -name core_clk -period 10000 -waveform {0 5000} [get_ports core_clk]
@@ -71,12 +77,12 @@ set_output_delay {*}$cfg_outside -min 0 $axi_outputs
 # Resets
 # The resets are asynchronous inputs. With the synchronizers bypassed they reach the reset
 # logic of every register, which keeps the functional one-cycle bound.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+set_max_delay $::env(TNR_RESET_BOUND) -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 # No hold check from an asynchronous input, since the tester holds it still around each edge.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 # The bypassed cfg_clk synchronizer passes cfg_rst_n straight to the gates of the AXI ready
 # and valid outputs. The tester sets the reset before the chains start and holds it until
-# they stop, so this gating never switches in shift, and the 941 ps bound on the reset
+# they stop, so this gating never switches in shift, and the one-cycle bound on the reset
 # cannot also absorb the outputs' 1,030 ps budget. In func the gating starts at the
 # synchronizer's flops and is timed there.
 set_false_path -from [get_ports cfg_rst_n] -to [get_ports {axi_awready axi_wready axi_bvalid axi_arready axi_rvalid}]

@@ -75,36 +75,36 @@ $(RESULTS)/6_final.gds $(FINAL_DEF) &: $(RESULTS)/5_2_eco.done $(STAMPS)/finish.
 # then the SDC of each mode from that corner's parasitics, and the scan order
 VIEW_MODES := func shift
 VIEW_OUTLINE := 234.36 117.18
-VIEW_FILES = tnr.gds tnr.lef tnr.v tnr_scan_order.txt $(foreach corner,$(VIEW_CORNERS),tnr_$(corner).lib \
-	tnr_$(corner).spef $(foreach mode,$(VIEW_MODES),tnr_$(mode)_$(corner).sdc))
+VIEW_FILES = $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW)_scan_order.txt $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).lib \
+	$(VIEW)_$(corner).spef $(foreach mode,$(VIEW_MODES),$(VIEW)_$(mode)_$(corner).sdc))
 
-views: $(VIEWS)/tnr.gds
+views: $(VIEWS)/$(VIEW).gds
 
-$(VIEWS)/tnr.v: $(VIEWS)/tnr.gds
+$(VIEWS)/$(VIEW).v: $(VIEWS)/$(VIEW).gds
 
-$(VIEWS)/tnr.gds: $(RESULTS)/6_final.gds $(STAMPS)/views.sha256
+$(VIEWS)/$(VIEW).gds: $(RESULTS)/6_final.gds $(STAMPS)/views.sha256
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
 		for part in model $(VIEW_MODES); do \
 			$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$${corner}_$$part \
-				CORNERS=$$corner TNR_VIEW_PART=$$part TNR_VIEWS_DIR=$(CURDIR)/$(VIEWS) \
+				CORNERS=$$corner TNR_VIEW_PART=$$part TNR_VIEWS_DIR=$(CURDIR)/$(VIEWS) TNR_VIEW_NAME=$(VIEW) \
 				TNR_VIEW_CORNERS="$(VIEW_CORNERS)" || exit 1; \
 		done; \
 	done
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/scan_order.tcl RUN_LOG_NAME_STEM=views_scan_order \
-		CORNERS=$(firstword $(VIEW_CORNERS)) TNR_SCAN_ORDER=$(CURDIR)/$(VIEWS)/tnr_scan_order.txt
-	cp $(RESULTS)/6_final.v $(VIEWS)/tnr.v
-	cp $(RESULTS)/6_final.gds $(VIEWS)/tnr.gds
+		CORNERS=$(firstword $(VIEW_CORNERS)) TNR_SCAN_ORDER=$(CURDIR)/$(VIEWS)/$(VIEW)_scan_order.txt
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(VIEW).v
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(VIEW).gds
 	@cd $(VIEWS) && ls $(VIEW_FILES) > /dev/null
 	@if grep -a -l -E '/(work|var|opt|tmp|home|root)/|build/' $(addprefix $(VIEWS)/,$(VIEW_FILES)); then \
-		echo "these views name a path of this machine"; rm $(VIEWS)/tnr.gds; exit 1; fi
+		echo "these views name a path of this machine"; rm $(VIEWS)/$(VIEW).gds; exit 1; fi
 
 # Read-back of every view with the open tools: figures for the integration notes
 READBACK := $(BUILD)/views_readback
 READBACK_PARTS := lef gds $(foreach corner,$(VIEW_CORNERS),liberty_$(corner) \
 	$(foreach mode,$(VIEW_MODES),timing_$(mode)_$(corner)))
-readback_run = TNR_VIEWS_DIR=$(VIEWS) TNR_READBACK_WRAPPER=$(READBACK)/soc.v TNR_OUTLINE="$(VIEW_OUTLINE)" \
+readback_run = TNR_VIEWS_DIR=$(VIEWS) TNR_VIEW_NAME=$(VIEW) TNR_READBACK_WRAPPER=$(READBACK)/soc.v TNR_OUTLINE="$(VIEW_OUTLINE)" \
 	TNR_READBACK_OUT=$(READBACK)/$(1).txt $(2) flow/read_views.tcl > $(READBACK)/$(1).log 2>&1 \
 	|| { tail -5 $(READBACK)/$(1).log; exit 1; }
 
@@ -112,7 +112,7 @@ readback_run = TNR_VIEWS_DIR=$(VIEWS) TNR_READBACK_WRAPPER=$(READBACK)/soc.v TNR
 
 views-readback: $(VIEWS)/readback.txt
 
-$(VIEWS)/readback.txt: $(VIEWS)/tnr.gds flow/read_views.tcl flow/read_views.py
+$(VIEWS)/readback.txt: $(VIEWS)/$(VIEW).gds flow/read_views.tcl flow/read_views.py
 	rm -rf $(READBACK)
 	mkdir -p $(READBACK)
 	$(MAKE) --no-print-directory -j $(THREADS) $(foreach part,$(READBACK_PARTS),$(READBACK)/$(part).txt)
@@ -123,7 +123,7 @@ $(READBACK)/lef.txt:
 	$(call readback_run,lef,TNR_READBACK_PART=lef TNR_READBACK_LEFS="$(CELL_LEFS)" openroad -exit -no_splash -threads 1)
 
 $(READBACK)/gds.txt:
-	python3 flow/read_views.py $(VIEWS)/tnr.gds --outline $(VIEW_OUTLINE) --out $@
+	python3 flow/read_views.py $(VIEWS)/$(VIEW).gds --outline $(VIEW_OUTLINE) --out $@
 
 # The Liberty is read beside the corner's buffers only, which drive the ports.
 $(READBACK)/liberty_%.txt: $(READBACK)/lef.txt
@@ -143,7 +143,7 @@ MEASURE_LIMITS = TNR_MAX_SKEW=94 TNR_MAX_IMBALANCE=20 TNR_PORT_WINDOW_SHARE=0.05
 MEASURE_MODES := func shift
 measure_clocks = TNR_MEASURE_DEF=$(1) TNR_MEASURE_LEFS="$(CELL_LEFS)" \
 	TNR_MEASURE_LIBS="$(call corner_libs,$(call corner_kind,$(3)))" \
-	TNR_MEASURE_SPEF=$(VIEWS)/tnr_$(3).spef TNR_MEASURE_SDC=constraints/$(TOP)_$(2).sdc \
+	TNR_MEASURE_SPEF=$(VIEWS)/$(VIEW)_$(3).spef TNR_MEASURE_SDC=constraints/$(TOP)_$(2).sdc \
 	TNR_MEASURE_CORNER=$(3) TNR_MEASURE_MODE=$(2) $(MEASURE_LIMITS) \
 	openroad -exit -no_splash -threads $(THREADS) flow/measure_clocks.tcl > $(4) 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|  skew|read|clocks)' $(4); test $$status -eq 0
@@ -152,7 +152,7 @@ measure_cells = python3 flow/measure_cells.py --def $(1) $(foreach lef,$(CELL_LE
 
 measure: measure-cells $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(VIEW_CORNERS),measure-clocks-$(mode)-$(corner)))
 
-measure-clocks-%: $(VIEWS)/tnr.gds
+measure-clocks-%: $(VIEWS)/$(VIEW).gds
 	@$(call measure_clocks,$(FINAL_DEF),$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(BUILD)/measure_clocks_$*.log)
 
 measure-cells: $(FINAL_DEF)
@@ -160,7 +160,7 @@ measure-cells: $(FINAL_DEF)
 
 # Each measurement must fail on a layout with a known fault: a port register clocked off
 # the tree, and a third of the LVT cells swapped to SLVT.
-measure-faults: $(VIEWS)/tnr.gds
+measure-faults: $(VIEWS)/$(VIEW).gds
 	@python3 tests/cases/cells_fault.py $(FINAL_DEF) $(BUILD)/fault_cells.def
 	@if $(call measure_cells,$(BUILD)/fault_cells.def); then echo "measure-cells passed a faulty layout"; exit 1; fi
 	@TNR_MEASURE_LEFS="$(CELL_LEFS)" TNR_MEASURE_LIBS="$(call corner_libs,SS)" TNR_MEASURE_DEF=$(FINAL_DEF) \

@@ -14,13 +14,16 @@ name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
 # Modes
+# The constraints take release 1.0's periods and the reset bound of one core_clk cycle.
 [[mode]]
 name = "func"
 sdc = ["constraints/tnr_func.sdc"]
+vars = { TNR_CORE_PERIOD = "941", TNR_CFG_PERIOD = "1882", TNR_RESET_BOUND = "941" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/tnr_shift.sdc"]
+vars = { TNR_CORE_PERIOD = "941", TNR_CFG_PERIOD = "1882", TNR_RESET_BOUND = "941" }
 
 # Crossings
 [[crossing]]
