@@ -5,9 +5,9 @@
 # start at their ports with one origin and the paths between them stay timed.
 # The speed grade sets both periods and the reset bound: sign-off passes them as mode
 # variables and the Makefile through the environment. Release 1.0's values are the defaults.
-foreach {name value} {TNR_CORE_PERIOD 941 TNR_CFG_PERIOD 1882 TNR_RESET_BOUND 941} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    set ::env($name) $value
+foreach {grade_setting grade_default} {TNR_CORE_PERIOD 941 TNR_CFG_PERIOD 1882 TNR_RESET_BOUND 941} {
+  if {![info exists ::env($grade_setting)] || $::env($grade_setting) eq ""} {
+    set ::env($grade_setting) $grade_default
   }
 }
 set core_period $::env(TNR_CORE_PERIOD)

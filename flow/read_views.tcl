@@ -2,7 +2,7 @@
 
 set views $::env(TNR_VIEWS_DIR)
 # Files carry the grade's name (tnr or tnr_1250); the cell is tnr in every grade.
-set name $::env(TNR_VIEW_NAME)
+set view_name $::env(TNR_VIEW_NAME)
 set part $::env(TNR_READBACK_PART)
 set report [open $::env(TNR_READBACK_OUT) w]
 
@@ -28,11 +28,11 @@ proc report_text { command } {
 if { $part == "lef" } {
   set lefs $::env(TNR_READBACK_LEFS)
   read_lef [lindex $lefs 0]
-  read_lef $views/$name.lef
+  read_lef $views/$view_name.lef
   foreach lef [lrange $lefs 1 end] {
     read_lef $lef
   }
-  read_verilog $views/$name.v
+  read_verilog $views/$view_name.v
   link_design tnr
 
   set master [[ord::get_db] findMaster tnr]
@@ -40,7 +40,7 @@ if { $part == "lef" } {
   set width [expr { [$master getWidth] / double($unit) }]
   set height [expr { [$master getHeight] / double($unit) }]
   lassign $::env(TNR_OUTLINE) outline_width outline_height
-  say "LEF $name.lef, macro [$master getName], class [$master getType]"
+  say "LEF $view_name.lef, macro [$master getName], class [$master getType]"
   say "  size [um $width] x [um $height] um, outline [um $outline_width] x [um $outline_height] um:\
     [expr { [um $width] == [um $outline_width] && [um $height] == [um $outline_height] ? "equal" : "DIFFERENT" }]"
 
@@ -164,11 +164,11 @@ if { $part == "liberty" } {
   foreach lib $::env(TNR_READBACK_LIBS) {
     read_liberty $lib
   }
-  read_liberty $views/${name}_$corner.lib
+  read_liberty $views/${view_name}_$corner.lib
   read_verilog $::env(TNR_READBACK_WRAPPER)
   link_design soc
   set cell [get_lib_cells tnr/tnr]
-  say "Liberty ${name}_$corner.lib, cell tnr, area [format %.1f [get_property $cell area]] um2,\
+  say "Liberty ${view_name}_$corner.lib, cell tnr, area [format %.1f [get_property $cell area]] um2,\
     [llength [get_pins u_tnr/*]] pins on the instance"
 
   create_clock -name core_clk -period $::env(TNR_CORE_PERIOD) [get_ports core_clk]
@@ -189,7 +189,7 @@ if { $part == "liberty" } {
   foreach clock {core_clk cfg_clk} {
     set text [report_text { report_clock_latency -clock $clock -include_internal_latency -digits 2 }]
     if { ![regexp {(\S+)\s+(\S+)\s+internal clock latency} $text -> early late] } {
-      error "no clock tree path on $clock in ${name}_$corner.lib"
+      error "no clock tree path on $clock in ${view_name}_$corner.lib"
     }
     say "  $clock insertion (clock tree path, rising): min $early ps, max $late ps"
   }
@@ -240,10 +240,10 @@ if { $part == "timing" } {
     }
     read_liberty $lib
   }
-  read_verilog $views/$name.v
+  read_verilog $views/$view_name.v
   link_design tnr
-  read_spef $views/${name}_$corner.spef
-  read_sdc $views/${name}_${mode}_$corner.sdc
+  read_spef $views/${view_name}_$corner.spef
+  read_sdc $views/${view_name}_${mode}_$corner.sdc
 
   # Drivers that the SPEF leaves out, and how many of them have loads
   set annotation [report_text { report_parasitic_annotation -report_unannotated }]
@@ -258,7 +258,7 @@ if { $part == "timing" } {
       }
     }
   }
-  say "Timing, $mode mode at $corner: $name.v, ${name}_$corner.spef, ${name}_${mode}_$corner.sdc ([llength [get_cells *]] instances)"
+  say "Timing, $mode mode at $corner: $view_name.v, ${view_name}_$corner.spef, ${view_name}_${mode}_$corner.sdc ([llength [get_cells *]] instances)"
   say "  drivers without parasitics: $unannotated, $loaded of them with loads"
   say "  worst setup slack [ps [sta::worst_slack_cmd max]] ps, worst hold slack [ps [sta::worst_slack_cmd min]] ps"
 

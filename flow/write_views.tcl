@@ -8,7 +8,7 @@ if { [llength $::env(CORNERS)] != 1 } {
 set part $::env(TNR_VIEW_PART)
 set views $::env(TNR_VIEWS_DIR)
 # Files carry the grade's name (tnr or tnr_1250); the cell is tnr in every grade.
-set name $::env(TNR_VIEW_NAME)
+set view_name $::env(TNR_VIEW_NAME)
 file mkdir $views
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
@@ -35,22 +35,22 @@ if { $part == "model" } {
   # Parasitics
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $views/${name}_$view_corner.spef
-  read_spef $views/${name}_$view_corner.spef
+  write_spef $views/${view_name}_$view_corner.spef
+  read_spef $views/${view_name}_$view_corner.spef
 
   # Timing model; its clock latency is the tree's own
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model $views/${name}_$view_corner.lib
+  write_timing_model $views/${view_name}_$view_corner.lib
 
   if { $view_corner eq [lindex $::env(TNR_VIEW_CORNERS) 0] } {
-    write_abstract_lef -bloat_occupied_layers $views/$name.lef
+    write_abstract_lef -bloat_occupied_layers $views/$view_name.lef
   }
 } else {
   # Mode constraints with the port budgets written out
   # The budgets count from the registers' mean clock arrival, which the sign-off helper
   # finds from this corner's parasitics, so the SPEF is read before the SDC and each
   # corner gets its own copy.
-  read_spef $views/${name}_$view_corner.spef
+  read_spef $views/${view_name}_$view_corner.spef
   source $::env(TNR_[string toupper $part]_SDC)
-  write_sdc $views/${name}_${part}_$view_corner.sdc
+  write_sdc $views/${view_name}_${part}_$view_corner.sdc
 }
