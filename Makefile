@@ -98,7 +98,7 @@ comma := ,
 space := $() $()
 EQUIV_LIBS := $(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),"$(lib)"))
 
-.PHONY: all tools synth floorplan place check congestion floorplan-check floorplan-check-faults check-faults equiv early bench ci signoff \
+.PHONY: all tools synth floorplan place check congestion ci-grade floorplan-check floorplan-check-faults check-faults equiv early bench ci signoff \
 	final-checks scan-shift-final reset-xcheck-final clean FORCE
 
 FORCE:
@@ -277,7 +277,11 @@ early: $(PLACED_DEF)
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(GRADE_NAME).bench
 
-ci: tools bench reset-xcheck check floorplan-check scan-shift equiv early check-faults mutant-proofs
+ci: tools bench reset-xcheck check floorplan-check scan-shift equiv early check-faults mutant-proofs ci-grade
+
+# The 1.25 GHz grade: its constraint checks and sign-off's early run on its placed database
+ci-grade:
+	$(MAKE) --no-print-directory GRADE=1250 check early
 
 # Everything from the sources: the layout and its views, the sign-off command, then our own
 # checks on the final layout. Each part runs even when an earlier one fails, and the target
@@ -312,3 +316,6 @@ picture: $(VIEWS)/$(VIEW).gds
 
 clean:
 	rm -rf $(BUILD)
+
+# Reports on clock gates and port paths for the run records
+-include flow/reports.mk
