@@ -6,6 +6,8 @@ import re
 import sys
 
 PHYSICAL_ONLY = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)")
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC|fakeram)")
+OUTPUTS = set()
 
 
 def read_sizes(lef_paths):
@@ -18,6 +20,10 @@ def read_sizes(lef_paths):
                 words = line.split()
                 if len(words) >= 2 and words[0] == "MACRO":
                     name = words[1]
+                elif name and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif name and len(words) >= 2 and words[0] == "DIRECTION" and words[1] == "OUTPUT":
+                    OUTPUTS.add((name, pin))
                 elif name and len(words) >= 4 and words[0] == "SIZE":
                     sizes[name] = float(words[1]) * float(words[3])
                 elif name and len(words) >= 2 and words[0] == "CLASS":
@@ -35,7 +41,58 @@ def read_def(path):
                        text, re.M)]
     section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
     components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section, re.M)
-    return units, rows, components
+    nets = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.M | re.S)
+    connections = []
+    if nets:
+        for entry in re.split(r"^\s*-\s+", nets.group(1), flags=re.M)[1:]:
+            head = entry.split("+")[0].split(";")[0]
+            connections.append(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
+    return units, rows, components, connections
+
+
+def unit_of(name):
+    """RTL unit of a register or a kept instance (u_sad.x is in u_sad)."""
+    head = name.lstrip("\\").split(".")[0]
+    return head if head.startswith("u_") else None
+
+
+def attribute_units(components, connections):
+    """Unit of each cell: its own name's where it has one, else that of the registers that
+    its output reaches first through logic. Tree and repair cells reached by no register
+    count as 'other'."""
+    masters = dict(components)
+    fanout = {}
+    for pins in connections:
+        drivers = [name for name, pin in pins if (masters.get(name), pin) in OUTPUTS]
+        loads = [name for name, pin in pins if name != "PIN" and (masters.get(name), pin) not in OUTPUTS]
+        for driver in drivers:
+            fanout.setdefault(driver, []).extend(loads)
+    units = {}
+    for name, master in components:
+        own = unit_of(name)
+        if own or SEQUENTIAL.match(master):
+            units[name] = own or "other"
+            continue
+        seen = {name}
+        level = [name]
+        found = {}
+        for _ in range(40):
+            following = []
+            for cell in level:
+                for load in fanout.get(cell, ()):
+                    if load in seen:
+                        continue
+                    seen.add(load)
+                    if SEQUENTIAL.match(masters.get(load, "")) or unit_of(load):
+                        target = unit_of(load) or "other"
+                        found[target] = found.get(target, 0) + 1
+                    else:
+                        following.append(load)
+            if found or not following:
+                break
+            level = following
+        units[name] = max(found, key=found.get) if found else "other"
+    return units
 
 
 def main():
@@ -47,7 +104,8 @@ def main():
     options = parser.parse_args()
 
     sizes, kinds = read_sizes(options.lef)
-    units, rows, components = read_def(options.def_path)
+    units, rows, components, connections = read_def(options.def_path)
+    cell_units = attribute_units(components, connections)
     if not rows or not components:
         sys.exit(f"{options.def_path}: no rows or no components")
 
@@ -65,7 +123,9 @@ def main():
 
     cells = slvt = 0
     cell_area = macro_area = tap_area = 0.0
-    for _, master in components:
+    units_cells = {}
+    units_slvt = {}
+    for name, master in components:
         if kinds.get(master) == "BLOCK":
             macro_area += sizes[master]
         elif master.startswith("TAPCELL"):
@@ -75,8 +135,11 @@ def main():
         else:
             cells += 1
             cell_area += sizes[master]
+            unit = cell_units[name]
+            units_cells[unit] = units_cells.get(unit, 0) + 1
             if master.endswith("_ASAP7_75t_SL"):
                 slvt += 1
+                units_slvt[unit] = units_slvt.get(unit, 0) + 1
 
     utilization = 100.0 * (cell_area + tap_area + macro_area) / core_area
     slvt_share = 100.0 * slvt / cells
@@ -89,6 +152,13 @@ def main():
         failed |= verdict == "FAIL"
         print(f"{verdict} {label} {value:.2f} % (limit {limit:.2f} %)")
     print(f"slvt cells {slvt} of {cells}")
+
+    # Where the SLVT cells went, by the RTL unit of the registers that each cell feeds
+    print(f"{'unit':<14} {'cells':>7} {'slvt':>6} {'share':>7} {'of all slvt':>12}")
+    for unit in sorted(units_cells, key=lambda name: -units_slvt.get(name, 0)):
+        count = units_slvt.get(unit, 0)
+        print(f"{unit:<14} {units_cells[unit]:>7} {count:>6} {100.0 * count / units_cells[unit]:>6.1f}% "
+              f"{100.0 * count / max(slvt, 1):>11.1f}%")
     sys.exit(1 if failed else 0)
 
 

@@ -25,10 +25,36 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 read_spef $::env(PATHS_SPEF)
 
-# Worst paths
 set check $::env(PATHS_CHECK)
 set delay [expr { $check eq "setup" ? "max" : "min" }]
-report_checks -path_delay $delay -group_path_count $::env(PATHS_COUNT) -endpoint_path_count 1 \
-  -sort_by_slack -fields {input_pins fanout} -digits 2 > $::env(PATHS_REPORT)
-report_worst_slack -$delay -digits 2
-report_tns -$delay -digits 2
+
+# Port paths: from the data inputs, then to the outputs
+# Only the clocks' own path groups are read. A reset port's paths carry its max-delay bound
+# and fall in another group, so they are left out.
+if { [info exists ::env(PATHS_PORTS)] && $::env(PATHS_PORTS) } {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set data_inputs [lmap port [all_inputs] {
+    expr { [get_full_name $port] in $clock_ports ? [continue] : $port }
+  }]
+  set groups [lmap clock [all_clocks] { get_name $clock }]
+  if { [llength $data_inputs] == 0 || [llength $groups] == 0 } {
+    utl::error FLW 1201 "No clock or no data input to report"
+  }
+  report_checks -from $data_inputs -path_group $groups -path_delay $delay \
+    -group_path_count $::env(PATHS_COUNT) -endpoint_path_count 1 -sort_by_slack \
+    -fields {input_pins fanout} -digits 2 > $::env(PATHS_REPORT)
+  report_checks -to [all_outputs] -path_group $groups -path_delay $delay \
+    -group_path_count $::env(PATHS_COUNT) -endpoint_path_count 1 -sort_by_slack \
+    -fields {input_pins fanout} -digits 2 >> $::env(PATHS_REPORT)
+} else {
+  # Worst paths
+  report_checks -path_delay $delay -group_path_count $::env(PATHS_COUNT) -endpoint_path_count 1 \
+    -sort_by_slack -fields {input_pins fanout} -digits 2 > $::env(PATHS_REPORT)
+  report_worst_slack -$delay -digits 2
+  report_tns -$delay -digits 2
+}

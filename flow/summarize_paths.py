@@ -110,6 +110,59 @@ def places(def_file, instances):
     return found
 
 
+def ends(block):
+    """Kind of the start and end of a path, from its header (an input port, a flip-flop, a gate)."""
+    header = block.split("Path Group:")[0]
+    found = {}
+    for side in ("Startpoint", "Endpoint"):
+        match = re.search(side + r":\s*(\S+)\s*\(([^)]*)\)", header)
+        if not match:
+            return None
+        kind = match.group(2)
+        if "input port" in kind:
+            found[side] = "input"
+        elif "output port" in kind:
+            found[side] = "output"
+        elif "gating" in kind:
+            found[side] = "gate"
+        else:
+            found[side] = "register"
+    return found
+
+
+def port_summary(blocks, count, label):
+    """The worst paths from input ports and to output ports, with both clock arrivals."""
+    rows = {"input": [], "output": []}
+    for block in blocks:
+        path = parse_path(block)
+        kinds = ends(block)
+        if path["slack"] is None or kinds is None:
+            print(f"unparsed path: {block.splitlines()[0]}")
+            return 1
+        if kinds["Startpoint"] == "input":
+            rows["input"].append((path, path["start"], path["end"], kinds["Endpoint"]))
+        if kinds["Endpoint"] == "output":
+            rows["output"].append((path, path["end"], path["start"], kinds["Startpoint"]))
+
+    print(f"Port paths {label}")
+    # launch and capture: clock network delay of each side; a port's side is its reference register's
+    header = f"{'slack':>7} {'launch':>7} {'capture':>7}  {'port':<16} register"
+    status = 0
+    for direction, title in (("input", "From data inputs"), ("output", "To outputs")):
+        print(title)
+        found = sorted(rows[direction], key=lambda row: row[0]["slack"])[:count]
+        if not found:
+            print("  no path found")
+            status = 1
+            continue
+        print(header)
+        for path, port, register, kind in found:
+            name = register if kind == "register" else f"{register} ({kind})"
+            print(f"{path['slack']:7.1f} {path['launch_latency']:7.1f} {path['capture_latency']:7.1f}  "
+                  f"{port:<16} {name}")
+    return status
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report")
@@ -118,11 +171,17 @@ def main():
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--signoff", help="sign-off's report.json")
     parser.add_argument("--figure", help="its figure to compare, in ns")
+    parser.add_argument("--ports", action="store_true", help="paths from input ports and to output ports")
     args = parser.parse_args()
 
     with open(args.report) as handle:
         text = handle.read()
     blocks = ["Startpoint:" + block for block in text.split("Startpoint:")[1:]]
+    if args.ports:
+        if not blocks:
+            print(f"{args.report}: no path found")
+            return 1
+        return port_summary(blocks, args.count, args.label)
     paths = [parse_path(block) for block in blocks]
     paths = [path for path in paths if path["slack"] is not None]
     if not paths:

@@ -1,0 +1,39 @@
+# Clock-gate and port-path reports of the final layout, read with the last sign-off run's parasitics.
+# They read the layout as it stands and never start a build, so a missing input fails them.
+
+.PHONY: clock-gates clock-gates-slow clock-gates-fast port-paths port-paths-slow port-paths-fast
+
+CLOCK_GATES_DIR = $(BUILD)/clock_gates
+report_inputs = for file in $(FINAL_DEF) $(call paths_spef,$(1)) $(FUNC_SDC); do \
+	test -f $$file || { echo "$$file is missing"; exit 1; }; done
+
+# Clock gates and the sinks behind them, late arrivals at the slow corner and early at the fast one
+clock-gates: clock-gates-slow clock-gates-fast
+
+clock-gates-slow clock-gates-fast: clock-gates-%:
+	@$(call report_inputs,$*)
+	mkdir -p $(CLOCK_GATES_DIR)
+	rm -f $(CLOCK_GATES_DIR)/$*.rpt
+	GATES_LEFS="$(CELL_LEFS)" GATES_LAYOUT=$(FINAL_DEF) GATES_LIBS="$(call corner_libs,$(call corner_kind,$*))" \
+		GATES_SPEF=$(call paths_spef,$*) GATES_SDC=$(FUNC_SDC) GATES_CORNER=$* GATES_REPORT=$(CLOCK_GATES_DIR)/$*.rpt \
+		openroad -exit -no_splash -threads $(THREADS) flow/report_clock_gates.tcl \
+		> $(CLOCK_GATES_DIR)/$*.log 2>&1 || { tail -5 $(CLOCK_GATES_DIR)/$*.log; exit 1; }
+	@grep -q '^clock gates: [1-9]' $(CLOCK_GATES_DIR)/$*.rpt 2>/dev/null \
+		|| { echo "$(CLOCK_GATES_DIR)/$*.rpt holds no clock gate"; exit 1; }
+	@sed -n '/^Units/,$$p' $(CLOCK_GATES_DIR)/$*.rpt
+
+# Five worst paths from the data inputs and to the outputs: setup at the slow corner, hold at the fast one
+port-paths: port-paths-slow port-paths-fast
+
+port-paths-slow port-paths-fast: port-paths-%:
+	@$(call report_inputs,$*)
+	mkdir -p $(PATHS_DIR)
+	rm -f $(PATHS_DIR)/ports-$*.rpt
+	PATHS_LEFS="$(CELL_LEFS)" PATHS_LAYOUT=$(FINAL_DEF) PATHS_LIBS="$(call corner_libs,$(call corner_kind,$*))" \
+		PATHS_SPEF=$(call paths_spef,$*) PATHS_SDC=$(FUNC_SDC) PATHS_CHECK=$(call paths_check,$*) PATHS_COUNT=5 \
+		PATHS_PORTS=1 PATHS_REPORT=$(PATHS_DIR)/ports-$*.rpt \
+		openroad -exit -no_splash -threads $(THREADS) flow/report_paths.tcl \
+		> $(PATHS_DIR)/ports-$*.log 2>&1 || { tail -5 $(PATHS_DIR)/ports-$*.log; exit 1; }
+	python3 flow/summarize_paths.py $(PATHS_DIR)/ports-$*.rpt --ports --label "$(call paths_check,$*), func, $*" \
+		> $(PATHS_DIR)/ports-$*.txt || { cat $(PATHS_DIR)/ports-$*.txt; exit 1; }
+	@cat $(PATHS_DIR)/ports-$*.txt
