@@ -15,6 +15,8 @@ export SETUP_SLACK_MARGIN    ?= 0
 export TNR_MACRO_CLOCK_CELL  ?= BUFx4_ASAP7_75t_L
 export TNR_MACRO_CLOCK_ADVANCE ?= 60
 export TNR_PORT_BUFFER_CELL  ?= BUFx2_ASAP7_75t_L
+# Most registers on one clock gate before it is split; empty keeps every gate whole
+export TNR_GATE_SPLIT        ?=
 
 # Global route
 export TNR_LAYER_ADJUSTMENTS ?= M2 0.15 M3 0.15 M4 0.05 M5 0.10 M6 0.05 M7 0.10

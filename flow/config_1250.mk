@@ -5,4 +5,12 @@ TNR_GRADE_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
 export TNR_CORE_ROWS ?= 426
 
+# Clock tree
+# Wide clock gates are split so that their registers hang lower in the tree and share more
+# of it with the registers they talk to. At global route this gave about 10 ps of setup and
+# 1,600 fewer hold buffers at the tree step.
+export TNR_GATE_SPLIT ?= 192
+# A BUFx4 at an SRAM clock pin gave 64 to 67 ps of slew at SS, over the 60 ps limit.
+export TNR_MACRO_CLOCK_CELL ?= BUFx8_ASAP7_75t_L
+
 include $(TNR_GRADE_DIR)/config.mk
