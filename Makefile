@@ -75,6 +75,9 @@ include tests/reset_xcheck/reset_xcheck.mk
 # Formal equivalence runs for the mutants that sign-off leaves as survivors
 include tests/mutant_proofs/mutant_proofs.mk
 
+# The bench's core reset run in the four-state simulator at the grade's period
+include tests/grade_bench/grade_bench.mk
+
 # Content stamps
 # The checkout is new in every session while build/ stays, so file dates say nothing about
 # the sources. An expensive stage depends on a stamp that holds the hash of its inputs'
@@ -83,7 +86,7 @@ STAMPS := $(BUILD)/stamps
 # Settings given on make's command line count too, but not the thread count, the
 # outputs of our own checks or where the checkout and the build folder lie.
 FLOW_SETTINGS = $(subst $(CURDIR)/$(BUILD)/,,$(filter-out NUM_CORES=%,$(FLOW_ARGS))) \
-	$(sort $(filter-out THREADS=% BUILD=% SCAN_% RESET_XCHECK_%,$(MAKEOVERRIDES))) $(GRADE_SDC_VALUES)
+	$(sort $(filter-out THREADS=% BUILD=% SCAN_% RESET_XCHECK_% SIGNOFF_ARGS=%,$(MAKEOVERRIDES))) $(GRADE_SDC_VALUES)
 
 # $(call stamp,NAME,FILES,SETTINGS)
 # Only the files' content counts, not their names, so a build folder copied elsewhere
@@ -279,16 +282,18 @@ bench:
 
 ci: tools bench reset-xcheck check floorplan-check scan-shift equiv early check-faults mutant-proofs ci-grade
 
-# The 1.25 GHz grade: its constraint checks and sign-off's early run on its placed database
+# The 1.25 GHz grade: its constraint checks, sign-off's early run on its placed database, and
+# the bench's core reset run at its period in the four-state simulator
 ci-grade:
-	$(MAKE) --no-print-directory GRADE=1250 check early
+	$(MAKE) --no-print-directory GRADE=1250 check early grade-bench grade-bench-broken
 
 # Everything from the sources: the layout and its views, the sign-off command, then our own
-# checks on the final layout. Each part runs even when an earlier one fails, and the target
+# checks on the final layout. SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.
+# Each part runs even when an earlier one fails, and the target
 # fails if any did. SIGNOFF OPEN exits 0.
 signoff: views
 	@status=0; \
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) || status=1; \
+	signoff run -j $(THREADS) $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory -k final-checks $(FINAL_HELD) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED"; else echo "make signoff: passed"; fi; \
 	exit $$status
@@ -297,7 +302,7 @@ signoff: views
 # under them, even if a source changed meanwhile.
 FINAL_HELD = -o $(VIEWS)/$(VIEW).gds -o $(VIEWS)/$(VIEW).v -o $(FINAL_DEF)
 
-final-checks: scan-shift-final reset-xcheck-final measure
+final-checks: scan-shift-final reset-xcheck-final measure $(if $(GRADE),grade-bench)
 
 # Scan shift through every chain and the four-state reset check, on the final netlist
 scan-shift-final: $(VIEWS)/$(VIEW).v
