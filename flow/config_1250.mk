@@ -13,4 +13,10 @@ export TNR_GATE_SPLIT ?= 192
 # A BUFx4 at an SRAM clock pin gave 64 to 67 ps of slew at SS, over the 60 ps limit.
 export TNR_MACRO_CLOCK_CELL ?= BUFx8_ASAP7_75t_L
 
+# ECO
+# The worst hold paths run from the cur_data pins into the current-frame entries, whose clock
+# arrives about 20 ps after the registers' mean that the port budgets count from. A 10 ps
+# margin in the flow's extraction left 8.7 ps at sign-off's FF corner.
+export TNR_ECO_HOLD_MARGIN ?= 14
+
 include $(TNR_GRADE_DIR)/config.mk
