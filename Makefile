@@ -199,6 +199,8 @@ IR_COMPARE_DIR = $(BUILD)/ir_compare
 IR_ACTIVITY = build/signoff/$(GRADE_NAME)/activity/activity.tcl
 IR_SUPPLY_SS = 0.63
 IR_SUPPLY_TT = 0.70
+# Each SRAM's power beside its Liberty, as the limits count it: 2.5 mW at 941 ps, 3.0 at 800 ps
+IR_MACRO_MW = $(if $(GRADE),3.0,2.5)
 
 ir-compare: ir-compare-SS ir-compare-TT
 
@@ -207,7 +209,7 @@ ir-compare-SS ir-compare-TT: ir-compare-%: $(VIEWS)/$(VIEW).gds
 	mkdir -p $(IR_COMPARE_DIR)
 	IR_LEFS="$(CELL_LEFS)" IR_LAYOUT=$(FINAL_DEF) IR_CORNER=$* IR_LIBS="$(call corner_libs,$*)" \
 		IR_SUPPLY=$(IR_SUPPLY_$*) IR_SDC=$(FUNC_SDC) IR_SPEF=$(RESULTS)/6_final.spef \
-		IR_RC_SCRIPTS="$(PLATFORM_DIR)/setRC.tcl flow/layer_rc.tcl" IR_TOP_SHEET=0.401 IR_MACRO_MW=2.5 \
+		IR_RC_SCRIPTS="$(PLATFORM_DIR)/setRC.tcl flow/layer_rc.tcl" IR_TOP_SHEET=0.401 IR_MACRO_MW=$(IR_MACRO_MW) \
 		IR_ACTIVITY=$(IR_ACTIVITY) IR_OUT=$(IR_COMPARE_DIR)/$* \
 		openroad -exit -no_splash -threads 2 flow/ir_compare.tcl > $(IR_COMPARE_DIR)/$*.log 2>&1 \
 		|| { tail -5 $(IR_COMPARE_DIR)/$*.log; exit 1; }
