@@ -190,7 +190,7 @@ paths-slow paths-fast: paths-%: $(VIEWS)/$(VIEW).gds
 		PATHS_SPEF=$(call paths_spef,$*) PATHS_SDC=$(FUNC_SDC) PATHS_CHECK=$(call paths_check,$*) PATHS_COUNT=5 \
 		PATHS_REPORT=$(PATHS_DIR)/$*.rpt openroad -exit -no_splash -threads $(THREADS) flow/report_paths.tcl \
 		> $(PATHS_DIR)/$*.log 2>&1 || { tail -5 $(PATHS_DIR)/$*.log; exit 1; }
-	python3 flow/summarize_paths.py $(PATHS_DIR)/$*.rpt --label "$(call paths_check,$*), func, $*" --def $(FINAL_DEF) \
+	python3 flow/summarize_paths.py $(PATHS_DIR)/$*.rpt --label "$(call paths_check,$*), func, $*" --def $(FINAL_DEF) --arrivals \
 		$(if $(wildcard $(SIGNOFF_REPORT)),--signoff $(SIGNOFF_REPORT) --figure $(call paths_figure,$*))
 
 # Static drop under the flow's settings and sign-off's, one factor at a time, at SS and TT.

@@ -172,6 +172,7 @@ def main():
     parser.add_argument("--signoff", help="sign-off's report.json")
     parser.add_argument("--figure", help="its figure to compare, in ns")
     parser.add_argument("--ports", action="store_true", help="paths from input ports and to output ports")
+    parser.add_argument("--arrivals", action="store_true", help="also the launch and capture clock arrivals")
     args = parser.parse_args()
 
     with open(args.report) as handle:
@@ -201,6 +202,9 @@ def main():
     print(f"Worst paths {args.label}")
     # clock: capture minus launch arrival with the reconvergence credit, as the check sees it
     header = f"{'slack':>7} {'depth':>5} {'cell':>6} {'wire':>6} {'wire%':>5} {'clock':>6} {'span':>6}  start -> end (units)"
+    if args.arrivals:
+        header = (f"{'slack':>7} {'depth':>5} {'cell':>6} {'wire':>6} {'wire%':>5} {'clock':>6} "
+                  f"{'launch':>7} {'capture':>7} {'span':>6}  start -> end (units)")
     print(header)
     for path in worst:
         figures = measure(path)
@@ -213,8 +217,9 @@ def main():
         if start and end:
             span = f"{abs(start[0] - end[0]) + abs(start[1] - end[1]):.0f}"
         units = " > ".join(figures["units"]) or "-"
+        arrivals = f"{path['launch_latency']:7.1f} {path['capture_latency']:7.1f} " if args.arrivals else ""
         print(f"{path['slack']:7.1f} {figures['depth']:5d} {figures['cell']:6.1f} {figures['wire']:6.1f} "
-              f"{share:5.0f} {skew:6.1f} {span:>6}  {path['start']} -> {path['end']} ({units})")
+              f"{share:5.0f} {skew:6.1f} {arrivals}{span:>6}  {path['start']} -> {path['end']} ({units})")
 
     if args.signoff and args.figure:
         with open(args.signoff) as handle:
