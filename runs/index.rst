@@ -21,16 +21,22 @@ ir-grid-01      fa14c96     static drop study    n/a       n/a      n/a        n
 signoff-04      a7d5131     sign-off (PASS)      +44.4     0        +18.9      0         0       7,852
 mutants-01      ca1460f     formal proofs        n/a       n/a      n/a        n/a       n/a     n/a
 signoff-05      06c3c9e     release (PASS)       +44.4     0        +18.9      0         0       7,852
+grade-tree-01   38ebff2+    global route         +28.6     0        +5.8       0         n/a     n/a
+signoff-06      d2e98ab     sign-off (OPEN)      +38.1     0        +20.6      0         0       7,822
 ==============  ==========  ===================  ========  =======  =========  ========  ======  ========
 
 Records: ``synth-sad-n.rst``, ``place-01.rst``, ``layout_trial.rst``, ``scan-order-01.rst``,
 ``signoff-01.rst``, ``signoff-02.rst``, ``signoff-03.rst``, ``layout-band-01.rst``,
-``ir-grid-01.rst``, ``signoff-04.rst``, ``mutants-01.rst``, ``signoff-05.rst``. The commit ``192e4c2+`` is that commit with the make
+``ir-grid-01.rst``, ``signoff-04.rst``, ``mutants-01.rst``, ``signoff-05.rst``, ``grade-tree-01.rst``,
+``signoff-06.rst``. Runs from grade-tree-01 on are of the 1.25 GHz grade at 800 ps, and signoff-06
+also gives 1.0 rebuilt beside it. The commit ``192e4c2+`` is that commit with the make
 chain and constraint changes that the record describes, and ``ab7e7b6+`` is that commit with
 the locked limits copied in (commit 27774c2). Hold at the fast corner is +8.4 ps in
-signoff-02 and signoff-03 and +11.0 ps in signoff-04 and signoff-05.
+signoff-02 and signoff-03, +11.0 ps in signoff-04 and signoff-05, and +9.2 ps in signoff-06. The
+commit ``38ebff2+`` is that commit with the gate split and settings that 1724744 holds.
 
 ``signoff.csv`` is generated: the sign-off command writes it with
-``signoff run signoff/tnr.toml --record``, and its record check then holds
-later runs to it. The pictures in ``doc/images`` come from ``flow/picture.tcl``
+``signoff run signoff/tnr.toml --record`` (rows ``tnr``) and
+``signoff run signoff/tnr_1250.toml --record`` (rows ``tnr_1250``), and its
+record check then holds later runs to it. The pictures in ``doc/images`` come from ``flow/picture.tcl``
 (``make picture`` for the routed one).
