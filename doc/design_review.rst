@@ -239,3 +239,64 @@ seven more points (T1 to T7). None needed a change of the RTL.
      - low
      - Planned size corrected to about 42,500 placed cells.
      - *Daffodil-TNR specification*, section Sizes; synth-sad-n.
+
+Speed grade 1.25 GHz
+====================
+
+A review of the plan for the 1.25 GHz grade, against the requirements and the
+grade's limits, looked for faults at the budgets, the limits and the mode
+changes, and found five (G1 to G5). The fixes are part of the grade's build,
+and the runs named below are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The pixel and AXI budgets leave 397 and 542 ps inside the block after
+       the 28 ps uncertainty. On 1.0's layout ``out_ready`` keeps about
+       10 ps at 800 ps, so a tree that moves the registers' mean by 10 ps
+       fails it, and 11 ps the other way fails the ``cur_data`` hold.
+     - high
+     - Port registers balanced to the grade's mean (within 11.2 ps, window
+       40 ps). The output port's clock gate is split and tapped lower, which
+       gives the ``out_ready`` gate check 23 ps more clock. No handshake
+       input needed a register or a copy at its pin.
+     - signoff-06: port paths, handshake inputs at +72.0 to +82.8 ps of
+       setup, ``cur_data`` hold +9.2 ps, and the clock measure's port window.
+   * - G2
+     - With 1.0's design description the bench and the power workload would
+       run at 941 ps, and both SDCs would bound the resets at 941 ps.
+     - high
+     - ``design_1250.json`` with clocks of 0.800 and 1.600 ns. Both periods
+       and the reset bound reach the constraints as mode variables.
+     - signoff-06: power and drop judged, sdc passing in both modes.
+   * - G3
+     - Both grades in one build folder would delete each other's database,
+       rebuild 1.0 with the grade's settings and give both sets of views
+       the same names.
+     - high
+     - ``GRADE=1250`` selects the build folder, design description, flow
+       settings (``flow/config_1250.mk``), constraint values and view names.
+       1.0's values are the defaults, and no RTL parameter was needed.
+     - signoff-06: ``make signoff`` with no variable rebuilt 1.0 and passed
+       its record check against the committed figures.
+   * - G4
+     - The grade draws more power, so 1.0's share of the 2% drop left to the
+       top no longer holds.
+     - medium
+     - The grade's own drop and share are given in *Daffodil-TNR integration
+       notes*, section Speed grade 1.25 GHz.
+     - signoff-06: 47.6 mW, 0.58% at TT and 0.71% at SS.
+   * - G5
+     - A grade closed a few ps above zero would hand the top views that fail
+       at 800 ps, since the views' own extraction read setup 7 ps lower in
+       1.0.
+     - medium
+     - The grade's views are timed at 800 ps as the top reads them.
+     - signoff-06: read-back setup +32.4 ps at SS and hold +11.0 ps at FF.
