@@ -9,12 +9,14 @@ top must provide and what it gets. Port behaviour is specified in
 *Daffodil-TNR interface*, and the floorplan in *Daffodil-TNR specification*,
 section Floorplan.
 
-Every figure here is from the run signoff-04 (commit a7d5131), the layout of
-release 1.0. Figures of the
-views come from ``readback.txt``, which ``make views-readback`` writes by
-reading each view back with OpenROAD, OpenSTA and KLayout, as a top reads
-them. Sign-off figures come from that run's ``build/signoff/tnr/report.json``
-and are named by their keys there.
+Release 1.0 runs core_clk at 941 ps. All sections but the last describe that
+grade, with figures from the run signoff-04 (commit a7d5131). Release 1.1
+adds a second speed grade of the same block at 1.25 GHz, and section Speed
+grade 1.25 GHz gives what differs for it. Figures of the views come from
+``readback.txt``, which ``make views-readback`` writes by reading each view
+back with OpenROAD, OpenSTA and KLayout, as a top reads them. Sign-off
+figures come from that run's ``build/signoff/tnr/report.json`` and are named
+by their keys there.
 
 Views
 =====
@@ -45,8 +47,8 @@ the memory layout. The platform defines no metal fill, and the GDS has none.
 The constraint files are the block's own SDC of each mode with the port
 budgets written out. The budgets count from the mean clock arrival at the
 block's registers, which depends on the corner, so each file names a register
-near that corner's mean (``-reference_pin``). The files need no helper and
-should be read with the parasitics of their own corner.
+near that corner's mean (``-reference_pin``). The files need no other script
+and should be read with the parasitics of their own corner.
 
 Outline and pins
 ================
@@ -307,3 +309,151 @@ every clock gate unclocked, since the gate's clock arc carries the condition
 ``ENA + !ENA * SE`` and ``scan_en`` is held at 1. The read-back times shift
 with a copy of that Liberty without the condition, as sign-off does, and a
 top that times shift flat needs the same.
+
+Speed grade 1.25 GHz
+====================
+
+The second grade is the same block, closed with core_clk at 800 ps
+(1.25 GHz) and cfg_clk at 1,600 ps, still divided by two with rising edges
+aligned. The outline, the pins, the routing layers, the keep-out along the
+edges, the supply straps, the SRAMs, the resets and the 16 scan chains with
+their lengths are as described above. The port budgets are unchanged too,
+since they are the DMA's and the fabric's own delays. In scan shift both
+clocks still run at 10 ns. The grade's figures are from its sign-off run
+signoff-06 (commit d2e98ab), which also recorded them as the grade's
+reference in ``runs/signoff.csv``.
+
+``make GRADE=1250 views`` writes the grade's views into
+``build/tnr_1250/views``, and ``make GRADE=1250 views-readback`` reads them
+back into the ``readback.txt`` there. The file names carry the grade, but the
+cell in every view is still ``tnr``, so one top library can hold only one of
+the two grades.
+
+============================================  ==================================
+File                                          Release 1.0 counterpart
+============================================  ==================================
+``tnr_1250.gds``                              ``tnr.gds``
+``tnr_1250.lef``                              ``tnr.lef``
+``tnr_1250.v``                                ``tnr.v``
+``tnr_1250_slow.lib``, ``tnr_1250_fast.lib``  ``tnr_slow.lib``, ``tnr_fast.lib``
+``tnr_1250_slow.spef``,                       ``tnr_slow.spef``,
+``tnr_1250_fast.spef``                        ``tnr_fast.spef``
+``tnr_1250_func_slow.sdc``,                   ``tnr_func_slow.sdc``,
+``tnr_1250_func_fast.sdc``                    ``tnr_func_fast.sdc``
+``tnr_1250_shift_slow.sdc``,                  ``tnr_shift_slow.sdc``,
+``tnr_1250_shift_fast.sdc``                   ``tnr_shift_fast.sdc``
+``tnr_1250_scan_order.txt``                   ``tnr_scan_order.txt``
+============================================  ==================================
+
+The grade's netlist differs from release 1.0's in its clock tree. It drives
+each SRAM clock pin with its own BUFx8 and splits every clock gate of more
+than 192 registers into copies by location (``u_icg`` with ``u_icg_part1``
+up to ``u_icg_part10``), so ``tnr_1250.v`` holds 193 clock gates instead of
+161, which a top's scan or power-intent tooling may notice. Each
+chain holds the same flops as in release 1.0, but in another order, so the
+grade's patterns must be built from ``tnr_1250_scan_order.txt``.
+
+Clocks of the grade
+-------------------
+
+The registers are clocked 12 ps (core_clk) and 18 ps (cfg_clk) earlier at SS
+than in release 1.0, so a top balanced for release 1.0 must be balanced
+again against these arrivals:
+
+========  ======  =============  ===================================
+Clock     Corner  Mean arrival   Clock tree path in the Liberty view
+                  at registers   (rising, min to max)
+========  ======  =============  ===================================
+core_clk  SS      252.7 ps       168.7 to 268.3 ps
+core_clk  TT      185.8 ps
+core_clk  FF      147.4 ps       98.4 to 158.0 ps
+cfg_clk   SS      251.4 ps       241.8 to 263.4 ps
+cfg_clk   TT      182.4 ps
+cfg_clk   FF      142.3 ps       137.4 to 148.9 ps
+========  ======  =============  ===================================
+
+The read-back gives these port figures, taken as for release 1.0 (all in
+ps):
+
+=================  ========  ===============  ===============  ===============  ===============
+Pin                Clock     Setup, hold SS   Output SS        Setup, hold FF   Output FF
+=================  ========  ===============  ===============  ===============  ===============
+``ref_data[0]``    core_clk  -88.6, 164.8                      -57.3, 102.9
+``cur_data[0]``    core_clk  -89.0, 180.5                      -52.6, 98.1
+``ref_valid``      core_clk  48.8, 186.3                       22.6, 108.5
+``out_ready``      core_clk  37.8, 201.0                       13.5, 119.7
+``out_data[0]``    core_clk                   368.7 / 389.9                     208.2 / 217.0
+``out_valid``      core_clk                   406.5 / 482.9                     228.6 / 277.5
+``ref_ready``      core_clk                   395.0 / 477.3                     223.4 / 277.9
+``axi_wdata[0]``   cfg_clk   -82.3, 163.9                      -53.0, 98.4
+``axi_wvalid``     cfg_clk   -8.4, 174.0                       -6.5, 99.7
+``axi_rdata[0]``   cfg_clk                    352.3 / 373.9                     195.2 / 203.9
+``axi_rvalid``     cfg_clk                    355.3 / 435.2                     198.7 / 241.7
+=================  ========  ===============  ===============  ===============  ===============
+
+Flat timing of the grade's views with its functional SDC gives these worst
+slacks on the paths between the clocks:
+
+===================  ===========  ==========  ==========
+Paths                Setup at SS  Hold at FF  Hold at SS
+===================  ===========  ==========  ==========
+core_clk to cfg_clk  565.9 ps     21.1 ps     43.8 ps
+cfg_clk to core_clk  351.5 ps     20.0 ps     58.8 ps
+===================  ===========  ==========  ==========
+
+Hold at FF binds both ways again, and with the same 6 ps kept back the window
+between the clock pins is narrower than release 1.0's:
+
+============================  ========================
+cfg_clk pin against core_clk  Allowed skew
+============================  ========================
+later                         at most 15 ps (21.1 - 6)
+earlier                       at most 14 ps (20.0 - 6)
+============================  ========================
+
+For example, a tree that delivers cfg_clk 16 ps before core_clk meets release
+1.0's window but not this one. The window comes from the views' own
+parasitics, which read the block's worst hold 1.8 ps higher than sign-off's,
+against up to 1 ps in release 1.0. A top that is close to the window should
+therefore time the block flat rather than rely on it.
+
+Power of the grade
+------------------
+
+Each SRAM is counted at 3.0 mW beside its Liberty power, release 1.0's 2.5 mW
+scaled to the faster clock. The figures are estimates for the same reason as
+in release 1.0.
+
+=======================================  ====================  ========================
+Figure                                   Value                 Report key
+=======================================  ====================  ========================
+workload power at TT, func mode          47.63 mW              ``power_mw``
+leakage in it                            0.60 mW               ``leakage_power_mw``
+SRAMs in it (Liberty plus 3.0 mW each)   26.12 mW              ``macro_power_mw``
+static drop inside the block, VDD        0.53% (3.68 mV)       ir item drop/VDD
+static drop inside the block, VSS        0.58% (4.07 mV)       ``ir_drop_pct``
+share of the 2% limit left to the top    1.4% (9.8 mV) each
+=======================================  ====================  ========================
+
+The block claims 0.6% of the 2% limit (14 mV), its worst rail rounded up, so
+the top's grid may lose at most 9.8 mV between its supply and the block's M9
+straps. At SS, ``make GRADE=1250 ir-compare`` reads the grade's own drop with
+sign-off's settings as 0.65% on VDD and 0.71% on VSS, which leaves the top
+about 1.3%. Release 1.0 drew 40.03 mW and dropped 0.49%, so a top grid sized
+to release 1.0's share of 1.5% must be checked again for this grade.
+
+Views of the grade
+------------------
+
+The views' SPEF again comes from the flow's extraction. Read back at 800 ps
+in func mode, it gives these worst slacks beside sign-off's:
+
+==========================  ===========  ==========
+Worst slack, func mode      Setup at SS  Hold at FF
+==========================  ===========  ==========
+read-back of the views      32.4 ps      11.0 ps
+sign-off                    38.1 ps      9.2 ps
+==========================  ===========  ==========
+
+The views pass at 800 ps as a top reads them, so the hand-off carries their
+own SPEF, as for release 1.0. Sign-off's figures are the block's.
