@@ -1,27 +1,30 @@
 #!/bin/bash
-# Build the testbench and run each of its runs from design.json.
-# Usage: tests/run_bench.sh [verilator|poppy] [build folder]
+# Build the testbench and run each of its runs from a design description.
+# Usage: tools/run_bench.sh [verilator|poppy] [build folder] [design.json or design_1250.json]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 simulator=${1:-verilator}
 build=${2:-build/bench}
+design=${3:-design.json}
 mkdir -p "$build"
 
-python3 - "$build" <<'EOF'
+python3 - "$build" "$design" <<'EOF'
 import json
 import sys
 
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[2]))
 bench = design["bench"]
 files = design["files"] + ["tb/models/fakeram7_64x256.sv", "tb/models/ICGx1_ASAP7_75t_L.sv"] + bench["files"]
 with open(sys.argv[1] + "/files.f", "w") as out:
     out.write("\n".join(files) + "\n")
 with open(sys.argv[1] + "/runs.txt", "w") as out:
     out.write("\n".join(bench["plusargs"]) + "\n")
+with open(sys.argv[1] + "/period.txt", "w") as out:
+    out.write(str(design["clocks"][0]["period_ns"]) + "\n")
 EOF
 
-period=0.941
+period=$(cat "$build/period.txt")
 failed=0
 
 if [ "$simulator" = verilator ]; then
