@@ -4,7 +4,8 @@ Daffodil-TNR release 1.1
 
 Release 1.1 adds a 1.25 GHz speed grade of ``tnr`` beside release 1.0: the
 same RTL, outline, pins, SRAMs, modes, scan chains and port budgets, closed
-with core_clk at 800 ps and cfg_clk at 1,600 ps. It is tagged ``v1.1``. Both
+with core_clk at 800 ps and cfg_clk at 1,600 ps. It is commit 51c9049,
+tagged ``v1.1``, and its clean-checkout run is signoff-07. Both
 grades build from one tree. ``make`` with no variable builds release 1.0 as
 before, and ``GRADE=1250`` builds the grade in a folder of its own.
 

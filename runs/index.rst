@@ -23,13 +23,15 @@ mutants-01      ca1460f     formal proofs        n/a       n/a      n/a        n
 signoff-05      06c3c9e     release (PASS)       +44.4     0        +18.9      0         0       7,852
 grade-tree-01   38ebff2+    global route         +28.6     0        +5.8       0         n/a     n/a
 signoff-06      d2e98ab     sign-off (OPEN)      +38.1     0        +20.6      0         0       7,822
+signoff-07      51c9049     release, both        +38.1     0        +20.6      0         0       7,822
 ==============  ==========  ===================  ========  =======  =========  ========  ======  ========
 
 Records: ``synth-sad-n.rst``, ``place-01.rst``, ``layout_trial.rst``, ``scan-order-01.rst``,
 ``signoff-01.rst``, ``signoff-02.rst``, ``signoff-03.rst``, ``layout-band-01.rst``,
 ``ir-grid-01.rst``, ``signoff-04.rst``, ``mutants-01.rst``, ``signoff-05.rst``, ``grade-tree-01.rst``,
-``signoff-06.rst``. Runs from grade-tree-01 on are of the 1.25 GHz grade at 800 ps, and signoff-06
-also gives 1.0 rebuilt beside it. The commit ``192e4c2+`` is that commit with the make
+``signoff-06.rst``, ``signoff-07.rst``. Runs from grade-tree-01 on are of the 1.25 GHz grade at
+800 ps, and signoff-06 and signoff-07 also give 1.0 rebuilt beside it (signoff-07: 1.0 PASS with
++44.4 ps, the grade OPEN on its tool row). The commit ``192e4c2+`` is that commit with the make
 chain and constraint changes that the record describes, and ``ab7e7b6+`` is that commit with
 the locked limits copied in (commit 27774c2). Hold at the fast corner is +8.4 ps in
 signoff-02 and signoff-03, +11.0 ps in signoff-04 and signoff-05, and +9.2 ps in signoff-06. The

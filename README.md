@@ -23,19 +23,20 @@ along the south edge. The 1.25 GHz grade's routed layout, from run signoff-06
 
 ## Status
 
-This is release 1.1 (tag `v1.1`), described in the
+This is release 1.1, commit 51c9049 (tag `v1.1`), described in the
 [release note](doc/release-1.1.rst). It adds the 1.25 GHz speed grade
 (`GRADE=1250`: core_clk 800 ps, cfg_clk 1,600 ps) beside release 1.0, from
 the same RTL, outline, pins, SRAMs, modes, scan chains and port budgets. RTL
 is frozen with the outline 234.36 x 117.18 um (see
 [the specification](doc/spec.rst), section Floorplan).
 
-Release 1.0 (941 ps) is unchanged. `make signoff` with no variable rebuilds
-its layout from this tree and gives **SIGNOFF PASS** with its record check
+Release 1.0 (941 ps) is unchanged. On a clean checkout of the release commit
+with the locked limits beside it (run signoff-07), `make signoff` with no
+variable rebuilds its layout and gives **SIGNOFF PASS** with its record check
 passing against the figures committed for release 1.0, and `signoff run
---release` passes with nothing open (runs signoff-06 and signoff-07). Its
-table below keeps the figures of signoff-04 (commit a7d5131), which the
-rebuild reproduces exactly.
+--release` passes with nothing open. Its table below keeps the figures of
+signoff-04 (commit a7d5131), which the rebuild reproduces exactly. Later
+commits change only documents and records.
 
 The 1.25 GHz grade meets every limit that sign-off judges, and the project's
 own checks pass, but its verdict is **SIGNOFF OPEN**, not PASS: one run of
@@ -43,7 +44,8 @@ sign-off's line-coverage build of the bench fails at 800 ps because that
 build misses a clock edge (a `tool:` row in `signoff/pending`, explained
 under Open items), so `signoff run --release` on the grade fails on that row
 alone. The stand-in is `make GRADE=1250 grade-bench`. Its figures are from
-run signoff-06 (commit d2e98ab), which recorded them with `--record`.
+run signoff-06 (commit d2e98ab), which recorded them with `--record`, and the
+clean-checkout run signoff-07 reproduced every one of them.
 Figures from paths through the SRAMs rest on their typical-only timing view
 and are estimates.
 
