@@ -336,6 +336,12 @@ cfg_clk   ``cfg_clk``   1,882   AXI slave and register file (about 800
                         ps      flip-flops)
 ========  ============  ======  ==============================================
 
+The 1.25 GHz speed grade of release 1.1 is the same design closed with
+core_clk at 800 ps and cfg_clk at 1,600 ps, which gives 5.0 Gpix/s of luma.
+The RTL is the same, and the netlist and layout are built for the shorter
+period (``make GRADE=1250``). Its figures are in
+*Daffodil-TNR integration notes*, section Speed grade 1.25 GHz.
+
 cfg_clk is core_clk divided by two outside the block, with rising edges
 aligned. The two clocks are related and every path between them is timed in
 one core_clk period, with no synchronizer and no false path. The SDC names
