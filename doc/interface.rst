@@ -211,6 +211,18 @@ counter is cleared by a write with any strobe set, whatever the data.
 Register map
 ============
 
+The register map has two revisions. Revision 1 is the base die of releases
+1.0 to 1.2. Revision 2 is the same base with ECO 1, a change made in metal
+only, and differs from revision 1 in the ID value and in STATUS bit 5, as
+marked below. Software tells the two dies apart by ID bits 7:0.
+
+===========  =========  ==========  ==========================================
+Revision     Die        ID          Difference
+===========  =========  ==========  ==========================================
+1            base       0x544E5201
+2            ECO 1      0x544E5202  STATUS bit 5, OUT_STALL
+===========  =========  ==========  ==========================================
+
 .. list-table::
    :header-rows: 1
    :widths: 14 18 16 14 38
@@ -223,8 +235,8 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x544E5201
-     - identification
+     - 0x544E5201, revision 2: 0x544E5202
+     - identification, revision in bits 7:0
    * - 0x004
      - STATUS
      - W1C
@@ -288,7 +300,24 @@ Bit  STATUS field  Set when
 2    MV_CLAMP      a clamped vector is counted
 3    CORE_RESET    the cfg domain sees the core domain in reset
 4    TABLE_BUSY    a table write is refused
+5    OUT_STALL     revision 2 only: CNT_OUT_STALL takes a stall count
 ===  ============  ===========================================================
+
+Every STATUS bit is set in the cfg_clk cycle in which its event is seen,
+stays set until software clears it, and is cleared by writing 1 to it with
+``axi_wstrb[0]`` set. All six follow the same rules. A set and a clear in the
+same cycle leave the bit set, the cfg reset clears every bit, and a core
+reset alone clears none (CORE_RESET is then set). In revision 1, bit 5 reads
+0 and writing it has no effect.
+
+OUT_STALL is set at exactly the rising edges of cfg_clk at which
+CNT_OUT_STALL steps by 1 or 2, so a read that returns a new stall count also
+returns OUT_STALL set. This includes an edge at which a write clears the
+counter and it takes that cycle's stalls. A stall that the counter does not
+take (see Counters, Core reset alone and Cfg reset alone) does not set it, and
+a core reset leaves it as it was. Software reads it to learn
+that the output was held back at least once since it last cleared the bit,
+without reading and clearing the counter.
 
 ===  ============  ===========================================================
 Bit  CTRL field    Meaning
