@@ -24,8 +24,24 @@ export TNR_RESET_BOUND := 800
 else
 $(error GRADE=$(GRADE) is no speed grade: leave it empty for 941 ps or give 1250)
 endif
+
+# ECO 1. ECO=1 selects the metal-only change on the 1.0625 GHz base: its build folder, a
+# patched copy of the sources, its sign-off configuration and its view names (tnr_eco1).
+# The base's own build (build/tnr) gives the database that the ECO starts from.
+ECO ?=
+ifneq ($(ECO),)
+ifneq ($(ECO)$(GRADE),1)
+$(error ECO=$(ECO) GRADE=$(GRADE): ECO 1 is ECO=1 on the 1.0625 GHz base, without GRADE)
+endif
+GRADE_NAME := $(TOP)_eco1
+ECO_SRC := build/$(GRADE_NAME)/src
+DESIGN_FILES ?= $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+DESIGN_JSON := $(ECO_SRC)/design.json
+endif
+
 SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
-# Hand-off views carry the grade's name: tnr.gds for 1.0, tnr_1250.gds for the grade
+# Hand-off views carry the level's name: tnr.gds for 1.0, tnr_1250.gds for the grade,
+# tnr_eco1.gds for ECO 1
 VIEW := $(GRADE_NAME)
 GRADE_SDC_VALUES = core $(TNR_CORE_PERIOD) cfg $(TNR_CFG_PERIOD) reset $(TNR_RESET_BOUND)
 
@@ -101,7 +117,7 @@ comma := ,
 space := $() $()
 EQUIV_LIBS := $(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),"$(lib)"))
 
-.PHONY: all tools synth floorplan place check congestion ci-grade floorplan-check floorplan-check-faults check-faults equiv early bench ci signoff \
+.PHONY: all tools synth floorplan place check congestion ci-grade ci-eco floorplan-check floorplan-check-faults check-faults equiv early bench ci signoff \
 	final-checks scan-shift-final reset-xcheck-final clean FORCE
 
 FORCE:
@@ -134,7 +150,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 	@if $(call synth_sdc_warnings,$(SYNTH_DIR)/synth.log); then echo "$(FUNC_SDC) does not apply in synthesis"; exit 1; fi
 	cat $(SYNTH_DIR)/vt_share.txt
 
-$(STAMPS)/synth.sha256: FORCE
+$(STAMPS)/synth.sha256: $(if $(ECO),eco-src) FORCE
 	$(call stamp,synth,$(DESIGN_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(TOP) $(GRADE_SDC_VALUES) $(CELL_LIBS) $(MACRO_LIBS) $(CELL_LEFS))
 
 # Flow through placement
@@ -148,7 +164,7 @@ FLOW_RUN = $(MAKE) --no-print-directory $(FLOW_ARGS) run \
 	TNR_FUNC_SDC=$(CURDIR)/$(FUNC_SDC) TNR_SHIFT_SDC=$(CURDIR)/$(SHIFT_SDC)
 FLOW_CONFIG_FILES := $(sort $(FLOW_CONFIG) flow/config.mk flow/backend.mk) tools/tools.mk
 PLACE_SCRIPTS := $(addprefix flow/,outline.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl \
-	scan_insert.tcl guides.tcl global_place.tcl scan_stitch.tcl)
+	scan_insert.tcl guides.tcl global_place.tcl spares.tcl scan_stitch.tcl)
 
 $(STAMPS)/place.sha256: $(SYNTH_NETLIST) FORCE
 	$(call stamp,place,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_CONFIG_FILES) $(PLACE_SCRIPTS),$(FLOW_SETTINGS))
@@ -167,8 +183,12 @@ place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/1_2_yosys.v
 	$(MAKE) --no-print-directory $(FLOW_ARGS) place
 
-# Tree, routing, ECO, fill, hand-off views and the layout measurements
+# Tree, routing, ECO, fill, hand-off views and the layout measurements. ECO 1 takes the
+# base's final layout and changes it in metal only.
 include flow/layout.mk
+ifneq ($(ECO),)
+include flow/eco1.mk
+endif
 
 # Worst paths on record: setup at the slow corner, hold at the fast one, one corner a session.
 # They are read with the last sign-off run's parasitics, with which the slacks equal
@@ -279,15 +299,21 @@ equiv: $(PLACED_FUNCTIONAL_NETLIST) $(SYNTH_NETLIST)
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-bench:
+bench: $(if $(ECO),eco-src)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(GRADE_NAME).bench
 
-ci: tools bench reset-xcheck check floorplan-check scan-shift equiv early check-faults mutant-proofs ci-grade
+ci: tools bench reset-xcheck check floorplan-check scan-shift equiv early check-faults mutant-proofs ci-grade ci-eco
 
 # The 1.25 GHz grade: its constraint checks, sign-off's early run on its placed database, and
 # the bench's core reset run at its period in the four-state simulator
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=1250 check early grade-bench grade-bench-broken
+
+# ECO 1: the patches applied to a copy, sign-off's lock, design and bench groups on the
+# patched copy, and the constraints on its synthesized netlist
+ci-eco:
+	$(MAKE) --no-print-directory ECO=1 eco-src eco-check eco-check-broken
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out build/signoff/$(TOP)_eco1.ci
 
 # Everything from the sources: the layout and its views, the sign-off command, then our own
 # checks on the final layout. SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.

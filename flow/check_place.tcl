@@ -2,7 +2,14 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(TNR_CHECK_ODB)
+# A netlist alone is checked against the constraints only: ECO 1's synthesized netlist.
+set layout [expr { ![info exists ::env(TNR_CHECK_NETLIST)] }]
+if { $layout } {
+  read_db $::env(RESULTS_DIR)/$::env(TNR_CHECK_ODB)
+} else {
+  read_verilog $::env(TNR_CHECK_NETLIST)
+  link_design $::env(DESIGN_NAME)
+}
 
 set failed {}
 
@@ -44,6 +51,17 @@ foreach line [split $text "\n"] {
   if { ![regexp {max_delay|path delay} $found] } {
     lappend failed "[file tail $sdc]: $heading $name"
   }
+}
+
+if { !$layout } {
+  foreach item $failed {
+    puts "CHECK FAIL $item"
+  }
+  if { [llength $failed] } {
+    exit 1
+  }
+  puts "CHECK PASS"
+  exit 0
 }
 
 # Legal rows, macros included

@@ -1,0 +1,112 @@
+# ECO 1 (make ECO=1 ...): a metal-only change on the base's final layout. The base is built
+# by its own rules in build/tnr and must match the committed tape-out record. The patched
+# RTL is synthesized, its change is mapped onto spare cells, and only the ECO's nets are
+# routed. Included by the top Makefile after flow/layout.mk.
+
+BASE_BUILD := build/$(TOP)
+BASE_RESULTS := $(CURDIR)/$(BASE_BUILD)/flow/results/asap7/$(TOP)/base
+BASE_DEF := $(BASE_RESULTS)/6_final.def
+BASE_DIGEST := eco/base.digest
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DIR := $(BUILD)/eco
+ECO_SCRIPTS := flow/eco_logic.py flow/eco_apply.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_final.tcl
+
+# Spares by name, and the layers that the ECO's wires may use. M6 and above stay as the
+# base has them, which the frozen check holds.
+export TNR_ECO_SPARE_PATTERN ?= spare_*
+export TNR_ECO_MIN_LAYER ?= M2
+export TNR_ECO_MAX_LAYER ?= M5
+
+.PHONY: eco-src eco-base eco-digest eco-digest-broken eco-logic eco-check eco-check-broken
+
+# Patched copy of the sources
+# The copy is made in a scratch folder, and only files whose content changed replace the
+# old ones, so the stages after it keep their stamps.
+eco-src:
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new
+	cp -r rtl model tb design.json $(ECO_SRC).new/
+	@for patch in $(ECO_PATCHES); do \
+		echo "applying $$patch"; patch -s -d $(ECO_SRC).new -p1 < $$patch || exit 1; \
+	done
+	python3 -c 'import json, sys; path, prefix = sys.argv[1], sys.argv[2] + "/"; \
+		design = json.load(open(path)); design["files"] = [prefix + f for f in design["files"]]; \
+		design["bench"]["files"] = [prefix + f for f in design["bench"]["files"]]; \
+		design["model"] = prefix + design["model"]; \
+		json.dump(design, open(path, "w"), indent=2)' $(ECO_SRC).new/design.json $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
+
+# The base's final layout, made by the base's own rules, and its tape-out record
+eco-base:
+	$(MAKE) --no-print-directory ECO= GRADE= BUILD=$(BASE_BUILD) finish
+
+eco-digest: eco-base
+	python3 flow/def_digest.py $(BASE_DEF) --check $(BASE_DIGEST)
+
+# The check must refuse a base with one cell moved.
+eco-digest-broken: eco-base
+	mkdir -p $(ECO_DIR)
+	python3 tests/cases/base_change.py $(BASE_DEF) $(ECO_DIR)/base_changed.def
+	@if python3 flow/def_digest.py $(ECO_DIR)/base_changed.def --check $(BASE_DIGEST); then \
+		echo "the digest check passed a changed base"; exit 1; fi
+	@echo "eco-digest-broken: the changed base was refused"
+
+# The ECO stage
+ECO_RUN = $(FLOW_RUN) TNR_ECO_LEFS="$(CELL_LEFS)" TNR_ECO_BASE_DEF=$(BASE_DEF) \
+	TNR_ECO_PATCH=$(CURDIR)/$(ECO_DIR)/patch.json TNR_ECO_NETS=$(CURDIR)/$(ECO_DIR)/nets.txt \
+	TNR_ECO_CELLS=$(CURDIR)/$(ECO_DIR)/cells.txt TNR_ECO_PATCHED_DEF=$(CURDIR)/$(ECO_DIR)/patched.def \
+	TNR_ECO_ROUTED_DEF=$(CURDIR)/$(ECO_DIR)/routed.def TNR_ECO_DRC=$(CURDIR)/$(ECO_DIR)/route_drc.rpt
+
+$(STAMPS)/eco1.sha256: $(SYNTH_NETLIST) eco-digest FORCE
+	$(call stamp,eco1,$(BASE_DEF) $(SYNTH_NETLIST) $(ECO_SCRIPTS) $(LAYOUT_INPUTS),$(FLOW_SETTINGS))
+
+eco-logic: $(ECO_DIR)/patch.json
+
+$(ECO_DIR)/patch.json: $(STAMPS)/eco1.sha256
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	python3 flow/eco_logic.py --base $(BASE_RESULTS)/6_final.v --new $(SYNTH_NETLIST) \
+		$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) --out $@ --report $(ECO_DIR)/patch.txt
+
+finish: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds $(FINAL_DEF) &: $(ECO_DIR)/patch.json
+	rm -rf $(FLOW_DIR)
+	mkdir -p $(RESULTS)
+	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/6_final.sdc
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=eco_apply
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
+	@test ! -s $(ECO_DIR)/route_drc.rpt || { echo "the ECO's routing left violations: $(ECO_DIR)/route_drc.rpt"; exit 1; }
+	python3 flow/eco_splice.py $(ECO_DIR)/patched.def $(ECO_DIR)/routed.def $(ECO_DIR)/nets.txt --out $(FINAL_DEF)
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=eco_final
+	$(MAKE) --no-print-directory $(FLOW_ARGS) do-gds
+
+# The views' stamp follows the ECO's final layout.
+$(STAMPS)/finish.sha256: $(RESULTS)/6_final.gds FORCE
+	$(call stamp,finish,$(FINAL_DEF) $(LAYOUT_INPUTS),$(FLOW_SETTINGS))
+
+# Constraints on the patched netlist: every object that they name exists, and every
+# endpoint and port is constrained
+eco-check: eco-check-func eco-check-shift
+
+eco-check-%: $(SYNTH_NETLIST)
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_netlist_$* \
+		TNR_CHECK_NETLIST=$(CURDIR)/$(SYNTH_NETLIST) TNR_CHECK_SDC=$(CURDIR)/constraints/$(TOP)_$*.sdc
+	@awk '/^SDC READ BEGIN/ { inside = 1 } /^SDC READ END/ { inside = 0 } \
+		inside && /(WARNING|ERROR)/ { print; found = 1 } END { exit found }' $(LOGS)/check_netlist_$*.log \
+		|| (echo "constraints/$(TOP)_$*.sdc names objects that the patched netlist lacks"; exit 1)
+	@grep -q '^CHECK PASS' $(LOGS)/check_netlist_$*.log
+
+# The check must fail on constraints that name a port the design lacks.
+eco-check-broken: $(SYNTH_NETLIST)
+	mkdir -p $(ECO_DIR)
+	cp constraints/$(TOP)_func.sdc $(ECO_DIR)/broken_func.sdc
+	echo 'set_input_delay 0 -clock core_clk [get_ports no_such_port]' >> $(ECO_DIR)/broken_func.sdc
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_netlist_broken \
+		TNR_CHECK_NETLIST=$(CURDIR)/$(SYNTH_NETLIST) TNR_CHECK_SDC=$(CURDIR)/$(ECO_DIR)/broken_func.sdc > /dev/null
+	@if awk '/^SDC READ BEGIN/ { inside = 1 } /^SDC READ END/ { inside = 0 } \
+		inside && /(WARNING|ERROR)/ { found = 1 } END { exit found }' $(LOGS)/check_netlist_broken.log; then \
+		echo "the constraint check passed constraints that name a missing port"; exit 1; fi
+	@echo "eco-check-broken: the missing port was caught"
