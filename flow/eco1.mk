@@ -9,7 +9,8 @@ BASE_DEF := $(BASE_RESULTS)/6_final.def
 BASE_DIGEST := eco/base.digest
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DIR := $(BUILD)/eco
-ECO_SCRIPTS := flow/eco_logic.py flow/eco_apply.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_final.tcl
+ECO_SCRIPTS := flow/eco_logic.py flow/json_to_tcl.py flow/eco_apply.tcl flow/eco_route.tcl flow/eco_splice.py \
+	flow/eco_final.tcl
 
 # Spares by name, and the layers that the ECO's wires may use. M6 and above stay as the
 # base has them, which the frozen check holds.
@@ -55,7 +56,7 @@ eco-digest-broken: eco-base
 
 # The ECO stage
 ECO_RUN = $(FLOW_RUN) TNR_ECO_LEFS="$(CELL_LEFS)" TNR_ECO_BASE_DEF=$(BASE_DEF) \
-	TNR_ECO_PATCH=$(CURDIR)/$(ECO_DIR)/patch.json TNR_ECO_NETS=$(CURDIR)/$(ECO_DIR)/nets.txt \
+	TNR_ECO_PATCH=$(CURDIR)/$(ECO_DIR)/patch.tcl TNR_ECO_NETS=$(CURDIR)/$(ECO_DIR)/nets.txt \
 	TNR_ECO_CELLS=$(CURDIR)/$(ECO_DIR)/cells.txt TNR_ECO_PATCHED_DEF=$(CURDIR)/$(ECO_DIR)/patched.def \
 	TNR_ECO_ROUTED_DEF=$(CURDIR)/$(ECO_DIR)/routed.def TNR_ECO_DRC=$(CURDIR)/$(ECO_DIR)/route_drc.rpt
 
@@ -76,6 +77,7 @@ $(RESULTS)/6_final.gds $(FINAL_DEF) &: $(ECO_DIR)/patch.json
 	rm -rf $(FLOW_DIR)
 	mkdir -p $(RESULTS)
 	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/6_final.sdc
+	python3 flow/json_to_tcl.py $(ECO_DIR)/patch.json $(ECO_DIR)/patch.tcl
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=eco_apply
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
 	@test ! -s $(ECO_DIR)/route_drc.rpt || { echo "the ECO's routing left violations: $(ECO_DIR)/route_drc.rpt"; exit 1; }
