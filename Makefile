@@ -102,7 +102,7 @@ STAMPS := $(BUILD)/stamps
 # Settings given on make's command line count too, but not the thread count, the
 # outputs of our own checks or where the checkout and the build folder lie.
 FLOW_SETTINGS = $(subst $(CURDIR)/$(BUILD)/,,$(filter-out NUM_CORES=%,$(FLOW_ARGS))) \
-	$(sort $(filter-out THREADS=% BUILD=% SCAN_% RESET_XCHECK_% SIGNOFF_ARGS=%,$(MAKEOVERRIDES))) $(GRADE_SDC_VALUES)
+	$(sort $(filter-out THREADS=% BUILD=% SCAN_% RESET_XCHECK_% SIGNOFF_ARGS=% SPARES_%,$(MAKEOVERRIDES))) $(GRADE_SDC_VALUES)
 
 # $(call stamp,NAME,FILES,SETTINGS)
 # Only the files' content counts, not their names, so a build folder copied elsewhere
@@ -183,12 +183,8 @@ place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/1_2_yosys.v
 	$(MAKE) --no-print-directory $(FLOW_ARGS) place
 
-# Tree, routing, ECO, fill, hand-off views and the layout measurements. ECO 1 takes the
-# base's final layout and changes it in metal only.
+# Tree, routing, ECO, fill, hand-off views and the layout measurements
 include flow/layout.mk
-ifneq ($(ECO),)
-include flow/eco1.mk
-endif
 
 # Worst paths on record: setup at the slow corner, hold at the fast one, one corner a session.
 # They are read with the last sign-off run's parasitics, with which the slacks equal
@@ -270,8 +266,26 @@ floorplan-check-faults: $(PLACED_DEF) $(SYNTH_NETLIST)
 		echo "floorplan check rejected $$fault:"; grep '^FAIL' $(BUILD)/floorplan_faults/$$fault.log; \
 	done
 
+# Spare cell islands: count, reach from every cell and the spare flops' chains. The
+# measurement must fail on a copy without the four islands nearest the middle.
+SPARES_DEF ?= $(PLACED_DEF)
+measure_spares = python3 flow/measure_spares.py --def $(1) $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+	--max-island-distance 15 --max-flop-distance 15 --island-cells 14 --share 1.0 2.5
+
+.PHONY: measure-spares measure-spares-fault
+
+measure-spares: $(SPARES_DEF)
+	$(call measure_spares,$(SPARES_DEF))
+
+measure-spares-fault: $(SPARES_DEF)
+	mkdir -p $(BUILD)/spares_fault
+	python3 tests/cases/spares_fault.py $(SPARES_DEF) $(BUILD)/spares_fault/spares.def
+	@if $(call measure_spares,$(BUILD)/spares_fault/spares.def) > $(BUILD)/spares_fault/measure.log 2>&1; then \
+		echo "measure-spares passed a layout without four islands"; exit 1; fi
+	@grep '^FAIL' $(BUILD)/spares_fault/measure.log
+
 # Our own checks fail on known bad inputs
-check-faults: floorplan-check-faults scan-shift-broken reset-xcheck-broken
+check-faults: floorplan-check-faults scan-shift-broken reset-xcheck-broken measure-spares-fault
 
 scan-shift: $(SCAN_NETLIST)
 
@@ -302,12 +316,12 @@ early: $(PLACED_DEF)
 bench: $(if $(ECO),eco-src)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(GRADE_NAME).bench
 
-ci: tools bench reset-xcheck check floorplan-check scan-shift equiv early check-faults mutant-proofs ci-grade ci-eco
+ci: tools bench reset-xcheck check floorplan-check measure-spares scan-shift equiv early check-faults mutant-proofs ci-grade ci-eco
 
-# The 1.25 GHz grade: its constraint checks, sign-off's early run on its placed database, and
-# the bench's core reset run at its period in the four-state simulator
+# The 1.25 GHz grade: its constraint checks and spare islands, sign-off's early run on its
+# placed database, and the bench's core reset run at its period in the four-state simulator
 ci-grade:
-	$(MAKE) --no-print-directory GRADE=1250 check early grade-bench grade-bench-broken
+	$(MAKE) --no-print-directory GRADE=1250 check measure-spares early grade-bench grade-bench-broken
 
 # ECO 1: the patches applied to a copy, sign-off's lock, design and bench groups on the
 # patched copy, and the constraints on its synthesized netlist
@@ -352,3 +366,8 @@ clean:
 
 # Reports on clock gates and port paths for the run records
 -include flow/reports.mk
+
+# ECO 1 takes the base's final layout and changes it in metal only.
+ifneq ($(ECO),)
+include flow/eco1.mk
+endif

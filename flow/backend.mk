@@ -12,8 +12,13 @@ export TNR_BALANCE_CELL      ?= BUFx2_ASAP7_75t_L
 export TNR_BALANCE_TOLERANCE ?= 8
 export HOLD_SLACK_MARGIN     ?= 10
 export SETUP_SLACK_MARGIN    ?= 0
-export TNR_MACRO_CLOCK_CELL  ?= BUFx4_ASAP7_75t_L
+# A BUFx4 at an SRAM clock pin gave 64 to 67 ps of slew at SS, over the 60 ps limit. A BUFx12
+# keeps the pin's slew low also where it stands part of the way towards its tree net's driver.
+export TNR_MACRO_CLOCK_CELL  ?= BUFx12_ASAP7_75t_L
 export TNR_MACRO_CLOCK_ADVANCE ?= 60
+# Slew aim at the macro clock buffer's pins and the macro pin in the placement estimate,
+# which read 70 ps where sign-off's extraction gave 65, so there is room under the limit
+export TNR_MACRO_CLOCK_SLEW  ?= 55
 export TNR_PORT_BUFFER_CELL  ?= BUFx2_ASAP7_75t_L
 # Most registers on one clock gate before it is split; empty keeps every gate whole
 export TNR_GATE_SPLIT        ?=

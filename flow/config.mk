@@ -55,6 +55,20 @@ export GPL_ROUTABILITY_DRIVEN ?= 1
 export PRE_GLOBAL_PLACE_TCL    = $(TNR_FLOW_DIR)/guides.tcl
 export POST_GLOBAL_PLACE_TCL   = $(TNR_FLOW_DIR)/global_place.tcl
 
+# Spare cells (spares.tcl, after global placement): an island at the middle of each tile of
+# at most TNR_SPARE_PITCH um, with TNR_SPARE_CELLS as kind, master and count, a tie-low and
+# a tie-high, and TNR_SPARE_FLOPS scan flops. The islands within TNR_SPARE_CFG_REACH um of
+# the register file's registers clock one of their flops on cfg_clk.
+export TNR_SPARE_PITCH     ?= 20
+export TNR_SPARE_CELLS     ?= nand NAND2xp5_ASAP7_75t_L 2 nor NOR2xp33_ASAP7_75t_L 2 inv INVx1_ASAP7_75t_L 2 \
+	buf BUFx2_ASAP7_75t_L 1 aoi AOI21xp5_ASAP7_75t_L 1 oai OAI21xp5_ASAP7_75t_L 1 xor XOR2xp5_ASAP7_75t_L 1
+export TNR_SPARE_TIE_LOW   ?= TIELOx1_ASAP7_75t_L
+export TNR_SPARE_TIE_HIGH  ?= TIEHIx1_ASAP7_75t_L
+export TNR_SPARE_FLOP      ?= SDFHx1_ASAP7_75t_L
+export TNR_SPARE_FLOPS     ?= 2
+export TNR_SPARE_CFG_REGISTERS ?= u_regs.*
+export TNR_SPARE_CFG_REACH ?= 30
+
 # Placement guides (guides.tcl): axi, luma_rows, current_rows. Off by default: the
 # placer puts these groups in place unaided, and as fences they cost 30 to 57 ps.
 export TNR_GUIDES        ?=

@@ -10,8 +10,6 @@ export TNR_CORE_ROWS ?= 426
 # of it with the registers they talk to. At global route this gave about 10 ps of setup and
 # 1,600 fewer hold buffers at the tree step.
 export TNR_GATE_SPLIT ?= 192
-# A BUFx4 at an SRAM clock pin gave 64 to 67 ps of slew at SS, over the 60 ps limit.
-export TNR_MACRO_CLOCK_CELL ?= BUFx8_ASAP7_75t_L
 
 # ECO
 # The worst hold paths run from the cur_data pins into the current-frame entries, whose clock

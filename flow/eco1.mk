@@ -18,7 +18,7 @@ export TNR_ECO_SPARE_PATTERN ?= spare_*
 export TNR_ECO_MIN_LAYER ?= M2
 export TNR_ECO_MAX_LAYER ?= M5
 
-.PHONY: eco-src eco-base eco-digest eco-digest-broken eco-logic eco-check eco-check-broken
+.PHONY: eco-src eco-base eco-digest eco-digest-broken eco-logic eco-logic-broken eco-check eco-check-broken
 
 # Patched copy of the sources
 # The copy is made in a scratch folder, and only files whose content changed replace the
@@ -68,8 +68,16 @@ eco-logic: $(ECO_DIR)/patch.json
 $(ECO_DIR)/patch.json: $(STAMPS)/eco1.sha256
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_DIR)
-	python3 flow/eco_logic.py --base $(BASE_RESULTS)/6_final.v --new $(SYNTH_NETLIST) \
-		$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) --out $@ --report $(ECO_DIR)/patch.txt
+	python3 flow/eco_logic.py --base $(BASE_RESULTS)/6_final.v --new $(SYNTH_NETLIST) --def $(BASE_DEF) \
+		--liberty $(CELL_LIBS) $(MACRO_LIBS) --out $(ECO_DIR)/logic > $(ECO_DIR)/logic.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/logic.log; exit 1; }
+	grep -i 'self-check' $(ECO_DIR)/logic.log
+	cp $(ECO_DIR)/logic/eco_patch.json $@
+
+# The patch's self-check must reject a patch with one gate's type flipped.
+eco-logic-broken: $(ECO_DIR)/patch.json
+	sh tests/cases/eco_logic_fault.sh $(BASE_RESULTS)/6_final.v $(SYNTH_NETLIST) $(ECO_DIR)/logic_fault \
+		$(CELL_LIBS) $(MACRO_LIBS)
 
 finish: $(RESULTS)/6_final.gds
 
@@ -112,3 +120,20 @@ eco-check-broken: $(SYNTH_NETLIST)
 		inside && /(WARNING|ERROR)/ { found = 1 } END { exit found }' $(LOGS)/check_netlist_broken.log; then \
 		echo "the constraint check passed constraints that name a missing port"; exit 1; fi
 	@echo "eco-check-broken: the missing port was caught"
+
+# Worst paths through the spare cells that the ECO uses, setup at SS and hold at FF, with the
+# last sign-off run's parasitics (after make ECO=1 signoff)
+.PHONY: eco-paths
+
+eco-paths: $(foreach corner,slow fast,$(PATHS_DIR)/eco_$(corner).rpt)
+
+$(PATHS_DIR)/eco_%.rpt: $(FINAL_DEF)
+	@test -f $(call paths_spef,$*) || { echo "no sign-off parasitics, run make ECO=1 signoff first"; exit 1; }
+	mkdir -p $(PATHS_DIR)
+	awk 'NR > 1 { print $$3 }' $(ECO_DIR)/cells.txt > $(PATHS_DIR)/eco_cells.txt
+	PATHS_LEFS="$(CELL_LEFS)" PATHS_LAYOUT=$(FINAL_DEF) PATHS_LIBS="$(call corner_libs,$(call corner_kind,$*))" \
+		PATHS_SPEF=$(call paths_spef,$*) PATHS_SDC=$(FUNC_SDC) PATHS_CHECK=$(call paths_check,$*) PATHS_COUNT=5 \
+		PATHS_THROUGH=$(PATHS_DIR)/eco_cells.txt PATHS_REPORT=$@ \
+		openroad -exit -no_splash -threads $(THREADS) flow/report_paths.tcl > $(PATHS_DIR)/eco_$*.log 2>&1 \
+		|| { tail -5 $(PATHS_DIR)/eco_$*.log; exit 1; }
+	python3 flow/summarize_paths.py $@ --label "$(call paths_check,$*) through the ECO's cells, $*" --def $(FINAL_DEF) --arrivals

@@ -1,4 +1,7 @@
-# Scan chains, then the placed design as DEF for the floorplan check and the picture
+# Spare cells and scan chains, then the placed design as DEF for the floorplan check and the picture
+
+# The spare flops go in first, so the stitcher puts them on the chains of their clocks.
+source [file join [file dirname [info script]] spares.tcl]
 
 if { $::env(TNR_SCAN) } {
   source [file join [file dirname [info script]] scan_stitch.tcl]

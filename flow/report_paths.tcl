@@ -51,6 +51,23 @@ if { [info exists ::env(PATHS_PORTS)] && $::env(PATHS_PORTS) } {
   report_checks -to [all_outputs] -path_group $groups -path_delay $delay \
     -group_path_count $::env(PATHS_COUNT) -endpoint_path_count 1 -sort_by_slack \
     -fields {input_pins fanout} -digits 2 >> $::env(PATHS_REPORT)
+} elseif { [info exists ::env(PATHS_THROUGH)] } {
+  # Paths through the outputs of the listed instances (an ECO's spare cells)
+  set input [open $::env(PATHS_THROUGH)]
+  set pins {}
+  foreach name [split [string trim [read $input]] \n] {
+    foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
+      if { [get_property $pin direction] eq "output" } {
+        lappend pins $pin
+      }
+    }
+  }
+  close $input
+  if { [llength $pins] == 0 } {
+    utl::error FLW 1202 "No output pin of the cells in $::env(PATHS_THROUGH)"
+  }
+  report_checks -through $pins -path_delay $delay -group_path_count $::env(PATHS_COUNT) \
+    -endpoint_path_count 1 -sort_by_slack -fields {input_pins fanout} -digits 2 > $::env(PATHS_REPORT)
 } else {
   # Worst paths
   report_checks -path_delay $delay -group_path_count $::env(PATHS_COUNT) -endpoint_path_count 1 \

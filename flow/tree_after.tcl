@@ -74,7 +74,13 @@ set scene_name [[lindex [sta::scenes] 0] name]
 # the registers' mean arrival less TNR_MACRO_CLOCK_ADVANCE. The macro inputs need 50 ps
 # of hold, while every path into or out of a macro has over 400 ps of setup slack, so an
 # early macro clock meets that hold without hold buffers in front of the pin edge.
+# The early nets are upper tree nets whose drivers can lie over 100 um away. With the
+# buffer at the pin, that wire comes ahead of its input (65 ps of slew at u_win_odd in
+# 1.0), so a net is tried with the buffer at the pin and then at steps towards its
+# driver, and taken only where the slew at the buffer's pins and at the macro pin is
+# within TNR_MACRO_CLOCK_SLEW.
 set candidates_per_macro 40
+set steps_to_driver {0.0 0.2 0.4 0.6}
 set means {}
 foreach entry $::tnr_macro_clock_pins {
   lassign $entry iterm root_name
@@ -90,13 +96,13 @@ foreach entry $::tnr_macro_clock_pins {
   foreach net [tnr_ungated_nets $root_name] {
     set driver [$net getFirstOutput]
     if { $driver eq "NULL" } {
-      set bterm [lindex [$net getBTerms] 0]
-      set port_box [$bterm getBBox]
-      lappend ranked [list [expr { abs([$port_box xMin] - $x) + abs([$port_box yMin] - $y) }] $net]
-      continue
+      set port_box [[lindex [$net getBTerms] 0] getBBox]
+      set dx [$port_box xMin]
+      set dy [$port_box yMin]
+    } else {
+      lassign [[$driver getInst] getLocation] dx dy
     }
-    lassign [[$driver getInst] getLocation] dx dy
-    lappend ranked [list [expr { abs($dx - $x) + abs($dy - $y) }] $net]
+    lappend ranked [list [expr { abs($dx - $x) + abs($dy - $y) }] $net $dx $dy]
   }
   set ranked [lrange [lsort -integer -index 0 $ranked] 0 [expr { $candidates_per_macro - 1 }]]
   $iterm connect [lindex $ranked 0 1]
@@ -104,28 +110,60 @@ foreach entry $::tnr_macro_clock_pins {
   set buffer [insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $::env(TNR_MACRO_CLOCK_CELL) \
     -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] \
     -buffer_name macro_clock -net_name macro_clock]
-  set buffer_input ""
-  foreach buffer_iterm [[$block findInst [get_name $buffer]] getITerms] {
+  set buffer_inst [$block findInst [get_name $buffer]]
+  set slew_pins [get_pins $pin_name]
+  foreach buffer_iterm [$buffer_inst getITerms] {
     if { [$buffer_iterm isInputSignal] } {
       set buffer_input $buffer_iterm
     }
-  }
-  set best ""
-  foreach candidate $ranked {
-    lassign $candidate distance net
-    $buffer_input disconnect
-    $buffer_input connect $net
-    estimate_parasitics -placement
-    set arrival [tnr_arrival [get_pins $pin_name] $scene_name $root_name]
-    if { $arrival ne "" && ($best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target)) } {
-      set best [list $arrival $net $distance]
+    if { [$buffer_iterm isInputSignal] || [$buffer_iterm isOutputSignal] } {
+      lappend slew_pins [get_pins "[get_name $buffer]/[[$buffer_iterm getMTerm] getName]"]
     }
   }
-  lassign $best arrival net distance
+  lassign [$buffer_inst getLocation] pin_x pin_y
+  set best ""
+  set nearest ""
+  foreach candidate $ranked {
+    lassign $candidate distance net driver_x driver_y
+    $buffer_input disconnect
+    $buffer_input connect $net
+    foreach step $steps_to_driver {
+      set place [list [expr { round($pin_x + $step * ($driver_x - $pin_x)) }] \
+        [expr { round($pin_y + $step * ($driver_y - $pin_y)) }]]
+      $buffer_inst setLocation {*}$place
+      estimate_parasitics -placement
+      set arrival [tnr_arrival [get_pins $pin_name] $scene_name $root_name]
+      if { $arrival eq "" } {
+        break
+      }
+      set slew [tcl::mathfunc::max {*}[lmap pin $slew_pins { get_property $pin slew_max }]]
+      if { $step == 0.0 && ($nearest eq "" || abs($arrival - $target) < abs([lindex $nearest 0] - $target)) } {
+        set nearest [list $arrival $net $distance $place $slew]
+      }
+      # A step towards the driver only makes the arrival later.
+      if { $best ne "" && $arrival - $target >= abs([lindex $best 0] - $target) } {
+        break
+      }
+      if { $slew <= $::env(TNR_MACRO_CLOCK_SLEW) } {
+        if { $best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target) } {
+          set best [list $arrival $net $distance $place $slew]
+        }
+        break
+      }
+    }
+  }
+  if { $best eq "" } {
+    utl::warn FLW 1012 "$pin_name: no tree net keeps the clock slew within $::env(TNR_MACRO_CLOCK_SLEW) ps"
+    set best $nearest
+  }
+  lassign $best arrival net distance place slew
   $buffer_input disconnect
   $buffer_input connect $net
+  $buffer_inst setLocation {*}$place
   utl::info FLW 1004 "$pin_name clocked from [$net getName] ([format %.1f [expr { $distance / 1000.0 }]] um):\
-    arrival [format %.1f $arrival], target [format %.1f $target]"
+    arrival [format %.1f $arrival], target [format %.1f $target], slew [format %.1f $slew],\
+    buffer [format %.1f [expr { (abs([lindex $place 0] - $pin_x) + abs([lindex $place 1] - $pin_y)) / 1000.0 }]] um\
+    from the pin"
 }
 estimate_parasitics -placement
 
