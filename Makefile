@@ -100,9 +100,11 @@ include tests/grade_bench/grade_bench.mk
 # content and settings, and the stamp is written again only when that hash changes.
 STAMPS := $(BUILD)/stamps
 # Settings given on make's command line count too, but not the thread count, the
-# outputs of our own checks or where the checkout and the build folder lie.
+# outputs of our own checks or where the checkout and the build folder lie. ECO selects a
+# build folder of its own, and an empty GRADE is the default, so neither counts.
 FLOW_SETTINGS = $(subst $(CURDIR)/$(BUILD)/,,$(filter-out NUM_CORES=%,$(FLOW_ARGS))) \
-	$(sort $(filter-out THREADS=% BUILD=% SCAN_% RESET_XCHECK_% SIGNOFF_ARGS=% SPARES_%,$(MAKEOVERRIDES))) $(GRADE_SDC_VALUES)
+	$(sort $(filter-out THREADS=% BUILD=% SCAN_% RESET_XCHECK_% SIGNOFF_ARGS=% SPARES_% ECO=% GRADE=,$(MAKEOVERRIDES))) \
+	$(GRADE_SDC_VALUES)
 
 # $(call stamp,NAME,FILES,SETTINGS)
 # Only the files' content counts, not their names, so a build folder copied elsewhere
@@ -353,6 +355,12 @@ scan-shift-final: $(VIEWS)/$(VIEW).v
 reset-xcheck-final: $(VIEWS)/$(VIEW).v
 	$(MAKE) --no-print-directory reset-xcheck-netlist RESET_XCHECK_NETLIST=$(VIEWS)/$(VIEW).v \
 		RESET_XCHECK_DIR=$(BUILD)/reset_xcheck_final
+
+# Tape-out record of the frozen base: a digest of its final DEF, which ECO 1 checks before
+# it starts. It is written once, when the base is frozen, and committed.
+base-digest: $(FINAL_DEF)
+	@test -z "$(GRADE)$(ECO)" || { echo "the tape-out record is the 1.0625 GHz base's"; exit 1; }
+	python3 flow/def_digest.py $(FINAL_DEF) --write eco/base.digest
 
 # Picture of the routed layout for the README (doc/images/tnr-routed.png)
 picture: $(VIEWS)/$(VIEW).gds

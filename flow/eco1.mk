@@ -85,7 +85,7 @@ $(RESULTS)/6_final.gds $(FINAL_DEF) &: $(ECO_DIR)/patch.json
 	rm -rf $(FLOW_DIR)
 	mkdir -p $(RESULTS)
 	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/6_final.sdc
-	python3 flow/json_to_tcl.py $(ECO_DIR)/patch.json $(ECO_DIR)/patch.tcl
+	python3 flow/json_to_tcl.py $(ECO_DIR)/patch.json $(ECO_DIR)/patch.tcl gates flops rewires
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=eco_apply
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
 	@test ! -s $(ECO_DIR)/route_drc.rpt || { echo "the ECO's routing left violations: $(ECO_DIR)/route_drc.rpt"; exit 1; }

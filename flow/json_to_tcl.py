@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes a JSON file as one Tcl value: objects become dicts, arrays lists."""
+"""Writes a JSON file, or the listed keys of its object, as one Tcl value: objects become
+dicts, arrays lists."""
 
 import json
 import sys
@@ -16,6 +17,9 @@ def tcl(value):
     return "{" + text + "}"
 
 
-source, target = sys.argv[1], sys.argv[2]
+source, target, keys = sys.argv[1], sys.argv[2], sys.argv[3:]
+value = json.load(open(source))
+if keys:
+    value = {key: value[key] for key in keys}
 with open(target, "w") as handle:
-    handle.write(tcl(json.load(open(source))) + "\n")
+    handle.write(tcl(value) + "\n")
