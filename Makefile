@@ -119,7 +119,7 @@ comma := ,
 space := $() $()
 EQUIV_LIBS := $(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),"$(lib)"))
 
-.PHONY: all tools synth floorplan place check congestion ci-grade ci-eco floorplan-check floorplan-check-faults check-faults equiv early bench ci signoff \
+.PHONY: all tools synth floorplan place check congestion ci-grade ci-eco measure-spares-final floorplan-check floorplan-check-faults check-faults equiv early bench ci signoff \
 	final-checks scan-shift-final reset-xcheck-final clean FORCE
 
 FORCE:
@@ -346,7 +346,11 @@ signoff: views
 # under them, even if a source changed meanwhile.
 FINAL_HELD = -o $(VIEWS)/$(VIEW).gds -o $(VIEWS)/$(VIEW).v -o $(FINAL_DEF)
 
-final-checks: scan-shift-final reset-xcheck-final measure $(if $(GRADE),grade-bench)
+final-checks: scan-shift-final reset-xcheck-final measure measure-spares-final $(if $(GRADE),grade-bench)
+
+# The spare islands' reach and chains on the final layout
+measure-spares-final: $(FINAL_DEF)
+	$(call measure_spares,$(FINAL_DEF))
 
 # Scan shift through every chain and the four-state reset check, on the final netlist
 scan-shift-final: $(VIEWS)/$(VIEW).v

@@ -39,10 +39,6 @@ $(STAMPS)/eco.sha256: $(STAMPS)/route.sha256 FORCE
 $(STAMPS)/finish.sha256: $(STAMPS)/eco.sha256 FORCE
 	$(call stamp,finish,$(STAMPS)/eco.sha256 $(LAYOUT_INPUTS) flow/layer_rc.tcl,$(FLOW_SETTINGS))
 
-$(STAMPS)/views.sha256: $(STAMPS)/finish.sha256 FORCE
-	$(call stamp,views,$(STAMPS)/finish.sha256 $(LAYOUT_INPUTS) $(SHIFT_SDC) flow/write_views.tcl \
-		flow/scan_order.tcl,$(FLOW_SETTINGS))
-
 cts: $(RESULTS)/4_cts.odb
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha256
@@ -83,6 +79,10 @@ VIEW_FILES = $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW)_scan_order.txt $(foreach 
 	$(VIEW)_$(corner).spef $(foreach mode,$(VIEW_MODES),$(VIEW)_$(mode)_$(corner).sdc))
 
 views: $(VIEWS)/$(VIEW).gds
+
+$(STAMPS)/views.sha256: $(STAMPS)/finish.sha256 FORCE
+	$(call stamp,views,$(STAMPS)/finish.sha256 $(LAYOUT_INPUTS) $(SHIFT_SDC) flow/write_views.tcl \
+		flow/scan_order.tcl,$(FLOW_SETTINGS))
 
 $(VIEWS)/$(VIEW).v: $(VIEWS)/$(VIEW).gds
 
