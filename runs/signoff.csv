@@ -14,16 +14,16 @@ tnr,synth_cells,33337
 tnr,timed_endpoints,56123
 tnr,wire_length_um,362988
 tnr_1250,bench_cycles_per_block,64
-tnr_1250,cell_area_um2,7821.82
+tnr_1250,cell_area_um2,7977.88
 tnr_1250,core_area_um2,26707.6
 tnr_1250,die_area_um2,27462.3
 tnr_1250,excepted_endpoints,2841
 tnr_1250,exceptions,9
-tnr_1250,hold_slack_ns,0.009179
+tnr_1250,hold_slack_ns,0.013336
 tnr_1250,max_delays_ns,0.8
 tnr_1250,period_ns,0.8
-tnr_1250,power_mw,47.6255
-tnr_1250,setup_slack_ns,0.038112
+tnr_1250,power_mw,48.1497
+tnr_1250,setup_slack_ns,0.013498
 tnr_1250,synth_cells,33528
-tnr_1250,timed_endpoints,55959
-tnr_1250,wire_length_um,360268
+tnr_1250,timed_endpoints,56187
+tnr_1250,wire_length_um,366645
