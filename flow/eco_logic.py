@@ -32,7 +32,10 @@ SPARE_AREA = {"NAND2": 1, "NOR2": 1, "INV": 1, "BUF": 1, "AOI21": 1, "OAI21": 1,
 FLIPPED_KIND = {"NAND2": "NOR2", "NOR2": "NAND2", "AOI21": "OAI21", "OAI21": "AOI21",
                 "INV": "BUF", "BUF": "INV", "XOR2": "NAND2"}
 
-HELD_INPUTS = {"scan_en": 0, "scan_mode": 0}
+# Only the scan enable is held, as sign-off's equivalence holds it. scan_mode stays free: the
+# RTL's reset synchronizers take the reset pins straight through when it is 1, so a net that
+# equals a reset only with scan_mode at 0 is not that reset.
+HELD_INPUTS = {"scan_en": 0}
 IGNORED_OUTPUTS = [r"scan_out\[\d+\]"]
 
 

@@ -37,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 31
+max = 30
 
 [[macro]]
 name = "fakeram7_64x256"
