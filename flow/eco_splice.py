@@ -75,6 +75,7 @@ def main():
         sys.exit(f"{len(missing)} ECO nets are not regular nets of the routed DEF: {sorted(missing)[:5]}")
 
     layers = Counter()
+    lengths = {}
     output = patched[:via_start]
     count = len(known) + len(added)
     output.append(f"VIAS {count} ;")
@@ -92,7 +93,15 @@ def main():
         new = routed_nets[name]
         if connections("\n".join(new)) != connections("\n".join(patched[a:b + 1])):
             sys.exit(f"net {name} has other pins in the routed DEF")
+        length = 0
         for line in new:
+            step = ELEMENT.search(line)
+            if step and step.group(2):
+                points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", step.group(0))
+                (x0, y0), (x1, y1) = points[0], points[1]
+                x1 = x0 if x1 == "*" else x1
+                y1 = y0 if y1 == "*" else y1
+                length += abs(int(x1) - int(x0)) + abs(int(y1) - int(y0))
             step = ELEMENT.search(line)
             if step:
                 layer, second, via = step.groups()
@@ -101,6 +110,7 @@ def main():
                 if via and via not in ("RECT", "VIRTUAL", "MASK"):
                     layers[via] += 1
         output.extend(new)
+        lengths[name] = length
         replaced += 1
     output.extend(patched[position:])
 
@@ -108,7 +118,10 @@ def main():
         sys.exit(f"{replaced} of {len(wanted)} ECO nets found in the patched DEF")
     with open(args.out, "w") as handle:
         handle.write("\n".join(output))
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", "\n".join(patched[:100])).group(1))
     print(f"ECO splice: {replaced} nets routed, {len(added)} new vias")
+    for name in eco_nets:
+        print(f"ECO splice: net {name} {lengths[name] / units:.2f} um")
     print("ECO splice: wires by layer and vias by name: "
           + ", ".join(f"{name} {number}" for name, number in sorted(layers.items())))
 
