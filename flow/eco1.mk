@@ -79,9 +79,24 @@ eco-logic-broken: $(ECO_DIR)/patch.json
 	sh tests/cases/eco_logic_fault.sh $(BASE_RESULTS)/6_final.v $(SYNTH_NETLIST) $(ECO_DIR)/logic_fault \
 		$(CELL_LIBS) $(MACRO_LIBS)
 
+# The ECO's netlist before layout, which sign-off's equivalence compares the final layout
+# with: the base's synthesis with the same change, proved equal to the patched RTL's own
+# synthesis by the same script. That synthesis restructures logic that the patch leaves
+# alone (u_alpha), and its equivalence with the base's layout stays undecided.
+ECO_SYNTH := $(BUILD)/eco_synth/$(TOP).v
+
+$(ECO_SYNTH): $(ECO_DIR)/patch.json
+	rm -rf $(dir $@) $(ECO_DIR)/logic_synth
+	python3 flow/eco_logic.py --base $(BASE_BUILD)/synth/$(TOP).v --new $(SYNTH_NETLIST) --register-names \
+		--liberty $(CELL_LIBS) $(MACRO_LIBS) --out $(ECO_DIR)/logic_synth > $(ECO_DIR)/logic_synth.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/logic_synth.log; exit 1; }
+	grep -i 'self-check' $(ECO_DIR)/logic_synth.log
+	mkdir -p $(dir $@)
+	cp $(ECO_DIR)/logic_synth/patched.v $@
+
 finish: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds $(FINAL_DEF) &: $(ECO_DIR)/patch.json
+$(RESULTS)/6_final.gds $(FINAL_DEF) &: $(ECO_DIR)/patch.json $(ECO_SYNTH)
 	rm -rf $(FLOW_DIR)
 	mkdir -p $(RESULTS)
 	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/6_final.sdc

@@ -36,6 +36,7 @@ FLIPPED_KIND = {"NAND2": "NOR2", "NOR2": "NAND2", "AOI21": "OAI21", "OAI21": "AO
 # RTL's reset synchronizers take the reset pins straight through when it is 1, so a net that
 # equals a reset only with scan_mode at 0 is not that reset.
 HELD_INPUTS = {"scan_en": 0}
+REGISTER_NAMES = False
 IGNORED_OUTPUTS = [r"scan_out\[\d+\]"]
 
 
@@ -1285,8 +1286,14 @@ def patch_verilog(patch, netlist, library):
         pins = [f".{pin}({signal_text(signal, netlist)})" for pin, signal in gate["pins"].items()]
         pins.append(f".{output}({gate['output']})")
         lines.append(f" {gate['master']} {gate['id']} ({', '.join(pins)});")
+    instances = {register["name"]: register["instance"] for register in patch.get("registers_new", [])}
     for flop in patch["flops"]:
-        lines.append(f" {SPARE_FLOP} {flop['id']} (.CLK({flop['clock']}), "
+        # Under --register-names the added flop takes its RTL register's name, as a
+        # synthesized netlist of the patched RTL would.
+        name = flop["id"]
+        if REGISTER_NAMES and flop["register"] in instances:
+            name = "\\" + instances[flop["register"]] + " "
+        lines.append(f" {SPARE_FLOP} {name} (.CLK({flop['clock']}), "
                      f".D({signal_text(flop['D'], netlist)}), .SE(scan_en), .SI(1'b0), "
                      f".QN({flop['id']}_qn));")
     for rewire in patch["rewires"]:
@@ -1370,7 +1377,11 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--def", dest="def_path")
     parser.add_argument("--fault", choices=["flip"])
+    parser.add_argument("--register-names", action="store_true",
+                        help="name added flops in patched.v after their RTL registers")
     arguments = parser.parse_args()
+    global REGISTER_NAMES
+    REGISTER_NAMES = arguments.register_names
     started = time.time()
     work = os.path.join(arguments.out, "work")
     os.makedirs(work, exist_ok=True)

@@ -6,7 +6,9 @@ design = "build/tnr_eco1/src/design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
-synth = "build/tnr_eco1/synth/tnr.v"
+# The base's synthesis with ECO 1's change (make ECO=1 writes it beside the patched RTL's
+# own synthesis, and proves the two equal)
+synth = "build/tnr_eco1/eco_synth/tnr.v"
 def = "build/tnr_eco1/flow/results/asap7/tnr/base/6_final.def"
 gds = "build/tnr_eco1/flow/results/asap7/tnr/base/6_final.gds"
 
