@@ -300,3 +300,73 @@ and the runs named below are in ``runs/``.
      - medium
      - The grade's views are timed at 800 ps as the top reads them.
      - signoff-06: read-back setup +32.4 ps at SS and hold +11.0 ps at FF.
+
+Spare cells and metal-only ECO 1
+================================
+
+A review of the plan for the spare cells and ECO 1 read it against the
+requirements, the interface document, the register RTL, the flow scripts and
+the sign-off command's rules for frozen databases and ECOs, and found five
+faults (E1 to E5). The runs named below are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The bench expects ID 0x544E5201 in every run that reads it, compares
+       STATUS with five bits and clears it with 0x1F, so with OUT_STALL set
+       after any stall most of its twelve runs fail on the ECO's RTL, and no
+       run can be added.
+     - high
+     - The bench changes in ``eco/bench.patch``, written from the revised
+       register map in *Daffodil-TNR interface* apart from the RTL patch,
+       with the OUT_STALL and ID cases folded into existing runs. The tree's
+       ``tb/`` is unchanged.
+     - eco1-01: the patched bench passes on the patched RTL and fails on the
+       base RTL (runs listed there); signoff-08: bench, coverage and mutants
+       on the patched RTL.
+   * - E2
+     - A configuration must include the locked limits file of its own name,
+       and the lock held only ``tnr`` and ``tnr_1250``, so the ECO's
+       configuration would fail the lock check.
+     - high
+     - ``signoff/tnr_eco1.limits.toml``, the 1.0625 GHz limits unchanged,
+       which ``signoff/tnr_eco1.toml`` includes.
+     - signoff-08: lock passes for ``tnr_eco1``, in CI too.
+   * - E3
+     - The routed database comes before the routed hold repair and the fill,
+       so an ECO started from it adds and moves cells against a layout that
+       is not the one on the masks.
+     - high
+     - The ECO starts from the base's final DEF, after its routed repair and
+       fill, and refuses to start unless that DEF matches the committed
+       digest ``eco/base.digest``.
+     - eco1-01: ``make ECO=1 eco-digest-broken`` refuses a base with one
+       cell moved; signoff-08: frozen and the ECO's goals of no cell added,
+       removed, moved or resized.
+   * - E4
+     - The ECO's nets lie near the north edge where the core_clk root
+       enters, and a plain detailed route moves neighbouring wires and clock
+       trunks, which the frozen clock-tree check does not compare.
+     - high
+     - Only the ECO's nets are routed, on M2 to M5, in a session where every
+       other net is held as special wiring, and their wiring is copied into
+       the patched DEF. A goal bounds the rerouted nets to the ECO's own,
+       and the frozen check holds M6 to M9 unchanged.
+     - eco1-01: the DEF differs from the base only in the ECO's 31 nets;
+       signoff-08: nets_rerouted and frozen layers.
+   * - E5
+     - The listed mix on a 25 um grid gives about 35 islands and 0.9% of the
+       cells, not the planned 1.5%.
+     - low
+     - A grid of at most 20 um with fourteen cells an island, two of them
+       flip-flops: 57 islands and 1.86% of the placed cells, since the grid
+       that keeps every cell within 14 um of an island needs that many.
+     - spares-01: ``make measure-spares``, 13.7 um at most from a cell to
+       an island.

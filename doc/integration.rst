@@ -9,10 +9,13 @@ top must provide and what it gets. Port behaviour is specified in
 *Daffodil-TNR interface*, and the floorplan in *Daffodil-TNR specification*,
 section Floorplan.
 
-Release 1.0 runs core_clk at 941 ps. All sections but the last describe that
-grade, with figures from the run signoff-04 (commit a7d5131). Release 1.1
-adds a second speed grade of the same block at 1.25 GHz, and section Speed
-grade 1.25 GHz gives what differs for it. Figures of the views come from
+Release 1.2 is the block's tape-out base. It is the design of releases 1.0
+and 1.1 with spare cells added for later changes in metal, laid out again in
+both speed grades. The base runs core_clk at 941 ps, and the sections up to
+Speed grade 1.25 GHz describe it, with figures from the run signoff-08
+(commit 63548bb). Section Speed grade 1.25 GHz gives what differs for the
+second grade, and section ECO 1 what the first metal-only change on the
+941 ps base means for the top. Figures of the views come from
 ``readback.txt``, which ``make views-readback`` writes by reading each view
 back with OpenROAD, OpenSTA and KLayout, as a top reads them. Sign-off
 figures come from that run's ``build/signoff/tnr/report.json`` and are named
@@ -28,7 +31,7 @@ session with its corner alone loaded.
 ============================================  ==================================================
 File                                          Contents
 ============================================  ==================================================
-``tnr.gds``                                   layout with filler and decap cells (72,407), the
+``tnr.gds``                                   layout with filler and decap cells (72,295), the
                                               four SRAMs as empty cells ``fakeram7_64x256``
 ``tnr.lef``                                   abstract: signal pins, supply straps, obstructions
 ``tnr.v``                                     final netlist, without physical-only cells
@@ -49,6 +52,24 @@ budgets written out. The budgets count from the mean clock arrival at the
 block's registers, which depends on the corner, so each file names a register
 near that corner's mean (``-reference_pin``). The files need no other script
 and should be read with the parasitics of their own corner.
+
+Spare cells
+-----------
+
+The netlist and the GDS contain 798 spare cells in 57 islands over the row
+areas (*Daffodil-TNR specification*, section Spare cells). They are named
+``spare_<x>_<y>_<kind><n>`` after the island's position in um, for example
+``spare_153_106_nand1``. The kinds are ``nand``, ``nor``, ``inv``, ``buf``,
+``aoi``, ``oai``, ``xor``, ``tiehi`` and ``tielo``, with ``flop`` and
+``cfgflop`` for the flops on core_clk and cfg_clk. The combinational spares
+have their inputs on the island's tie-low net ``spare_<x>_<y>_low`` and their
+outputs open, which a top's lint may report as unloaded cells. The 114 spare
+flops (97 on core_clk, 17 on cfg_clk) are ordinary sinks of the clock tree
+and stages of the scan chains, with D tied low, and they count in the chain
+lengths of section Scan. Their leakage is in the power figures below.
+
+Each SRAM clock pin is driven by its own BUFx12 (the ``macro_clock``
+instances), in both grades.
 
 Outline and pins
 ================
@@ -93,38 +114,38 @@ with the insertion below.
 Clock     Corner  Mean arrival   Clock tree path in the Liberty view
                   at registers   (rising, min to max)
 ========  ======  =============  ===================================
-core_clk  SS      264.7 ps       175.7 to 281.1 ps
-core_clk  TT      194.5 ps
-core_clk  FF      154.5 ps       102.0 to 164.4 ps
-cfg_clk   SS      269.3 ps       261.3 to 280.3 ps
-cfg_clk   TT      195.4 ps
-cfg_clk   FF      152.3 ps       147.7 to 158.8 ps
+core_clk  SS      273.5 ps       202.7 to 290.7 ps
+core_clk  TT      200.3 ps
+core_clk  FF      158.4 ps       120.8 to 168.7 ps
+cfg_clk   SS      278.6 ps       270.2 to 287.5 ps
+cfg_clk   TT      201.4 ps
+cfg_clk   FF      157.1 ps       151.5 to 161.9 ps
 ========  ======  =============  ===================================
 
 The mean arrivals are ``clock_arrival_CLOCK_func_CORNER_ns`` in the sign-off
 report, and the clock tree paths come from the read-back. The shortest
-core_clk path leads to the SRAMs, which are clocked about 75 ps ahead of the
-registers on purpose (*Daffodil-TNR specification*, section Floorplan).
-Because of this
-insertion the setup times in the Liberty views are negative and the hold
-times large. The read-back gives these for a few pins, from the clock pin,
-with every input driven by BUFx2 and the outputs loaded as in the block's
-SDC (min / max for clock to output):
+core_clk paths lead to the SRAMs, which are clocked ahead of the registers on
+purpose (*Daffodil-TNR specification*, section Floorplan). ``make measure``
+on the final layout puts their clock pins 44 to 62 ps ahead of the registers'
+mean at SS. Because of this insertion the setup times in the Liberty views
+are negative and the hold times large. The read-back gives these for a few
+pins, from the clock pin, with every input driven by BUFx2 and the outputs
+loaded as in the block's SDC (min / max for clock to output):
 
 =================  ========  ===============  ===============  ===============  ===============
 Pin                Clock     Setup, hold SS   Output SS        Setup, hold FF   Output FF
 =================  ========  ===============  ===============  ===============  ===============
-``ref_data[0]``    core_clk  -95.6, 175.3                      -64.8, 111.7
-``cur_data[0]``    core_clk  -123.2, 208.0                     -74.3, 117.5
-``ref_valid``      core_clk  84.6, 163.6                       34.2, 104.5
-``out_ready``      core_clk  122.2, 178.2                      54.5, 110.7
-``out_data[0]``    core_clk                   375.8 / 395.6                     210.5 / 218.0
-``out_valid``      core_clk                   426.2 / 577.0                     239.8 / 316.6
-``ref_ready``      core_clk                   440.3 / 564.4                     243.1 / 308.4
-``axi_wdata[0]``   cfg_clk   -121.6, 203.2                     -75.0, 120.4
-``axi_wvalid``     cfg_clk   -24.8, 206.2                      -17.7, 119.0
-``axi_rdata[0]``   cfg_clk                    372.5 / 393.7                     206.0 / 214.2
-``axi_rvalid``     cfg_clk                    386.4 / 464.6                     213.1 / 256.5
+``ref_data[0]``    core_clk  -121.7, 196.2                     -74.2, 120.5
+``cur_data[0]``    core_clk  -137.9, 216.9                     -74.7, 117.3
+``ref_valid``      core_clk  72.5, 172.4                       30.9, 107.6
+``out_ready``      core_clk  98.9, 179.9                       41.3, 111.6
+``out_data[0]``    core_clk                   379.1 / 399.0                     213.1 / 220.8
+``out_valid``      core_clk                   415.5 / 552.0                     233.8 / 304.1
+``ref_ready``      core_clk                   442.5 / 542.2                     244.2 / 297.3
+``axi_wdata[0]``   cfg_clk   -119.8, 203.2                     -75.1, 122.0
+``axi_wvalid``     cfg_clk   -32.7, 211.5                      -20.7, 124.4
+``axi_rdata[0]``   cfg_clk                    383.4 / 404.3                     213.3 / 221.5
+``axi_rvalid``     cfg_clk                    394.6 / 478.4                     219.5 / 265.2
 =================  ========  ===============  ===============  ===============  ===============
 
 All figures are in ps. The handshake inputs and outputs read later than the
@@ -140,31 +161,32 @@ for setup and 8 ps for hold:
 ===================  ===========  ==========  ==========
 Paths                Setup at SS  Hold at FF  Hold at SS
 ===================  ===========  ==========  ==========
-core_clk to cfg_clk  654.1 ps     22.3 ps     52.6 ps
-cfg_clk to core_clk  502.1 ps     24.1 ps     63.6 ps
+core_clk to cfg_clk  660.5 ps     18.6 ps     41.6 ps
+cfg_clk to core_clk  518.1 ps     23.7 ps     69.8 ps
 ===================  ===========  ==========  ==========
 
 If cfg_clk reaches its pin later than core_clk, the hold of core_clk to
 cfg_clk paths (the event samples in the register file) and the setup of
 cfg_clk to core_clk paths lose that skew. If it arrives earlier, the other
-two lose it, and the hold of the table copy into the core binds. Hold binds both ways. We keep 6 ps of each slack back, because
-flat timing at a top has read hold inside an ASAP7 block 4 to 6 ps worse than
-the block timed alone. That leaves the window below, measured in the top's
-timing as the late arrival at one pin less the early arrival at the other.
+two lose it, and the hold of the table copy into the core binds. Hold binds
+both ways. We keep 6 ps of each slack back, because flat timing at a top has
+read hold inside an ASAP7 block 4 to 6 ps worse than the block timed alone.
+That leaves the window below, measured in the top's timing as the late
+arrival at one pin less the early arrival at the other.
 
 ============================  ========================
 cfg_clk pin against core_clk  Allowed skew
 ============================  ========================
-later                         at most 16 ps (22.3 - 6)
-earlier                       at most 18 ps (24.1 - 6)
+later                         at most 12 ps (18.6 - 6)
+earlier                       at most 17 ps (23.7 - 6)
 ============================  ========================
 
-For example, a tree that delivers cfg_clk 15 ps after core_clk is within the
-window, and one that delivers it 20 ps before is not. The views' own
-extraction reads hold up to 1 ps higher than sign-off's parasitics, which the
-6 ps also covers. A top that times the
-block flat, with ``tnr.v``, the SPEF and the SDC of each corner, can use that
-result in place of the window.
+For example, a tree that delivers cfg_clk 10 ps after core_clk is within the
+window, and one that delivers it 14 ps after is not. The views' own
+extraction reads the block's worst hold 0.2 ps higher than sign-off's
+parasitics (10.6 against 10.4 ps), which the 6 ps also covers. A top that
+times the block flat, with ``tnr.v``, the SPEF and the SDC of each corner,
+can use that result in place of the window.
 
 Resets
 ======
@@ -229,20 +251,21 @@ block yet.
 =======================================  ====================  ========================
 Figure                                   Value                 Report key
 =======================================  ====================  ========================
-workload power at TT, func mode          40.03 mW              ``power_mw``
+workload power at TT, func mode          40.68 mW              ``power_mw``
 leakage in it                            0.59 mW               ``leakage_power_mw``
 SRAMs in it (Liberty plus 2.5 mW each)   22.09 mW              ``macro_power_mw``
-static drop inside the block, VDD        0.44% (3.11 mV)       ir item drop/VDD
+static drop inside the block, VDD        0.45% (3.11 mV)       ir item drop/VDD
 static drop inside the block, VSS        0.49% (3.45 mV)       ``ir_drop_pct``
 share of the 2% limit left to the top    1.5% (10.5 mV) each
 =======================================  ====================  ========================
 
-The limit of 2% of 0.7 V (14 mV) holds for the sum of the drops, so the
-block claims 0.5% of it and the top's grid may lose at most 10.5 mV between
-its supply and the block's M9 straps. At SS the block's own drop reads 0.60%,
-which leaves the top 1.4% (runs/ir-grid-01.rst). The block's figure treats
-every M9 strap as an ideal source along its whole length, so how the top
-reaches the straps belongs to the top's share.
+The limit of 2% of 0.7 V (14 mV) holds for the sum of the drops, so the block
+claims 0.5% of it and the top's grid may lose at most 10.5 mV between its
+supply and the block's M9 straps. At SS the block's own drop read 0.60% on an
+earlier layout with the same grid (run ir-grid-01), which leaves the top
+1.4%. That reading has not been repeated on the 1.2 layout. The block's
+figure treats every M9 strap as an ideal source along its whole length, so
+how the top reaches the straps belongs to the top's share.
 
 Scan
 ====
@@ -254,17 +277,18 @@ an odd number of inversions returns its pattern inverted.
 ==========  ========  ======  =================
 Chains      Clock     Length  Returns inverted
 ==========  ========  ======  =================
-0 to 11     core_clk  844     no
-12 to 14    core_clk  843     yes
-15          cfg_clk   551     yes
+0 to 3      core_clk  851     yes
+4 to 14     core_clk  850     no
+15          cfg_clk   568     no
 ==========  ========  ======  =================
 
 ``tnr_scan_order.txt`` is traced from ``scan_out`` back to ``scan_in``
 through the final database. For each chain it gives the clock, the length and
 whether it returns its pattern inverted, and for each flop its chain, its
 position (0 next to ``scan_in``), its instance name as in ``tnr.v`` and
-whether it holds the complement of the bit shifted in. All 13,208 scan flops
-are on the chains.
+whether it holds the complement of the bit shifted in. All 13,322 scan flops
+are on the chains. The 114 spare flops among them lie on chain 10 (27),
+chain 11 (70) and chain 15 (17).
 
 =========  ===========  =============  ======================================
 Mode       ``scan_en``  ``scan_mode``  Clocks
@@ -300,9 +324,9 @@ paths inside the block, the workload power and the static drop. The port
 arcs and the paths between the clocks touch no SRAM.
 
 The views' SPEF comes from the flow's extraction, which reads the block's
-worst setup about 7 ps lower and its worst hold up to 1 ps higher than
-sign-off's parasitics (37.0 and 12.0 ps in the read-back, against 44.4 and
-11.0 ps). Sign-off's figures are the block's.
+worst setup 6 ps lower and its worst hold 0.2 ps higher than sign-off's
+parasitics (45.4 and 10.6 ps in the read-back, against 51.4 and 10.4 ps).
+Sign-off's figures are the block's.
 
 In scan shift, OpenSTA with the kit's Liberty leaves the registers behind
 every clock gate unclocked, since the gate's clock arc carries the condition
@@ -317,11 +341,11 @@ The second grade is the same block, closed with core_clk at 800 ps
 (1.25 GHz) and cfg_clk at 1,600 ps, still divided by two with rising edges
 aligned. The outline, the pins, the routing layers, the keep-out along the
 edges, the supply straps, the SRAMs, the resets and the 16 scan chains with
-their lengths are as described above. The port budgets are unchanged too,
-since they are the DMA's and the fabric's own delays. In scan shift both
-clocks still run at 10 ns. The grade's figures are from its sign-off run
-signoff-06 (commit d2e98ab), which also recorded them as the grade's
-reference in ``runs/signoff.csv``.
+their lengths, and the 798 spare cells are as described above. The port
+budgets are unchanged too, since they are the DMA's and the fabric's own
+delays. In scan shift both clocks still run at 10 ns. The grade's figures
+are from its sign-off run signoff-08 (commit 22cca31), which also recorded
+them as the grade's reference in ``runs/signoff.csv``.
 
 ``make GRADE=1250 views`` writes the grade's views into
 ``build/tnr_1250/views``, and ``make GRADE=1250 views-readback`` reads them
@@ -330,7 +354,7 @@ cell in every view is still ``tnr``, so one top library can hold only one of
 the two grades.
 
 ============================================  ==================================
-File                                          Release 1.0 counterpart
+File                                          Counterpart at 941 ps
 ============================================  ==================================
 ``tnr_1250.gds``                              ``tnr.gds``
 ``tnr_1250.lef``                              ``tnr.lef``
@@ -345,50 +369,53 @@ File                                          Release 1.0 counterpart
 ``tnr_1250_scan_order.txt``                   ``tnr_scan_order.txt``
 ============================================  ==================================
 
-The grade's netlist differs from release 1.0's in its clock tree. It drives
-each SRAM clock pin with its own BUFx8 and splits every clock gate of more
-than 192 registers into copies by location (``u_icg`` with ``u_icg_part1``
-up to ``u_icg_part10``), so ``tnr_1250.v`` holds 193 clock gates instead of
-161, which a top's scan or power-intent tooling may notice. Each
-chain holds the same flops as in release 1.0, but in another order, so the
-grade's patterns must be built from ``tnr_1250_scan_order.txt``.
+The grade's netlist differs from the base's in its clock tree. It splits
+every clock gate of more than 192 registers into copies by location
+(``u_icg`` with ``u_icg_part1`` up to ``u_icg_part10``), so ``tnr_1250.v``
+holds 193 clock gates instead of 161, which a top's scan or power-intent
+tooling may notice. The SRAM clock pins have their own BUFx12 in both grades.
+The grade's chains have the base's lengths and clocks and together hold the
+same 13,322 flops, with the spare flops on the same chains, but the other
+flops are spread over chains 0 to 14 differently and every chain runs in
+another order. The grade's patterns must therefore be built from
+``tnr_1250_scan_order.txt``.
 
 Clocks of the grade
 -------------------
 
-The registers are clocked 12 ps (core_clk) and 18 ps (cfg_clk) earlier at SS
-than in release 1.0, so a top balanced for release 1.0 must be balanced
-again against these arrivals:
+The registers are clocked about 19 ps earlier at SS than in the base, on
+both clocks, so a top balanced for the base must be balanced again against
+these arrivals:
 
 ========  ======  =============  ===================================
 Clock     Corner  Mean arrival   Clock tree path in the Liberty view
                   at registers   (rising, min to max)
 ========  ======  =============  ===================================
-core_clk  SS      252.7 ps       168.7 to 268.3 ps
-core_clk  TT      185.8 ps
-core_clk  FF      147.4 ps       98.4 to 158.0 ps
-cfg_clk   SS      251.4 ps       241.8 to 263.4 ps
-cfg_clk   TT      182.4 ps
-cfg_clk   FF      142.3 ps       137.4 to 148.9 ps
+core_clk  SS      254.3 ps       164.1 to 274.6 ps
+core_clk  TT      186.1 ps
+core_clk  FF      147.2 ps       96.4 to 158.9 ps
+cfg_clk   SS      259.8 ps       250.3 to 268.6 ps
+cfg_clk   TT      188.8 ps
+cfg_clk   FF      147.4 ps       141.8 to 152.4 ps
 ========  ======  =============  ===================================
 
-The read-back gives these port figures, taken as for release 1.0 (all in
+The read-back gives these port figures, taken as for the base (all in
 ps):
 
 =================  ========  ===============  ===============  ===============  ===============
 Pin                Clock     Setup, hold SS   Output SS        Setup, hold FF   Output FF
 =================  ========  ===============  ===============  ===============  ===============
-``ref_data[0]``    core_clk  -88.6, 164.8                      -57.3, 102.9
-``cur_data[0]``    core_clk  -89.0, 180.5                      -52.6, 98.1
-``ref_valid``      core_clk  48.8, 186.3                       22.6, 108.5
-``out_ready``      core_clk  37.8, 201.0                       13.5, 119.7
-``out_data[0]``    core_clk                   368.7 / 389.9                     208.2 / 217.0
-``out_valid``      core_clk                   406.5 / 482.9                     228.6 / 277.5
-``ref_ready``      core_clk                   395.0 / 477.3                     223.4 / 277.9
-``axi_wdata[0]``   cfg_clk   -82.3, 163.9                      -53.0, 98.4
-``axi_wvalid``     cfg_clk   -8.4, 174.0                       -6.5, 99.7
-``axi_rdata[0]``   cfg_clk                    352.3 / 373.9                     195.2 / 203.9
-``axi_rvalid``     cfg_clk                    355.3 / 435.2                     198.7 / 241.7
+``ref_data[0]``    core_clk  -89.3, 165.9                      -58.7, 104.6
+``cur_data[0]``    core_clk  -94.7, 187.2                      -57.1, 102.5
+``ref_valid``      core_clk  71.1, 157.5                       33.3, 95.8
+``out_ready``      core_clk  39.1, 184.5                       17.9, 107.9
+``out_data[0]``    core_clk                   369.6 / 390.2                     209.7 / 218.5
+``out_valid``      core_clk                   402.2 / 477.7                     225.6 / 271.9
+``ref_ready``      core_clk                   395.8 / 482.3                     223.4 / 276.2
+``axi_wdata[0]``   cfg_clk   -93.4, 173.6                      -61.4, 106.7
+``axi_wvalid``     cfg_clk   -11.9, 185.8                      -9.9, 108.6
+``axi_rdata[0]``   cfg_clk                    356.6 / 375.8                     200.8 / 208.1
+``axi_rvalid``     cfg_clk                    363.5 / 438.7                     205.5 / 246.0
 =================  ========  ===============  ===============  ===============  ===============
 
 Flat timing of the grade's views with its functional SDC gives these worst
@@ -397,50 +424,54 @@ slacks on the paths between the clocks:
 ===================  ===========  ==========  ==========
 Paths                Setup at SS  Hold at FF  Hold at SS
 ===================  ===========  ==========  ==========
-core_clk to cfg_clk  565.9 ps     21.1 ps     43.8 ps
-cfg_clk to core_clk  351.5 ps     20.0 ps     58.8 ps
+core_clk to cfg_clk  568.3 ps     21.7 ps     50.9 ps
+cfg_clk to core_clk  348.3 ps     18.6 ps     50.0 ps
 ===================  ===========  ==========  ==========
 
-Hold at FF binds both ways again, and with the same 6 ps kept back the window
-between the clock pins is narrower than release 1.0's:
+Hold at FF binds both ways again. With the same 6 ps kept back the window
+between the clock pins is 27 ps wide against the base's 29 ps, and it leans
+the other way, since cfg_clk may come later by more than it may come
+earlier:
 
 ============================  ========================
 cfg_clk pin against core_clk  Allowed skew
 ============================  ========================
-later                         at most 15 ps (21.1 - 6)
-earlier                       at most 14 ps (20.0 - 6)
+later                         at most 15 ps (21.7 - 6)
+earlier                       at most 12 ps (18.6 - 6)
 ============================  ========================
 
-For example, a tree that delivers cfg_clk 16 ps before core_clk meets release
-1.0's window but not this one. The window comes from the views' own
-parasitics, which read the block's worst hold 1.8 ps higher than sign-off's,
-against up to 1 ps in release 1.0. A top that is close to the window should
-therefore time the block flat rather than rely on it.
+For example, a tree that delivers cfg_clk 14 ps before core_clk meets the
+base's window but not this one, and one that delivers it 14 ps after meets
+this one but not the base's. The window comes from the views' own parasitics,
+which read the block's worst hold 0.7 ps higher than sign-off's (14.0 against
+13.3 ps), against 0.2 ps for the base. A top that is close to the window
+should time the block flat rather than rely on it.
 
 Power of the grade
 ------------------
 
-Each SRAM is counted at 3.0 mW beside its Liberty power, release 1.0's 2.5 mW
+Each SRAM is counted at 3.0 mW beside its Liberty power, the base's 2.5 mW
 scaled to the faster clock. The figures are estimates for the same reason as
-in release 1.0.
+for the base.
 
 =======================================  ====================  ========================
 Figure                                   Value                 Report key
 =======================================  ====================  ========================
-workload power at TT, func mode          47.63 mW              ``power_mw``
+workload power at TT, func mode          48.15 mW              ``power_mw``
 leakage in it                            0.60 mW               ``leakage_power_mw``
 SRAMs in it (Liberty plus 3.0 mW each)   26.12 mW              ``macro_power_mw``
 static drop inside the block, VDD        0.53% (3.68 mV)       ir item drop/VDD
-static drop inside the block, VSS        0.58% (4.07 mV)       ``ir_drop_pct``
+static drop inside the block, VSS        0.58% (4.08 mV)       ``ir_drop_pct``
 share of the 2% limit left to the top    1.4% (9.8 mV) each
 =======================================  ====================  ========================
 
 The block claims 0.6% of the 2% limit (14 mV), its worst rail rounded up, so
 the top's grid may lose at most 9.8 mV between its supply and the block's M9
-straps. At SS, ``make GRADE=1250 ir-compare`` reads the grade's own drop with
-sign-off's settings as 0.65% on VDD and 0.71% on VSS, which leaves the top
-about 1.3%. Release 1.0 drew 40.03 mW and dropped 0.49%, so a top grid sized
-to release 1.0's share of 1.5% must be checked again for this grade.
+straps. At SS, ``make GRADE=1250 ir-compare`` read the release 1.1 grade's
+own drop with sign-off's settings as 0.65% on VDD and 0.71% on VSS, which
+leaves the top about 1.3%. It has not been run on the 1.2 layout. The base
+draws 40.68 mW and drops 0.49%, so a top grid sized to the base's share of
+1.5% must be checked again for this grade.
 
 Views of the grade
 ------------------
@@ -451,9 +482,115 @@ in func mode, it gives these worst slacks beside sign-off's:
 ==========================  ===========  ==========
 Worst slack, func mode      Setup at SS  Hold at FF
 ==========================  ===========  ==========
-read-back of the views      32.4 ps      11.0 ps
-sign-off                    38.1 ps      9.2 ps
+read-back of the views      6.5 ps       14.0 ps
+sign-off                    13.5 ps      13.3 ps
 ==========================  ===========  ==========
 
-The views pass at 800 ps as a top reads them, so the hand-off carries their
-own SPEF, as for release 1.0. Sign-off's figures are the block's.
+The views pass at 800 ps as a top reads them, with 6.5 ps of setup to
+spare, so the hand-off carries their own SPEF, as for the base. Sign-off's
+figures are the block's.
+
+ECO 1
+=====
+
+ECO 1 changes the 941 ps base in metal only and makes the die revision 2 of
+the register map (*Daffodil-TNR interface*, section Register map). For
+software, ID reads 0x544E5202 on an ECO 1 die and 0x544E5201 on the base, and
+STATUS bit 5 is OUT_STALL, a sticky flag that is set when CNT_OUT_STALL takes
+a stall count. On the base that bit reads 0, so software should check ID
+bits 7:0 before it relies on OUT_STALL.
+
+``make ECO=1 views`` writes the ECO's views into ``build/tnr_eco1/views``,
+and ``make ECO=1 views-readback`` reads them back into the ``readback.txt``
+there. The files carry ``tnr_eco1`` in place of ``tnr`` (``tnr_eco1.gds``,
+``tnr_eco1.lef``, ``tnr_eco1.v``, ``tnr_eco1_slow.lib`` and so on), and the
+cell in every view is still ``tnr``. ECO 1's sign-off run has not finished,
+so the slacks in this section are the read-back of its views.
+
+What stays
+----------
+
+The pins, their order, the outline and the ports are the base's.
+``tnr_eco1.lef`` differs from ``tnr.lef`` only in listing the two supply
+pins first, and the read-back gives the same outline, pins, straps and
+obstructions. In the GDS every cell is the base's, at the same place and in
+the same orientation, with 72,295 filler and decap cells as before. No cell
+is added, removed, moved or resized.
+
+The scan chains are unchanged. ``tnr_eco1_scan_order.txt`` is identical to
+``tnr_scan_order.txt``, so the base's shift patterns shift the same on an
+ECO 1 die. Capture differs, because the used spare flop and three read data
+registers take new inputs, so patterns that capture must be built from
+``tnr_eco1.v``.
+
+Layout and netlist
+------------------
+
+The change lies in the wires of the ECO's 30 nets, on M2 to M5 with vias V1
+to V4. Against ``tnr.gds``, 213 vias are added and 74 removed, and the V1
+vias bring their own M1 landing pads. No other M1 shape changes.
+
+``tnr_eco1.v`` holds the base's 42,877 instances with the same masters.
+Sixteen of them change connections. The 13 spare cells below leave their
+tie-low nets, and the gates among them drive the new nets
+``eco_net_eco_g1`` to ``eco_net_eco_g12``. The D pins of
+``u_axil.r_data_q[0]``, ``[1]`` and ``[5]`` move to the new read data logic,
+bits 0 and 1 for the new ID and bit 5 for OUT_STALL. All 13 spares come from
+the three islands at y = 106 um next to the register file.
+
+============================  ==============================================
+Part of the change            Spare cells
+============================  ==============================================
+read data bit 0               ``spare_153_106_inv1``, ``spare_153_106_aoi0``
+read data bit 1               ``spare_153_106_inv0``, ``spare_153_106_nand0``,
+                              ``spare_153_106_nand1``
+read data bit 5               ``spare_171_106_inv1``, ``spare_171_106_nand0``,
+                              ``spare_153_106_oai0``
+OUT_STALL next state          ``spare_135_106_aoi0``, ``spare_171_106_oai0``,
+                              ``spare_135_106_nor1``, ``spare_135_106_nor0``
+OUT_STALL register            ``spare_153_106_cfgflop0``
+============================  ==============================================
+
+The OUT_STALL register ``u_regs.status_q[5]`` keeps the spare's instance
+name in ``tnr_eco1.v``, so a tool that looks for the register must use
+``spare_153_106_cfgflop0``. It stays at position 405 of chain 15, where it
+holds the complement of the bit shifted in.
+
+Timing views
+------------
+
+The Liberty views keep the base's pins and arcs, and the pixel ports' arcs
+are unchanged. The AXI arcs move by a fraction of a picosecond, mostly with
+the cfg_clk tree path. The table gives the largest change over the entries of
+each table:
+
+=====================================  =======================  =======================
+Liberty figure                         Change at SS             Change at FF
+=====================================  =======================  =======================
+cfg_clk clock tree path, min and max   +0.08 ps                 +0.04 ps
+core_clk clock tree path, max          +0.07 ps                 +0.04 ps
+``axi_rdata[0]`` clock to output       +0.03 ps                 +0.02 ps
+``axi_rdata[1]`` clock to output       +0.37 ps                 +0.18 ps
+``axi_rdata[5]`` clock to output       +0.13 ps                 +0.07 ps
+``axi_rdata[6]`` clock to output       +0.47 ps                 +0.22 ps
+``axi_wdata[2]`` setup, hold           +0.47, -0.40 ps          +0.23, -0.20 ps
+other AXI pins, any arc                at most 0.23 ps          at most 0.10 ps
+``cfg_rst_n`` and scan pins, any arc   at most 0.12 ps          at most 0.06 ps
+cfg_clk minimum period                 1,231.2 to 1,261.7 ps    674.8 to 683.7 ps
+=====================================  =======================  =======================
+
+The port figures of section Clocks move by 0.1 ps at most in the read-back,
+and the longer cfg_clk minimum period stays far below the 1,882 ps period.
+Flat timing of the ECO's views gives these slacks between the clocks:
+
+===================  ===========  ==========  ==========
+Paths                Setup at SS  Hold at FF  Hold at SS
+===================  ===========  ==========  ==========
+core_clk to cfg_clk  660.8 ps     18.5 ps     41.5 ps
+cfg_clk to core_clk  516.5 ps     23.7 ps     69.8 ps
+===================  ===========  ==========  ==========
+
+The skew window stays at 12 ps later and 17 ps earlier (18.5 - 6 and
+23.7 - 6). The block's worst setup at SS reads 45.4 ps as on the base, and
+its worst hold at FF 10.1 ps against the base's 10.6 ps. The power and the
+static drop of the ECO 1 die have not been read.

@@ -593,6 +593,39 @@ registers' mean arrival at the slow corner. The cfg_clk tree is
 balanced to core_clk's insertion delay, since paths between the two are
 timed.
 
+Spare cells
+===========
+
+From release 1.2 every layout carries spare cells, so that a later change
+can be made in metal alone. They stand in islands on a grid of at most 20 um
+over the row areas, clear of the SRAMs and the pin bands, so that every cell
+has an island within 14 um. Each island holds fourteen LVT cells: two each
+of NAND2, NOR2 and inverter, a buffer, an AOI21, an OAI21, an XOR2, a
+tie-high, a tie-low and two scan flip-flops. The combinational spares have
+their inputs on the island's tie-low and their outputs open, and they and the
+tie nets are kept from the flow's repairs. The flops are ordinary sinks of
+the tree and stages of the scan chains, with D on the tie-low. In the islands
+within 30 um of the register file one of the two flops takes cfg_clk, so
+that a register of the cfg domain can be added too.
+
+The step runs after global placement and before the chains are stitched.
+57 islands give 798 cells, 1.86% of the placed cells, more than the 1.5%
+first planned, because that many islands are needed for the 14 um reach. The
+figures and the cost in timing and power are in run spares-01.
+
+Metal-only ECOs
+---------------
+
+An ECO starts from the frozen base's final DEF, which must match the
+tape-out record ``eco/base.digest``. The patched RTL is synthesized, the
+changed registers are found by comparing next states with the base's, and
+each one's new input is built from its old input and base nets that are
+proved equal to what it needs, mapped onto the spare kinds. Each part of the
+patch goes to the nearest free spare of its kind, spare inputs leave their
+tie nets, and only the nets whose pins changed are routed again, on M2 to M5,
+with every other net held as it is. ECO 1 is the first such change (register
+map revision 2 in *Daffodil-TNR interface*).
+
 Sizes
 =====
 
