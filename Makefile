@@ -272,7 +272,8 @@ floorplan-check-faults: $(PLACED_DEF) $(SYNTH_NETLIST)
 # measurement must fail on a copy without the four islands nearest the middle.
 SPARES_DEF ?= $(PLACED_DEF)
 measure_spares = python3 flow/measure_spares.py --def $(1) $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
-	--max-island-distance 15 --max-flop-distance 15 --island-cells 14 --share 1.0 2.5
+	--max-island-distance 15 --max-flop-distance 15 --island-cells 14 --share 1.0 2.5 \
+	$(if $(ECO),--used $(BUILD)/eco/cells.txt)
 
 .PHONY: measure-spares measure-spares-fault
 
@@ -346,7 +347,8 @@ signoff: views
 # under them, even if a source changed meanwhile.
 FINAL_HELD = -o $(VIEWS)/$(VIEW).gds -o $(VIEWS)/$(VIEW).v -o $(FINAL_DEF)
 
-final-checks: scan-shift-final reset-xcheck-final measure measure-spares-final $(if $(GRADE),grade-bench)
+final-checks: scan-shift-final reset-xcheck-final measure measure-spares-final $(if $(GRADE),grade-bench) \
+	$(if $(ECO),eco-final-checks)
 
 # The spare islands' reach and chains on the final layout
 measure-spares-final: $(FINAL_DEF)

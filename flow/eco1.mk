@@ -100,6 +100,7 @@ $(RESULTS)/6_final.gds $(FINAL_DEF) &: $(ECO_DIR)/patch.json $(ECO_SYNTH)
 	rm -rf $(FLOW_DIR)
 	mkdir -p $(RESULTS)
 	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/6_final.sdc
+	cp $(BASE_RESULTS)/scan_chains.txt $(BASE_RESULTS)/spare_islands.txt $(RESULTS)/
 	python3 flow/json_to_tcl.py $(ECO_DIR)/patch.json $(ECO_DIR)/patch.tcl gates flops rewires
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=eco_apply
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
@@ -152,3 +153,33 @@ $(PATHS_DIR)/eco_%.rpt: $(FINAL_DEF)
 		openroad -exit -no_splash -threads $(THREADS) flow/report_paths.tcl > $(PATHS_DIR)/eco_$*.log 2>&1 \
 		|| { tail -5 $(PATHS_DIR)/eco_$*.log; exit 1; }
 	python3 flow/summarize_paths.py $@ --label "$(call paths_check,$*) through the ECO's cells, $*" --def $(FINAL_DEF) --arrivals
+
+# The ECO's bench must fail on the base's RTL: the bench and model patches alone are applied
+# to a copy, and sign-off's bench group runs on it from a configuration that names that copy.
+ECO_BASE_SRC := $(BUILD)/src_base
+.PHONY: eco-bench-base
+
+eco-bench-base:
+	rm -rf $(ECO_BASE_SRC)
+	mkdir -p $(ECO_BASE_SRC)
+	cp -r rtl model tb design.json $(ECO_BASE_SRC)/
+	@for patch in $(filter-out eco/rtl.patch,$(ECO_PATCHES)); do \
+		echo "applying $$patch"; patch -s -d $(ECO_BASE_SRC) -p1 < $$patch || exit 1; \
+	done
+	python3 -c 'import json, sys; path, prefix = sys.argv[1], sys.argv[2] + "/"; \
+		design = json.load(open(path)); design["files"] = [prefix + f for f in design["files"]]; \
+		design["bench"]["files"] = [prefix + f for f in design["bench"]["files"]]; \
+		design["model"] = prefix + design["model"]; \
+		json.dump(design, open(path, "w"), indent=2)' $(ECO_BASE_SRC)/design.json $(ECO_BASE_SRC)
+	sed -e 's|^design = .*|design = "$(ECO_BASE_SRC)/design.json"|' $(SIGNOFF_CONFIG) > $(ECO_BASE_SRC)/$(GRADE_NAME).toml
+	@if signoff run $(ECO_BASE_SRC)/$(GRADE_NAME).toml --only bench -j $(THREADS) \
+		--out build/signoff/$(GRADE_NAME).bench_base > $(ECO_BASE_SRC)/bench.log 2>&1; then \
+		echo "the ECO's bench passed on the base's RTL"; exit 1; fi
+	@grep -q '^FAIL  bench' $(ECO_BASE_SRC)/bench.log || { tail -5 $(ECO_BASE_SRC)/bench.log; exit 1; }
+	@grep -E '^FAIL  bench|error run' $(ECO_BASE_SRC)/bench.log | cut -c1-220
+	@echo "eco-bench-base: the ECO's bench fails on the base's RTL"
+
+# The ECO's own checks on bad inputs, after its sign-off: a changed base, the bench on the
+# base's RTL, and a patch with one gate flipped
+.PHONY: eco-final-checks
+eco-final-checks: eco-digest-broken eco-bench-base eco-logic-broken

@@ -37,6 +37,8 @@ def main():
     parser.add_argument("--island-cells", type=int, required=True, help="cells that every island holds")
     parser.add_argument("--share", type=float, nargs=2, required=True, metavar=("LOW", "HIGH"),
                         help="percent of the placed cells")
+    parser.add_argument("--used", help="spare cells that an ECO has taken, one a line or as the third "
+                        "word of an ECO's cells.txt; they are left out of the tie-off check and listed")
     parser.add_argument("--cfg-registers", default="u_regs.",
                         help="name prefix of the cells that want a cfg_clk spare flop")
     options = parser.parse_args()
@@ -125,9 +127,18 @@ def main():
           + (f", not {short[:3]}" if short else ""))
 
     # Tie-offs: gate and flop inputs on the island's tie-low, gate outputs open
+    used = set()
+    if options.used:
+        for line in open(options.used):
+            words = line.split()
+            if words and words[0] != "element":
+                used.add(words[2] if len(words) >= 3 else words[0])
+        unknown = sorted(used - set(spares))
+        check(not unknown, "used spares", f"{len(used)} taken by the ECO"
+              + (f", not spares: {unknown[:3]}" if unknown else ""))
     loose = []
     for name, kind in spares.items():
-        if kind in ("tielo", "tiehi"):
+        if kind in ("tielo", "tiehi") or name in used:
             continue
         island = SPARE.match(name).group(1)
         info = masters[components[name]["master"]]
