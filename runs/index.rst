@@ -24,12 +24,17 @@ signoff-05      06c3c9e     release (PASS)       +44.4     0        +18.9      0
 grade-tree-01   38ebff2+    global route         +28.6     0        +5.8       0         n/a     n/a
 signoff-06      d2e98ab     sign-off (OPEN)      +38.1     0        +20.6      0         0       7,822
 signoff-07      51c9049     release, both        +38.1     0        +20.6      0         0       7,822
+spares-01       fe32021     routed, both grades  +51.4     0        +22.1      0         0       7,967
+signoff-08      63548bb     sign-off, 3 levels   +51.4     0        +22.1      0         0       7,967
+eco1-01         9ce2490+    ECO 1 (PASS)         +51.4     0        +22.1      0         0       7,967
 ==============  ==========  ===================  ========  =======  =========  ========  ======  ========
 
 Records: ``synth-sad-n.rst``, ``place-01.rst``, ``layout_trial.rst``, ``scan-order-01.rst``,
 ``signoff-01.rst``, ``signoff-02.rst``, ``signoff-03.rst``, ``layout-band-01.rst``,
 ``ir-grid-01.rst``, ``signoff-04.rst``, ``mutants-01.rst``, ``signoff-05.rst``, ``grade-tree-01.rst``,
-``signoff-06.rst``, ``signoff-07.rst``. Runs from grade-tree-01 on are of the 1.25 GHz grade at
+``signoff-06.rst``, ``signoff-07.rst``, ``spares-01.rst``, ``signoff-08.rst``, ``eco1-01.rst``.
+The rows from spares-01 on give the 1.0625 GHz base of release 1.2; the grade's base reads
++13.5 ps of setup and +13.3 ps of hold at FF, and ECO 1 +9.9 ps of hold at FF (signoff-08). Runs from grade-tree-01 on are of the 1.25 GHz grade at
 800 ps, and signoff-06 and signoff-07 also give 1.0 rebuilt beside it (signoff-07: 1.0 PASS with
 +44.4 ps, the grade OPEN on its tool row). The commit ``192e4c2+`` is that commit with the make
 chain and constraint changes that the record describes, and ``ab7e7b6+`` is that commit with
@@ -39,6 +44,8 @@ commit ``38ebff2+`` is that commit with the gate split and settings that 1724744
 
 ``signoff.csv`` is generated: the sign-off command writes it with
 ``signoff run signoff/tnr.toml --record`` (rows ``tnr``) and
-``signoff run signoff/tnr_1250.toml --record`` (rows ``tnr_1250``), and its
+``signoff run signoff/tnr_1250.toml --record`` (rows ``tnr_1250``) and
+``signoff run signoff/tnr_eco1.toml --record`` (rows ``tnr_eco1``), and its
 record check then holds later runs to it. The pictures in ``doc/images`` come from ``flow/picture.tcl``
-(``make picture`` for the routed one).
+(``make picture`` for the routed one), and those of the spare cells from
+``flow/mark_picture.py`` (``make spare-picture``).

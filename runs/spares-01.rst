@@ -19,19 +19,19 @@ islands next to a pin band are moved clear of it. Each island holds fourteen
 LVT cells, with the combinational ones tied low and open at the output, and
 both flops on the ungated clock and in the chains with D tied low.
 
-===========================  ======  ===================================
-Cell                         Count   Master
-===========================  ======  ===================================
-two-input NAND               114     ``NAND2xp5_ASAP7_75t_L``
-two-input NOR                114     ``NOR2xp33_ASAP7_75t_L``
-inverter                     114     ``INVx1_ASAP7_75t_L``
-buffer                       57      ``BUFx2_ASAP7_75t_L``
-AOI21, OAI21, XOR2           57 each ``AOI21xp5``, ``OAI21xp5``, ``XOR2xp5``
-tie-high, tie-low            57 each ``TIEHIx1``, ``TIELOx1``
-scan flop on core_clk        97      ``SDFHx1_ASAP7_75t_L``
-scan flop on cfg_clk         17      ``SDFHx1_ASAP7_75t_L``
-total                        798     57 islands, 1.86% of placed cells
-===========================  ======  ===================================
+===========================  ========  ========================================
+Cell                         Count     Master
+===========================  ========  ========================================
+two-input NAND               114       ``NAND2xp5_ASAP7_75t_L``
+two-input NOR                114       ``NOR2xp33_ASAP7_75t_L``
+inverter                     114       ``INVx1_ASAP7_75t_L``
+buffer                       57        ``BUFx2_ASAP7_75t_L``
+AOI21, OAI21, XOR2           57 each   ``AOI21xp5``, ``OAI21xp5``, ``XOR2xp5``
+tie-high, tie-low            57 each   ``TIEHIx1``, ``TIELOx1``
+scan flop on core_clk        97        ``SDFHx1_ASAP7_75t_L``
+scan flop on cfg_clk         17        ``SDFHx1_ASAP7_75t_L``
+total                        798       57 islands, 1.86% of placed cells
+===========================  ========  ========================================
 
 The plan asked for about 1.5%. The grid that keeps every cell within 14 um of
 an island needs 57 islands, and fourteen cells each give 1.86% of the 1.0
@@ -74,18 +74,19 @@ Cost
 Slacks, power, drop and wire are sign-off's (signoff-08). Power is the
 workload's at TT.
 
-======================================  =============  =============  =============  =============
-Figure                                  1.0, 1.1       1.0, 1.2 base  Grade, 1.1     Grade, 1.2
-======================================  =============  =============  =============  =============
-setup at SS, func / shift (ps)          +44.4 / +289.7 +51.4 / +298.3 +38.1 / +199.9 +13.5 / +207.0
-hold at FF (ps)                         +11.0          +10.4          +9.2           +13.3
-placed cells                            41,809         42,873         41,413         42,961
-cell area, utilization                  7,852, 52.95%  7,967, 53.38%  7,822, 52.84%  7,978, 53.42%
-SLVT share of cells                     1.61%          1.77%          5.28%          6.01%
-wire length (um)                        358,180        362,988        360,268        366,645
-power (mW), leakage                     40.03, 0.59    40.68, 0.59    47.63, 0.60    48.15, 0.60
-static drop at TT, VDD / VSS            0.44 / 0.49%   0.45 / 0.49%   0.53 / 0.58%   0.53 / 0.58%
-======================================  =============  =============  =============  =============
+==============================  ==============  ==============  ==============  ==============
+Figure                          1.0, 1.1        1.0, 1.2 base   Grade, 1.1      Grade, 1.2
+==============================  ==============  ==============  ==============  ==============
+setup at SS, func (ps)          +44.4           +51.4           +38.1           +13.5
+setup at SS, shift (ps)         +289.7          +298.3          +199.9          +207.0
+hold at FF (ps)                 +11.0           +10.4           +9.2            +13.3
+placed cells                    41,809          42,873          41,413          42,961
+cell area (um2), utilization    7,852, 52.95%   7,967, 53.38%   7,822, 52.84%   7,978, 53.42%
+SLVT share of cells             1.61%           1.77%           5.28%           6.01%
+wire length (um)                358,180         362,988         360,268         366,645
+power (mW), leakage             40.03, 0.59     40.68, 0.59     47.63, 0.60     48.15, 0.60
+static drop at TT, VDD / VSS    0.44 / 0.49%    0.45 / 0.49%    0.53 / 0.58%    0.53 / 0.58%
+==============================  ==============  ==============  ==============  ==============
 
 The spares take 84.8 um2 of cell area, of the 114.9 um2 that 1.0's cell area
 grew by; the rest is repair and tree buffering of a layout that came out
