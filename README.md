@@ -15,81 +15,107 @@ three 256-bit valid/ready pixel ports to the tile DMA on the south edge, and a
 
 ![Routed layout](doc/images/tnr-routed.png)
 
-The picture is the routed layout of sign-off run signoff-04 (commit
-a7d5131), drawn by `make picture`. The luma window macros stand at the west
-edge, the current-block and chroma macros at the east edge, and the pixel pins
-along the south edge. The 1.25 GHz grade's routed layout, from run signoff-06
-(commit d2e98ab), is [doc/images/tnr_1250-routed.png](doc/images/tnr_1250-routed.png).
+The picture is the routed layout of release 1.2's base from sign-off run
+signoff-08 (commit 63548bb), drawn by `make picture`. The luma window macros
+stand at the west edge, the current-block and chroma macros at the east edge,
+and the pixel pins along the south edge. The spare-cell islands are drawn in
+[doc/images/spare-islands.png](doc/images/spare-islands.png), and the spares
+that ECO 1 uses in [doc/images/tnr_eco1-spares.png](doc/images/tnr_eco1-spares.png).
 
 ## Status
 
-This is release 1.1, commit 51c9049 (tag `v1.1`), described in the
-[release note](doc/release-1.1.rst). It adds the 1.25 GHz speed grade
-(`GRADE=1250`: core_clk 800 ps, cfg_clk 1,600 ps) beside release 1.0, from
-the same RTL, outline, pins, SRAMs, modes, scan chains and port budgets. RTL
-is frozen with the outline 234.36 x 117.18 um (see
+This is release 1.2, tagged `v1.2`, described in the
+[release note](doc/release-1.2.rst). It is the block's tape-out database:
+the design of releases 1.0 and 1.1 with 57 islands of spare cells laid out in
+both speed grades, and ECO 1, a change made in metal only on the 1.0625 GHz
+base (register map revision 2: ID 0x544E5202 and the sticky STATUS bit
+`OUT_STALL`). RTL is frozen with the outline 234.36 x 117.18 um (see
 [the specification](doc/spec.rst), section Floorplan).
 
-Release 1.0 (941 ps) is unchanged. On a clean checkout of the release commit
-with the locked limits beside it (run signoff-07), `make signoff` with no
-variable rebuilds its layout and gives **SIGNOFF PASS** with its record check
-passing against the figures committed for release 1.0, and `signoff run
---release` passes with nothing open. Its table below keeps the figures of
-signoff-04 (commit a7d5131), which the rebuild reproduces exactly. Later
-commits change only documents and records.
+The base is frozen at commit **63548bb**: its RTL, bench and scripts stay as
+they are, and `eco/base.digest` holds a digest of its final DEF as the
+tape-out record, which `make base-digest` wrote and which ECO 1 checks before
+it starts. Later commits add ECO 1's stages, checks, records and documents
+and leave the base's layout as it is (its digest check passes).
 
-The 1.25 GHz grade meets every limit that sign-off judges, and the project's
-own checks pass, but its verdict is **SIGNOFF OPEN**, not PASS: one run of
-sign-off's line-coverage build of the bench fails at 800 ps because that
-build misses a clock edge (a `tool:` row in `signoff/pending`, explained
-under Open items), so `signoff run --release` on the grade fails on that row
-alone. The stand-in is `make GRADE=1250 grade-bench`. Its figures are from
-run signoff-06 (commit d2e98ab), which recorded them with `--record`, and the
-clean-checkout run signoff-07 reproduced every one of them.
+- `make signoff` builds the 1.0625 GHz base and gives **SIGNOFF PASS** (run
+  signoff-08), and our own checks pass, scan shift through all 16 chains with
+  the spare flops among them.
+- `make GRADE=1250 signoff` builds the 1.25 GHz base and gives what release
+  1.1 gave: every check that sign-off judges passes but one coverage run, a
+  `tool:` row (see Open items), so its verdict is **SIGNOFF OPEN** and its
+  `--release` run fails on that row alone.
+- `make ECO=1 signoff` starts from the base's final DEF and gives **SIGNOFF
+  PASS** with the frozen check and the ECO's goals (no cell added, removed,
+  moved or resized; only its own 30 nets rerouted), coverage and mutants on
+  the patched RTL included (runs eco1-01 and signoff-08).
+
+Releases 1.0 and 1.1 rebuild from their own commits: `git checkout 06c3c9e`
+(tag `v1.0`) and `make signoff` for 1.0, `git checkout 51c9049` (tag `v1.1`)
+and `make GRADE=1250 signoff` for the 1.1 grade. Their tables are in
+[doc/release-1.0.rst](doc/release-1.0.rst) and
+[doc/release-1.1.rst](doc/release-1.1.rst).
+
 Figures from paths through the SRAMs rest on their typical-only timing view
 and are estimates.
 
-### Release 1.0, 1.0625 GHz
+### Base, 1.0625 GHz
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk period, SS 0.63 V 100 C with 5% OCV | 941 ps | setup slack +44.4 ps | signoff-04, a7d5131 |
-| hold, FF | 0 ps | +11.0 ps | signoff-04, a7d5131 |
-| cfg_clk | 1,882 ps, core_clk / 2 | met in both modes | signoff-04, a7d5131 |
-| scan shift, 16 chains at 100 MHz | met | setup +289.7 ps at SS; shift simulation through all chains passes | signoff-04, a7d5131 |
-| pixel port budgets | 375 ps each way | met (timing check `slack`) | signoff-04, a7d5131 |
-| AXI4-Lite port budgets | 1,030 ps each way | met | signoff-04, a7d5131 |
-| throughput | 64 cycles per block | 64 | signoff-04, a7d5131 |
-| SLVT share | at most 25% of cells | 1.61% | signoff-04, a7d5131 |
-| outline | die 234.36 x 117.18 um, fixed at RTL freeze | 27,462.3 um2 (goal met), 53.0% placed utilization | signoff-04, a7d5131 |
-| placed cells | about 42,500 (planned, corrected from the first synthesis; first estimate 47,000) | 41,809 | signoff-04, a7d5131 |
-| static IR drop, macros at 2.5 mW | 2% per rail | 0.44% VDD, 0.49% VSS | signoff-04, a7d5131 |
-| power, workload at TT | none | 40.0 mW (estimate) | signoff-04, a7d5131 |
-| global-route margin | no overflow | tightest area 109% of easy capacity, none over 115% | signoff-04, a7d5131 |
-| DRC, LVS, antennas | clean | clean; ASAP7 has no antenna rules | signoff-04, a7d5131 |
-| coverage | 90% lines and branches | 99.8% lines, 99.2% branches | signoff-04, a7d5131 |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20; the 3 survivors proved equivalent | signoff-04, a7d5131; mutants-01 |
+| core_clk period, SS 0.63 V 100 C with 5% OCV | 941 ps | setup slack +51.4 ps | signoff-08, 63548bb |
+| hold, FF | 0 ps | +10.4 ps | signoff-08, 63548bb |
+| cfg_clk | 1,882 ps, core_clk / 2 | met in both modes | signoff-08, 63548bb |
+| scan shift, 16 chains at 100 MHz | met | setup +298.3 ps at SS; shift simulation through all chains passes | signoff-08, 63548bb |
+| pixel and AXI4-Lite port budgets | 375 and 1,030 ps each way | met (timing check `slack`) | signoff-08, 63548bb |
+| throughput | 64 cycles per block | 64 | signoff-08, 63548bb |
+| SLVT share | at most 25% of cells | 1.77% | signoff-08, 63548bb |
+| outline | die 234.36 x 117.18 um, fixed at RTL freeze | 27,462.3 um2 (goal met), 53.4% utilization | signoff-08, 63548bb |
+| placed cells | about 42,500 (planned; first estimate 47,000) | 42,873 with 798 spare cells | signoff-08, 63548bb |
+| spare cells | islands about 20 um apart, about 1.5% of cells | 57 islands of 14, 1.86%; every cell within 13.7 um of one | spares-01, 63548bb |
+| static IR drop, macros at 2.5 mW | 2% per rail | 0.45% VDD, 0.49% VSS | signoff-08, 63548bb |
+| power, workload at TT | none | 40.7 mW (estimate) | signoff-08, 63548bb |
+| DRC, LVS, antennas | clean | clean; ASAP7 has no antenna rules | signoff-08, 63548bb |
+| coverage | 90% lines and branches | 99.8% lines, 99.2% branches | signoff-08, 63548bb |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20; the 3 survivors proved equivalent | signoff-08, 63548bb; mutants-01 |
 
-### 1.25 GHz grade
+### Base, 1.25 GHz grade
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk period, SS 0.63 V 100 C with 5% OCV | 800 ps | setup slack +38.1 ps | signoff-06, d2e98ab |
-| hold, FF | 0 ps | +9.2 ps | signoff-06, d2e98ab |
-| cfg_clk | 1,600 ps, core_clk / 2 | met in both modes | signoff-06, d2e98ab |
-| scan shift, 16 chains at 100 MHz | met | setup +199.9 ps at SS; shift simulation through all chains passes | signoff-06, d2e98ab |
-| pixel and AXI port budgets | 375 and 1,030 ps each way | met; handshake inputs keep 72 to 83 ps of setup | signoff-06, d2e98ab |
-| throughput | 64 cycles per block | 64 | signoff-06, d2e98ab |
-| SLVT share | at most 25% of cells | 5.28% | signoff-06, d2e98ab |
-| outline | 1.0's die, 234.36 x 117.18 um | 27,462.3 um2 (goal met), 52.8% placed utilization | signoff-06, d2e98ab |
-| placed cells | about 42,500, ceiling 85,000 | 41,413 | signoff-06, d2e98ab |
-| static IR drop, macros at 3.0 mW | 2% per rail | 0.53% VDD, 0.58% VSS (0.71% at SS) | signoff-06, d2e98ab |
-| power, workload at TT | none | 47.6 mW (estimate) | signoff-06, d2e98ab |
-| global-route margin | no overflow | tightest area 108% of easy capacity | signoff-06, d2e98ab |
-| DRC, LVS, antennas | clean | clean; ASAP7 has no antenna rules | signoff-06, d2e98ab |
-| coverage | 90% lines and branches | open: the coverage build fails one run at 800 ps (tool row); 99.8% and 99.2% at 941 ps on the same RTL | signoff-06, d2e98ab |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 | signoff-06, d2e98ab |
-| views at 800 ps as the top reads them | setup and hold met | setup +32.4 ps at SS, hold +11.0 ps at FF | signoff-06, d2e98ab |
+| core_clk period, SS 0.63 V 100 C with 5% OCV | 800 ps | setup slack +13.5 ps | signoff-08, 22cca31 |
+| hold, FF | 0 ps | +13.3 ps | signoff-08, 22cca31 |
+| cfg_clk | 1,600 ps, core_clk / 2 | met in both modes | signoff-08, 22cca31 |
+| scan shift, 16 chains at 100 MHz | met | setup +207.0 ps at SS; shift simulation through all chains passes | signoff-08, 22cca31 |
+| pixel and AXI port budgets | 375 and 1,030 ps each way | met | signoff-08, 22cca31 |
+| throughput | 64 cycles per block | 64 | signoff-08, 22cca31 |
+| SLVT share | at most 25% of cells | 6.01% | signoff-08, 22cca31 |
+| outline | the base's die | 27,462.3 um2 (goal met), 53.4% utilization | signoff-08, 22cca31 |
+| placed cells | about 42,500 | 42,961 with 798 spare cells | signoff-08, 22cca31 |
+| static IR drop, macros at 3.0 mW | 2% per rail | 0.53% VDD, 0.58% VSS | signoff-08, 22cca31 |
+| power, workload at TT | none | 48.1 mW (estimate) | signoff-08, 22cca31 |
+| DRC, LVS, antennas | clean | clean | signoff-08, 22cca31 |
+| coverage | 90% lines and branches | open: the coverage build fails one run at 800 ps (tool row); 99.8% and 99.2% at 941 ps on the same RTL | signoff-08, 22cca31 |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 | signoff-08, 22cca31 |
+
+### ECO 1 on the 1.0625 GHz base
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| function | register map revision 2 | bench passes on the patched RTL, and 7 of its 12 runs fail on the base's RTL | eco1-01, signoff-08 |
+| metal only | no cell added, removed, moved or resized | 0, 0, 0, 0; 13 spare cells rewired | signoff-08, 9ce2490+ |
+| nets rerouted | the ECO's own | 30 of 30, on M2 to M5; M6 to M9 unchanged (frozen layers) | signoff-08, 9ce2490+ |
+| frozen base | base layers, pins, pin order, outline, ports, clock tree | frozen 13 of 13 | signoff-08, 9ce2490+ |
+| core_clk period, SS | 941 ps | setup slack +51.4 ps (base +51.4) | signoff-08, 9ce2490+ |
+| hold, FF | 0 ps | +9.9 ps (base +10.4) | signoff-08, 9ce2490+ |
+| paths through the ECO's cells | met | setup +1,217 ps at SS, hold +25.8 ps at FF | eco1-01, 9ce2490+ |
+| power, workload at TT | none | 40.7 mW, as the base (estimate) | signoff-08, 9ce2490+ |
+| DRC, LVS | clean | clean | signoff-08, 9ce2490+ |
+| coverage | 90% lines and branches | 99.8% lines, 99.2% branches | signoff-08, 9ce2490+ |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 | signoff-08, 9ce2490+ |
+
+Commit `9ce2490+` is that commit with the bench and model patches that
+c6a273a committed unchanged (runs/signoff-08.rst).
 
 ## Open items and known weaknesses
 
@@ -101,36 +127,47 @@ and are estimates.
   build at other periods and the four-state simulator pass the run, and the
   design's outputs match the 941 ps run cycle for cycle (runs/signoff-06.rst,
   section Coverage at 800 ps). The bench is locked, so the item is a `tool:`
-  row, and the grade's `--release` run fails on it. Line and branch coverage
-  at 800 ps is not reported.
-- The grade's hold at FF is +9.2 ps against +11.0 ps in 1.0, on the
-  `cur_data` inputs into the current-frame entries. The ECO aims at 14 ps in
-  the flow's extraction, which sign-off reads about 5 ps lower there.
-- Both grades are limited by the `u_sad` row sums fed from `u_select`, with
-  the capture clock 13 to 35 ps ahead after the reconvergence credit, since
-  the two units' clock gates hang on different branches near the root
+  row, and the grade's `--release` run fails on it. It was tried again with
+  sign-off 1.6d in this release and failed the same way (signoff-08). The
+  stand-in is `make GRADE=1250 grade-bench`.
+- The grade's setup margin fell from +38.1 ps in 1.1 to +13.5 ps in the 1.2
+  base. Its worst path, chroma stage 5 to 6, loses about 19 ps to the skew
+  between two clock-gate branches; trial layouts without the new SRAM clock
+  buffering or with two islands only lost about as much, so the loss follows
+  any change to the grade's placement, whose gate split was tuned on 1.1
+  (runs/spares-01.rst). The base is frozen with it.
+- The spare cells are 1.86% of the placed cells, not the 1.5% first planned:
+  the grid that keeps every cell within 14 um of an island needs 57 islands.
+- ECO 1's `files.synth` is the base's synthesis with the change, not the
+  patched RTL's own synthesis, whose equivalence with the base's layout
+  sign-off leaves undecided on unchanged logic (`u_alpha.index[0]`). The two
+  netlists are proved equal by the ECO's logic step, and sign-off's rtl check
+  compares the final layout with the patched RTL directly (runs/eco1-01.rst).
+- The ECO's bench checks that `OUT_STALL` and `CNT_OUT_STALL` step at the same
+  cfg_clk edge, not that edge's absolute cycle, because Verilator and the
+  four-state simulator number the bench's cycles one apart in its access
+  tasks.
+- Hold at FF is +10.4 ps in the base and +9.9 ps in ECO 1, on the
+  `axi_araddr` inputs.
+- Both grades are limited by logic into the `u_sad` row sums fed from
+  `u_select`, with the capture clock ahead after the reconvergence credit,
+  since the two units' clock gates hang on different branches near the root
   (runs/grade-tree-01.rst). No skew was added on purpose.
-
 - The design is smaller than first estimated: 33,337 cells after synthesis
-  and 41,809 placed at `SAD_N` = 4, the largest patch that the specification
+  and 42,873 placed at `SAD_N` = 4, the largest patch that the specification
   allows (runs/synth-sad-n.rst). The planned size is corrected to the
   measured one, about 42,500 placed cells. No logic was added.
 - Three control mutants survive sign-off's own proof of about a minute. Our
   formal runs prove each of them equivalent to the RTL (runs/mutants-01.rst),
   but sign-off still counts them as survivors.
-- The macro clock pins arrive 73 to 83 ps ahead of the registers' mean at SS,
-  on purpose, and the clock search meets its target only within about 12 ps.
-  The SRAM clock pins themselves see 36.6 to 38.0 ps of slew at SS with
-  sign-off's parasitics in both grades. The 64.6 ps that release 1.0 listed
-  was the input of the buffer beside `u_win_odd`, at the end of a wire of
-  about 100 um from the tree (64.8 ps now in 1.0, 61.6 ps in the grade),
-  over the flow's 60 ps aim for clock nets; sign-off's clock slew figure
-  is 33 to 35 ps at TT.
-- The hand-off views' own extraction reads setup about 6 to 7 ps lower and
-  hold 1 to 2 ps higher than sign-off's parasitics in both grades (the
-  integration notes). The grade's views still pass at 800 ps.
+- The SRAM clock buffers (BUFx12) now keep their inputs at 42.7 to 47.4 ps of
+  slew at SS, within the flow's 60 ps aim; the SRAM clock pins arrive 44 to
+  62 ps ahead of the registers' mean at SS, on purpose.
+- The hand-off views' own extraction reads setup a few ps lower and hold 1 to
+  2 ps higher than sign-off's parasitics (the integration notes).
 - The static drop is computed with every M9 strap as an ideal source, so the
-  top's share of the 2% must cover how it reaches those straps.
+  top's share of the 2% must cover how it reaches those straps. The base has
+  no metal fill, so an ECO has none to redo.
 - The four-state reset check's runs from a random start put the whole block
   in two states, so only its run from an unknown start tests for unknown
   outputs; the random runs show that any start reaches idle and passes a block.
@@ -154,7 +191,7 @@ which says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the bench through sign-off with coverage and mutants, the four-state reset check, the flow through placement with its constraint and supply checks, the floorplan and scan checker, the scan shift simulation, the equivalence check of the placed netlist, and sign-off's early run; then for the 1.25 GHz grade its placement, constraint checks, sign-off's early run and the bench's core reset run at 800 ps in the four-state simulator |
+| `make ci` | the test command: the bench through sign-off with coverage and mutants, the four-state reset check, the flow through placement with its constraint and supply checks, the floorplan and scan checker, the spare islands' reach, the scan shift simulation, the equivalence check of the placed netlist, and sign-off's early run; then for the 1.25 GHz grade its placement, constraint checks, spare islands, sign-off's early run and the bench's core reset run at 800 ps in the four-state simulator; then for ECO 1 the patches applied to a copy, its constraint checks on the patched netlist, and sign-off's lock, design and bench groups on its configuration |
 | `make signoff` | everything from a clean checkout to the routed GDS and the hand-off views, then the full sign-off and our own checks on the final layout |
 | `make views` | the hand-off views in `build/tnr/views`: filled GDS, LEF abstract, Liberty at SS and FF, final netlist, SPEF at SS and FF, the SDC of each mode at each corner, and the scan order of every chain |
 | `make views-readback` | reads every view back with OpenROAD, OpenSTA and KLayout, as the top would, into `build/tnr/views/readback.txt` |
@@ -164,12 +201,21 @@ which says which tool runs each step.
 | `make grade-bench` | the bench's core reset run at the design description's period in the four-state simulator |
 | `make ir-compare` | the static drop with the flow's and sign-off's settings, one factor at a time, after `make signoff` |
 | `make mutant-proofs` | formal equivalence runs for the mutants that sign-off leaves as survivors |
+| `make measure-spares` | the spare islands' count, mix, reach and scan chains on the placed design |
+| `make spare-picture` | the placement with the spare islands marked, and under `ECO=1` the spares that the ECO uses |
+| `make base-digest` | writes the frozen base's tape-out record `eco/base.digest` from its final DEF |
+| `make ECO=1 eco-paths` | the worst setup and hold paths through the ECO's cells, after `make ECO=1 signoff` |
 
 Every target takes `GRADE=1250` for the 1.25 GHz grade, which builds in
 `build/tnr_1250` from `design_1250.json`, `flow/config_1250.mk` and
-`signoff/tnr_1250.toml`, and names its views `tnr_1250.*`. Without the
-variable the targets build release 1.0 as before. `make signoff
-SIGNOFF_ARGS=--record` renews a grade's figures in `runs/signoff.csv`.
+`signoff/tnr_1250.toml`, and names its views `tnr_1250.*`, or `ECO=1` for
+ECO 1, which builds in `build/tnr_eco1` from a copy of the sources with
+`eco/*.patch` applied and `signoff/tnr_eco1.toml`, and names its views
+`tnr_eco1.*`. Without either the targets build the 1.0625 GHz base. ECO 1
+starts from the base's final layout in `build/tnr`, which it makes first if
+needed, and refuses to start unless that layout matches `eco/base.digest`.
+`make signoff SIGNOFF_ARGS=--record` renews a level's figures in
+`runs/signoff.csv`.
 
 The views are for the SoC top: the GDS for its merge, the LEF for its
 floorplan and router, the Liberty, SPEF and SDC for its timing, the netlist
@@ -185,6 +231,7 @@ content changes.
 - [doc/spec.rst](doc/spec.rst): the specification, with floorplan and clocking
 - [doc/interface.rst](doc/interface.rst): ports, registers, and the outcome wherever requests meet
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [doc/release-1.2.rst](doc/release-1.2.rst): what release 1.2 adds, what is signed off and what stays open
 - [doc/release-1.1.rst](doc/release-1.1.rst): what release 1.1 adds, what is signed off and what stays open
 - [doc/release-1.0.rst](doc/release-1.0.rst): what release 1.0 contains and what stays open
 - [doc/design_review.rst](doc/design_review.rst): review findings and the test or run that covers each
