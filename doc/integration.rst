@@ -504,8 +504,8 @@ bits 7:0 before it relies on OUT_STALL.
 and ``make ECO=1 views-readback`` reads them back into the ``readback.txt``
 there. The files carry ``tnr_eco1`` in place of ``tnr`` (``tnr_eco1.gds``,
 ``tnr_eco1.lef``, ``tnr_eco1.v``, ``tnr_eco1_slow.lib`` and so on), and the
-cell in every view is still ``tnr``. ECO 1's sign-off run has not finished,
-so the slacks in this section are the read-back of its views.
+cell in every view is still ``tnr``. ECO 1's sign-off figures are from run
+signoff-08, and the others in this section from the read-back of its views.
 
 What stays
 ----------
@@ -592,5 +592,7 @@ cfg_clk to core_clk  516.5 ps     23.7 ps     69.8 ps
 
 The skew window stays at 12 ps later and 17 ps earlier (18.5 - 6 and
 23.7 - 6). The block's worst setup at SS reads 45.4 ps as on the base, and
-its worst hold at FF 10.1 ps against the base's 10.6 ps. The power and the
-static drop of the ECO 1 die have not been read.
+its worst hold at FF 10.1 ps against the base's 10.6 ps. Sign-off reads
+setup +51.4 ps at SS and hold +9.9 ps at FF (base +10.4 ps), 40.68 mW at TT
+and a static drop of 0.45% VDD and 0.49% VSS at TT, as on the base
+(signoff-08).
