@@ -136,7 +136,10 @@ hold, FF   +57.2       4      ``u_axil.r_data_q[1]`` to itself
 hold, FF   +63.8       4      ``u_axil.w_data_q[5]`` to the OUT_STALL flop
 =========  ==========  =====  ======================================================
 
-No path needed hold or slew repair, so no spare buffer was used for it.
+No path needed hold or slew repair, so no spare buffer was used for it, and
+sign-off's electrical check found no slew, capacitance or fanout violation.
+The stage has no repair step of its own; an ECO that needs one must add it
+on spares.
 
 Bench
 -----

@@ -143,6 +143,10 @@ c6a273a committed unchanged (runs/signoff-08.rst).
   sign-off leaves undecided on unchanged logic (`u_alpha.index[0]`). The two
   netlists are proved equal by the ECO's logic step, and sign-off's rtl check
   compares the final layout with the patched RTL directly (runs/eco1-01.rst).
+- The ECO stage has no hold or slew repair step of its own. ECO 1 needed
+  none (hold through its cells +25.8 ps at FF, no slew or capacitance
+  violation), so no spare buffer was used for it; a later ECO that needs
+  repair must add it on spares.
 - The ECO's bench checks that `OUT_STALL` and `CNT_OUT_STALL` step at the same
   cfg_clk edge, not that edge's absolute cycle, because Verilator and the
   four-state simulator number the bench's cycles one apart in its access
