@@ -5,7 +5,8 @@ Daffodil-TNR release 1.2
 Release 1.2 is the tape-out database of ``tnr``: the design of releases 1.0
 and 1.1 with spare cells in both speed grades, and ECO 1, the first change
 after the base masks, made in metal only on the 1.0625 GHz base. It is
-the commit tagged ``v1.2``. The base is frozen at commit 63548bb, whose
+commit 2581b68, tagged ``v1.2``, and its clean-checkout run is signoff-09.
+The base is frozen at commit 63548bb, whose
 final DEF the tape-out record ``eco/base.digest`` holds. Releases 1.0 and 1.1
 rebuild from their own commits, 06c3c9e (``v1.0``) and 51c9049 (``v1.1``),
 and their figures stay in their own release notes.
@@ -65,6 +66,12 @@ mutants, all / control                    30/30, 17/20     30/30, 17/20     30/3
 cells added, removed, moved, resized                                        0, 0, 0, 0
 nets rerouted                                                               30
 ========================================  ===============  ===============  ===============
+
+On a clean checkout of 2581b68 with the locked limits beside it, the release
+runs (``SIGNOFF_ARGS=--release``) of the base and of ECO 1 pass with nothing
+open, and the grade's fails on its tool row alone. Their record checks pass,
+every figure equal to signoff-08's, and the rebuilt base matches the
+tape-out record (signoff-09).
 
 Our own checks pass at every level: scan shift through all 16 chains of the
 final netlist, the four-state reset check, the clock and cell measures and

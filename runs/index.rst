@@ -27,12 +27,13 @@ signoff-07      51c9049     release, both        +38.1     0        +20.6      0
 spares-01       fe32021     routed, both grades  +51.4     0        +22.1      0         0       7,967
 signoff-08      63548bb     sign-off, 3 levels   +51.4     0        +22.1      0         0       7,967
 eco1-01         9ce2490+    ECO 1 (PASS)         +51.4     0        +22.1      0         0       7,967
+signoff-09      2581b68     release, 3 levels    +51.4     0        +22.1      0         0       7,967
 ==============  ==========  ===================  ========  =======  =========  ========  ======  ========
 
 Records: ``synth-sad-n.rst``, ``place-01.rst``, ``layout_trial.rst``, ``scan-order-01.rst``,
 ``signoff-01.rst``, ``signoff-02.rst``, ``signoff-03.rst``, ``layout-band-01.rst``,
 ``ir-grid-01.rst``, ``signoff-04.rst``, ``mutants-01.rst``, ``signoff-05.rst``, ``grade-tree-01.rst``,
-``signoff-06.rst``, ``signoff-07.rst``, ``spares-01.rst``, ``signoff-08.rst``, ``eco1-01.rst``.
+``signoff-06.rst``, ``signoff-07.rst``, ``spares-01.rst``, ``signoff-08.rst``, ``eco1-01.rst``, ``signoff-09.rst``.
 The rows from spares-01 on give the 1.0625 GHz base of release 1.2; the grade's base reads
 +13.5 ps of setup and +13.3 ps of hold at FF, and ECO 1 +9.9 ps of hold at FF (signoff-08). Runs from grade-tree-01 on are of the 1.25 GHz grade at
 800 ps, and signoff-06 and signoff-07 also give 1.0 rebuilt beside it (signoff-07: 1.0 PASS with

@@ -24,7 +24,7 @@ that ECO 1 uses in [doc/images/tnr_eco1-spares.png](doc/images/tnr_eco1-spares.p
 
 ## Status
 
-This is release 1.2, tagged `v1.2`, described in the
+This is release 1.2, commit 2581b68 (tag `v1.2`), described in the
 [release note](doc/release-1.2.rst). It is the block's tape-out database:
 the design of releases 1.0 and 1.1 with 57 islands of spare cells laid out in
 both speed grades, and ECO 1, a change made in metal only on the 1.0625 GHz
@@ -49,6 +49,14 @@ and leave the base's layout as it is (its digest check passes).
   PASS** with the frozen check and the ECO's goals (no cell added, removed,
   moved or resized; only its own 30 nets rerouted), coverage and mutants on
   the patched RTL included (runs eco1-01 and signoff-08).
+
+On a clean checkout of 2581b68 with the locked limits beside it (run
+signoff-09), the three `make ... signoff SIGNOFF_ARGS=--release` runs gave
+SIGNOFF PASS for the base and for ECO 1 with nothing open, and the grade's
+failed on its tool row alone. Each record check passed against the committed
+figures, which the rebuild equalled, and the rebuilt base matched the
+tape-out record. `.ci/run` passed on a clean checkout in 13 minutes. Later
+commits change only documents and records.
 
 Releases 1.0 and 1.1 rebuild from their own commits: `git checkout 06c3c9e`
 (tag `v1.0`) and `make signoff` for 1.0, `git checkout 51c9049` (tag `v1.1`)
