@@ -25,18 +25,22 @@ else
 $(error GRADE=$(GRADE) is no speed grade: leave it empty for 941 ps or give 1250)
 endif
 
-# ECO 1. ECO=1 selects the metal-only change on the 1.0625 GHz base: its build folder, a
-# patched copy of the sources, its sign-off configuration and its view names (tnr_eco1).
-# The base's own build (build/tnr) gives the database that the ECO starts from.
+# ECO 1. ECO=1 selects the metal-only change on the base of the grade that GRADE names: its
+# build folder, a patched copy of the sources with the base's design description, its
+# sign-off configuration and its view names (tnr_eco1 on the 1.0625 GHz base, tnr_1250_eco1 on
+# the grade's). The base's own build (build/tnr or build/tnr_1250) gives the database that the
+# ECO starts from.
 ECO ?=
 ifneq ($(ECO),)
-ifneq ($(ECO)$(GRADE),1)
-$(error ECO=$(ECO) GRADE=$(GRADE): ECO 1 is ECO=1 on the 1.0625 GHz base, without GRADE)
+ifneq ($(ECO),1)
+$(error ECO=$(ECO): the only ECO is ECO=1)
 endif
-GRADE_NAME := $(TOP)_eco1
+BASE_NAME := $(GRADE_NAME)
+BASE_DESIGN_JSON := $(DESIGN_JSON)
+GRADE_NAME := $(BASE_NAME)_eco1
 ECO_SRC := build/$(GRADE_NAME)/src
-DESIGN_FILES ?= $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-DESIGN_JSON := $(ECO_SRC)/design.json
+DESIGN_FILES ?= $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(BASE_DESIGN_JSON)"))["files"]))'))
+DESIGN_JSON := $(ECO_SRC)/$(BASE_DESIGN_JSON)
 endif
 
 SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml

@@ -1,12 +1,15 @@
-# ECO 1 (make ECO=1 ...): a metal-only change on the base's final layout. The base is built
-# by its own rules in build/tnr and must match the committed tape-out record. The patched
-# RTL is synthesized, its change is mapped onto spare cells, and only the ECO's nets are
-# routed. Included by the top Makefile after flow/layout.mk.
+# ECO 1 (make ECO=1 ...): a metal-only change on a base's final layout, the same scripts for
+# both grades. The base is built by its own rules in build/tnr or build/tnr_1250 and must match
+# its committed tape-out record. The patched RTL is synthesized, its change is mapped onto spare
+# cells, and only the ECO's nets are routed. Included by the top Makefile after flow/layout.mk.
 
-BASE_BUILD := build/$(TOP)
+# Inputs that differ between the grades: the base's build folder and tape-out record, the
+# design description and flow configuration (set in the Makefile) and the periods
+BASE_BUILD := build/$(BASE_NAME)
 BASE_RESULTS := $(CURDIR)/$(BASE_BUILD)/flow/results/asap7/$(TOP)/base
 BASE_DEF := $(BASE_RESULTS)/6_final.def
-BASE_DIGEST := eco/base.digest
+BASE_DIGEST := eco/base$(if $(GRADE),_$(GRADE)).digest
+ECO_RECORD := eco/eco1$(if $(GRADE),_$(GRADE)).digest
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DIR := $(BUILD)/eco
 ECO_SCRIPTS := flow/eco_logic.py flow/json_to_tcl.py flow/eco_apply.tcl flow/eco_route.tcl flow/eco_splice.py \
@@ -18,7 +21,8 @@ export TNR_ECO_SPARE_PATTERN ?= spare_*
 export TNR_ECO_MIN_LAYER ?= M2
 export TNR_ECO_MAX_LAYER ?= M5
 
-.PHONY: eco-src eco-base eco-digest eco-digest-broken eco-logic eco-logic-broken eco-check eco-check-broken
+.PHONY: eco-src eco-base eco-digest eco-digest-broken eco-logic eco-logic-broken eco-check eco-check-broken \
+	eco-periods eco-periods-broken eco-record eco-record-write
 
 # Patched copy of the sources
 # The copy is made in a scratch folder, and only files whose content changed replace the
@@ -26,7 +30,7 @@ export TNR_ECO_MAX_LAYER ?= M5
 eco-src:
 	rm -rf $(ECO_SRC).new
 	mkdir -p $(ECO_SRC).new
-	cp -r rtl model tb design.json $(ECO_SRC).new/
+	cp -r rtl model tb $(BASE_DESIGN_JSON) $(ECO_SRC).new/
 	@for patch in $(ECO_PATCHES); do \
 		echo "applying $$patch"; patch -s -d $(ECO_SRC).new -p1 < $$patch || exit 1; \
 	done
@@ -34,23 +38,23 @@ eco-src:
 		design = json.load(open(path)); design["files"] = [prefix + f for f in design["files"]]; \
 		design["bench"]["files"] = [prefix + f for f in design["bench"]["files"]]; \
 		design["model"] = prefix + design["model"]; \
-		json.dump(design, open(path, "w"), indent=2)' $(ECO_SRC).new/design.json $(ECO_SRC)
+		json.dump(design, open(path, "w"), indent=2)' $(ECO_SRC).new/$(BASE_DESIGN_JSON) $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
 	rm -rf $(ECO_SRC).new
 
 # The base's final layout, made by the base's own rules, and its tape-out record
 eco-base:
-	$(MAKE) --no-print-directory ECO= GRADE= BUILD=$(BASE_BUILD) finish
+	$(MAKE) --no-print-directory ECO= GRADE=$(GRADE) BUILD=$(BASE_BUILD) finish
 
 eco-digest: eco-base
-	python3 flow/def_digest.py $(BASE_DEF) --check $(BASE_DIGEST)
+	python3 flow/def_digest.py $(BASE_DEF) --name $(BASE_NAME) --check $(BASE_DIGEST)
 
 # The check must refuse a base with one cell moved.
 eco-digest-broken: eco-base
 	mkdir -p $(ECO_DIR)
 	python3 tests/cases/base_change.py $(BASE_DEF) $(ECO_DIR)/base_changed.def
-	@if python3 flow/def_digest.py $(ECO_DIR)/base_changed.def --check $(BASE_DIGEST); then \
+	@if python3 flow/def_digest.py $(ECO_DIR)/base_changed.def --name $(BASE_NAME) --check $(BASE_DIGEST); then \
 		echo "the digest check passed a changed base"; exit 1; fi
 	@echo "eco-digest-broken: the changed base was refused"
 
@@ -162,7 +166,7 @@ ECO_BASE_SRC := $(BUILD)/src_base
 eco-bench-base:
 	rm -rf $(ECO_BASE_SRC)
 	mkdir -p $(ECO_BASE_SRC)
-	cp -r rtl model tb design.json $(ECO_BASE_SRC)/
+	cp -r rtl model tb $(BASE_DESIGN_JSON) $(ECO_BASE_SRC)/
 	@for patch in $(filter-out eco/rtl.patch,$(ECO_PATCHES)); do \
 		echo "applying $$patch"; patch -s -d $(ECO_BASE_SRC) -p1 < $$patch || exit 1; \
 	done
@@ -170,8 +174,8 @@ eco-bench-base:
 		design = json.load(open(path)); design["files"] = [prefix + f for f in design["files"]]; \
 		design["bench"]["files"] = [prefix + f for f in design["bench"]["files"]]; \
 		design["model"] = prefix + design["model"]; \
-		json.dump(design, open(path, "w"), indent=2)' $(ECO_BASE_SRC)/design.json $(ECO_BASE_SRC)
-	sed -e 's|^design = .*|design = "$(ECO_BASE_SRC)/design.json"|' $(SIGNOFF_CONFIG) > $(ECO_BASE_SRC)/$(GRADE_NAME).toml
+		json.dump(design, open(path, "w"), indent=2)' $(ECO_BASE_SRC)/$(BASE_DESIGN_JSON) $(ECO_BASE_SRC)
+	sed -e 's|^design = .*|design = "$(ECO_BASE_SRC)/$(BASE_DESIGN_JSON)"|' $(SIGNOFF_CONFIG) > $(ECO_BASE_SRC)/$(GRADE_NAME).toml
 	@if signoff run $(ECO_BASE_SRC)/$(GRADE_NAME).toml --only bench -j $(THREADS) \
 		--out build/signoff/$(GRADE_NAME).bench_base > $(ECO_BASE_SRC)/bench.log 2>&1; then \
 		echo "the ECO's bench passed on the base's RTL"; exit 1; fi
@@ -182,4 +186,28 @@ eco-bench-base:
 # The ECO's own checks on bad inputs, after its sign-off: a changed base, the bench on the
 # base's RTL, and a patch with one gate flipped
 .PHONY: eco-final-checks
-eco-final-checks: eco-digest-broken eco-bench-base eco-logic-broken
+eco-final-checks: eco-periods eco-periods-broken eco-record eco-digest-broken eco-bench-base eco-logic-broken
+
+# The ECO level's design description, its limits, its modes and the build must give the same
+# periods, and the description must name the build's flow configuration.
+OTHER_DESIGN_JSON := $(if $(GRADE),design.json,design_1250.json)
+
+eco-periods: eco-src
+	python3 flow/check_periods.py $(SIGNOFF_CONFIG) --core-ps $(TNR_CORE_PERIOD) --cfg-ps $(TNR_CFG_PERIOD) \
+		--flow-config $(FLOW_CONFIG)
+
+# The check must fail on the other grade's design description.
+eco-periods-broken: eco-src
+	@if python3 flow/check_periods.py $(SIGNOFF_CONFIG) --design $(OTHER_DESIGN_JSON) --core-ps $(TNR_CORE_PERIOD) \
+		--cfg-ps $(TNR_CFG_PERIOD) --flow-config $(FLOW_CONFIG); then \
+		echo "the period check passed $(OTHER_DESIGN_JSON) for $(GRADE_NAME)"; exit 1; fi
+	@echo "eco-periods-broken: $(OTHER_DESIGN_JSON) was refused for $(GRADE_NAME)"
+
+# The ECO's own tape-out record: a digest of its final DEF, written once when the ECO is
+# released and committed. A rebuild must give the same DEF.
+eco-record: $(FINAL_DEF)
+	python3 flow/def_digest.py $(FINAL_DEF) --name $(GRADE_NAME) --check $(ECO_RECORD)
+
+eco-record-write: $(FINAL_DEF)
+	@test ! -f $(ECO_RECORD) || { echo "$(ECO_RECORD) exists; a released record is not written again"; exit 1; }
+	python3 flow/def_digest.py $(FINAL_DEF) --name $(GRADE_NAME) --write $(ECO_RECORD)
