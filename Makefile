@@ -330,11 +330,14 @@ ci: tools bench reset-xcheck check floorplan-check measure-spares scan-shift equ
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=1250 check measure-spares early grade-bench grade-bench-broken
 
-# ECO 1: the patches applied to a copy, sign-off's lock, design and bench groups on the
-# patched copy, and the constraints on its synthesized netlist
+# ECO 1 on both grades: the patches applied to a copy with the grade's design description,
+# the period check and its fault, sign-off's lock, design and bench groups on the patched
+# copy, and the constraints on its synthesized netlist
 ci-eco:
-	$(MAKE) --no-print-directory ECO=1 eco-src eco-check eco-check-broken
+	$(MAKE) --no-print-directory ECO=1 eco-src eco-periods eco-periods-broken eco-check eco-check-broken
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out build/signoff/$(TOP)_eco1.ci
+	$(MAKE) --no-print-directory GRADE=1250 ECO=1 eco-src eco-periods eco-periods-broken eco-check eco-check-broken
+	signoff run signoff/$(TOP)_1250_eco1.toml --only lock,design,bench --out build/signoff/$(TOP)_1250_eco1.ci
 
 # Everything from the sources: the layout and its views, the sign-off command, then our own
 # checks on the final layout. SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.
@@ -366,11 +369,12 @@ reset-xcheck-final: $(VIEWS)/$(VIEW).v
 	$(MAKE) --no-print-directory reset-xcheck-netlist RESET_XCHECK_NETLIST=$(VIEWS)/$(VIEW).v \
 		RESET_XCHECK_DIR=$(BUILD)/reset_xcheck_final
 
-# Tape-out record of the frozen base: a digest of its final DEF, which ECO 1 checks before
-# it starts. It is written once, when the base is frozen, and committed.
+# Tape-out record of a frozen base: a digest of its final DEF, which ECO 1 checks before it
+# starts. It is written once, when the base is frozen, and committed.
 base-digest: $(FINAL_DEF)
-	@test -z "$(GRADE)$(ECO)" || { echo "the tape-out record is the 1.0625 GHz base's"; exit 1; }
-	python3 flow/def_digest.py $(FINAL_DEF) --write eco/base.digest
+	@test -z "$(ECO)" || { echo "a tape-out record of a base is written from the base's own build"; exit 1; }
+	@test ! -f eco/base$(if $(GRADE),_$(GRADE)).digest || { echo "the base's record exists and is not written again"; exit 1; }
+	python3 flow/def_digest.py $(FINAL_DEF) --name $(GRADE_NAME) --write eco/base$(if $(GRADE),_$(GRADE)).digest
 
 # Picture of the routed layout for the README (doc/images/tnr-routed.png)
 picture: $(VIEWS)/$(VIEW).gds
