@@ -22,7 +22,7 @@ export TNR_ECO_MIN_LAYER ?= M2
 export TNR_ECO_MAX_LAYER ?= M5
 
 .PHONY: eco-src eco-base eco-digest eco-digest-broken eco-logic eco-logic-broken eco-check eco-check-broken \
-	eco-periods eco-periods-broken eco-record eco-record-write
+	eco-periods eco-periods-broken eco-record eco-record-write eco-logic-unpatched eco-gate-copy-broken
 
 # Patched copy of the sources
 # The copy is made in a scratch folder, and only files whose content changed replace the
@@ -82,6 +82,23 @@ $(ECO_DIR)/patch.json: $(STAMPS)/eco1.sha256
 eco-logic-broken: $(ECO_DIR)/patch.json
 	sh tests/cases/eco_logic_fault.sh $(BASE_RESULTS)/6_final.v $(SYNTH_NETLIST) $(ECO_DIR)/logic_fault \
 		$(CELL_LIBS) $(MACRO_LIBS)
+
+# The logic step on the base's own synthesis must find no changed register. On the grade
+# the tree step has split large clock gates, and each copy must count as its original.
+eco-logic-unpatched: eco-digest
+	rm -rf $(ECO_DIR)/logic_unpatched
+	python3 flow/eco_logic.py --base $(BASE_RESULTS)/6_final.v --new $(BASE_BUILD)/synth/$(TOP).v --def $(BASE_DEF) \
+		--liberty $(CELL_LIBS) $(MACRO_LIBS) --out $(ECO_DIR)/logic_unpatched > $(ECO_DIR)/logic_unpatched.log 2>&1 \
+		|| { tail -5 $(ECO_DIR)/logic_unpatched.log | cut -c1-300; exit 1; }
+	@grep -E '^clock gates|proved:|self-check' $(ECO_DIR)/logic_unpatched.log
+	@grep -q 'proved: 0 registers changed, 0 new' $(ECO_DIR)/logic_unpatched.log \
+		|| { echo "the logic step finds changes between the base and its own synthesis"; exit 1; }
+
+# A gate copy whose enable has moved must not count as its original (the grade's base only,
+# since the 1.0625 GHz base has no copies).
+eco-gate-copy-broken: eco-digest
+	python3 tests/cases/eco_gate_copy_fault.py $(BASE_RESULTS)/6_final.v $(BASE_BUILD)/synth/$(TOP).v \
+		$(ECO_DIR)/gate_copy_fault ENA $(CELL_LIBS) $(MACRO_LIBS)
 
 # The ECO's netlist before layout, which sign-off's equivalence compares the final layout
 # with: the base's synthesis with the same change, proved equal to the patched RTL's own
@@ -186,7 +203,8 @@ eco-bench-base:
 # The ECO's own checks on bad inputs, after its sign-off: a changed base, the bench on the
 # base's RTL, and a patch with one gate flipped
 .PHONY: eco-final-checks
-eco-final-checks: eco-periods eco-periods-broken eco-record eco-digest-broken eco-bench-base eco-logic-broken
+eco-final-checks: eco-periods eco-periods-broken eco-record eco-digest-broken eco-bench-base eco-logic-broken \
+	eco-logic-unpatched $(if $(GRADE),eco-gate-copy-broken)
 
 # The ECO level's design description, its limits, its modes and the build must give the same
 # periods, and the description must name the build's flow configuration.

@@ -494,6 +494,66 @@ class Model:
             net = self.source[net][1]
         return net
 
+    def through_buffers(self, net):
+        """The net behind aliases, buffers and inverters, and whether it arrives inverted."""
+        inverted = 0
+        while True:
+            net = self.resolve(net)
+            source = self.source.get(net, ("const", 0))
+            if source[0] != "cell":
+                return net, inverted
+            master, connections = self.netlist.instances[source[1]]
+            cell = self.library[master]
+            inputs = [p for p, d in cell.directions.items() if d == "input" and p in connections]
+            tree = cell.functions[source[2]]
+            if len(inputs) != 1 or tree not in (("var", inputs[0]), ("not", ("var", inputs[0]))):
+                return net, inverted
+            inverted ^= tree[0] == "not"
+            net = connections[inputs[0]]
+
+    def gate_signature(self, key):
+        master, connections = self.netlist.instances[self.points[key][1]]
+        cell = self.library[master]
+        pins = tuple(sorted((pin, self.through_buffers(net)) for pin, net in connections.items()
+                            if cell.directions.get(pin) == "input" and pin != "CLK"))
+        return master, self.clock_root(key), pins
+
+    def merge_gate_copies(self, reference):
+        """Clock gates missing from the reference that repeat one of its gates become that gate.
+
+        The clock tree step splits large gates into copies on other leaves. A copy is taken as
+        its original only where master, clock root and the buffered enable and test-enable nets
+        agree, so a copy with any other enable stays apart and its registers show as changed.
+        """
+        merged = {}
+        while True:
+            originals = defaultdict(list)
+            copies = []
+            for key in sorted(self.points):
+                if not key.startswith("icg:"):
+                    continue
+                if key in reference.points:
+                    originals[self.gate_signature(key)].append(key)
+                else:
+                    copies.append(key)
+            found = {}
+            for key in copies:
+                candidates = originals.get(self.gate_signature(key), [])
+                if len(candidates) > 1:
+                    candidates = sorted((c for c in candidates if key.startswith(c)), key=len)[-1:]
+                if len(candidates) == 1:
+                    found[key] = candidates[0]
+            if not found:
+                return merged, copies
+            # Upstream merges change the clock roots of gates below, so look again.
+            for key, original in found.items():
+                master, connections = self.netlist.instances[self.points.pop(key)[1]]
+                del self.clocked[key]
+                for pin, direction in self.library[master].directions.items():
+                    if direction == "output" and pin in connections:
+                        self.source[connections[pin]] = ("key", "gclk:" + original[4:])
+            merged.update(found)
+
     def keys(self):
         found = set()
         for source in self.source.values():
@@ -1395,8 +1455,17 @@ def main():
     new_netlist = Netlist(arguments.new, LIBRARY)
     base = Model(base_netlist)
     new = Model(new_netlist)
+    copies, apart = base.merge_gate_copies(new)
     log(f"base {len(base_netlist.instances)} cells, new {len(new_netlist.instances)} cells, "
         f"{len(base.points)} and {len(new.points)} compare points")
+    log(f"clock gates: {len(copies)} copies taken as their originals")
+    for key, original in copies.items():
+        if not key.startswith(original):
+            log(f"  clock gate {key[4:]} taken as {original[4:]}, whose master, clock and "
+                f"enables it has")
+    for key in apart:
+        log(f"  clock gate {key[4:]} only in the base, no gate of the new netlist with its "
+            f"master, clock and enables")
 
     # Changed points
     differing, clocks, common = compare(base, new, work, "changed")
@@ -1446,6 +1515,7 @@ def main():
     patched_netlist = Netlist(patched_path, LIBRARY)
     renamed = {flops[k]: k[4:] for k in new_registers}
     patched = Model(patched_netlist, renamed=renamed)
+    patched.merge_gate_copies(new)
     mismatched, clock_mismatches, checked = compare(patched, new, work, "patched", seed=3)
     missing = sorted(set(new.points) - set(patched.points))
     verdict = "PASS" if not (mismatched or clock_mismatches or missing) else "FAIL"
