@@ -36,6 +36,9 @@ FLIPPED_KIND = {"NAND2": "NOR2", "NOR2": "NAND2", "AOI21": "OAI21", "OAI21": "AO
 # RTL's reset synchronizers take the reset pins straight through when it is 1, so a net that
 # equals a reset only with scan_mode at 0 is not that reset.
 HELD_INPUTS = {"scan_en": 0}
+# Base signals that one patched register may read. Past seven the greedy choice first tries to
+# exchange one signal, since the search for a mapping grows with every input.
+MAX_SIGNALS = 9
 REGISTER_NAMES = False
 IGNORED_OUTPUTS = [r"scan_out\[\d+\]"]
 
@@ -844,7 +847,10 @@ class Graph:
 # Equivalence through ABC
 
 def abc(script, work):
-    result = subprocess.run(["yosys-abc", "-c", script], cwd=work, capture_output=True, text=True)
+    # A patch with many inputs gives a script longer than a command line may be.
+    with open(os.path.join(work, "script.abc"), "w") as handle:
+        handle.write(script.replace("; ", "\n") + "\n")
+    result = subprocess.run(["yosys-abc", "-f", "script.abc"], cwd=work, capture_output=True, text=True)
     if result.returncode:
         raise Failure(f"ABC failed: {result.stderr[-2000:]}")
     return result.stdout
@@ -1128,6 +1134,12 @@ def choose(target, base, new, new_keys, values, wanted, inputs, mask, shared):
     current = blocks
     while impurity(current, wanted):
         if len(chosen) > 6:
+            swapped = swap_one(chosen, candidates, blocks, wanted, mask)
+            if swapped:
+                chosen = swapped
+                current = split_all(chosen, blocks, mask)
+                break
+        if len(chosen) > MAX_SIGNALS - 1:
             raise Failure(f"{target.key}: no small set of base signals determines the new function")
         best = min(candidates, key=lambda v: impurity(split(current, v, mask), wanted))
         chosen.append(best)
@@ -1147,6 +1159,16 @@ def choose(target, base, new, new_keys, values, wanted, inputs, mask, shared):
     target.options = options
     target.wanted = wanted
     target.mask = mask
+
+
+def swap_one(chosen, candidates, blocks, wanted, mask):
+    """The greedy choice with one signal exchanged, if that determines the function."""
+    for index in range(len(chosen)):
+        rest = split_all(chosen[:index] + chosen[index + 1:], blocks, mask)
+        for value in candidates:
+            if value not in chosen and impurity(split(rest, value, mask), wanted) == 0:
+                return chosen[:index] + [value] + chosen[index + 1:]
+    return None
 
 
 def split_all(subset, blocks, mask):
