@@ -13,7 +13,7 @@ ECO_RECORD := eco/eco1$(if $(GRADE),_$(GRADE)).digest
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DIR := $(BUILD)/eco
 ECO_SCRIPTS := flow/eco_logic.py flow/json_to_tcl.py flow/eco_apply.tcl flow/eco_route.tcl flow/eco_splice.py \
-	flow/eco_final.tcl
+	flow/eco_repair.tcl flow/eco_final.tcl
 
 # Spares by name, and the layers that the ECO's wires may use. M6 and above stay as the
 # base has them, which the frozen check holds.
@@ -22,7 +22,8 @@ export TNR_ECO_MIN_LAYER ?= M2
 export TNR_ECO_MAX_LAYER ?= M5
 
 .PHONY: eco-src eco-base eco-digest eco-digest-broken eco-logic eco-logic-broken eco-check eco-check-broken \
-	eco-periods eco-periods-broken eco-record eco-record-write eco-logic-unpatched eco-gate-copy-broken
+	eco-periods eco-periods-broken eco-record eco-record-write eco-logic-unpatched eco-gate-copy-broken \
+	eco-repair-case
 
 # Patched copy of the sources
 # The copy is made in a scratch folder, and only files whose content changed replace the
@@ -115,6 +116,42 @@ $(ECO_SYNTH): $(ECO_DIR)/patch.json
 	mkdir -p $(dir $@)
 	cp $(ECO_DIR)/logic_synth/patched.v $@
 
+# Repair of the ECO's own paths, setup at the slow corner and hold at the fast one, with spare
+# buffers and inverter pairs only. Each change is routed and spliced like the ECO's nets, and
+# both corners are timed again until a round changes nothing. The timer runs outside the flow,
+# with sign-off's order of parasitics and constraints.
+ECO_REPAIR_ROUNDS := 3
+eco_repair_session = TNR_REPAIR_LEFS="$(CELL_LEFS)" TNR_REPAIR_CORNER=$$corner TNR_REPAIR_DEF=$(FINAL_DEF) \
+	TNR_REPAIR_SDC=$(FUNC_SDC) TNR_REPAIR_RCX=$(PLATFORM_DIR)/rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR) \
+	TNR_REPAIR_CELLS=$(ECO_DIR)/cells.txt TNR_REPAIR_NETS=$(ECO_DIR)/nets.txt TNR_REPAIR_REPORT=$(ECO_DIR)/repair.rpt \
+	TNR_REPAIR_OUT_DEF=$(ECO_DIR)/repaired.def TNR_REPAIR_OUT_NETS=$(ECO_DIR)/repair.nets \
+	TNR_REPAIR_OUT_CELLS=$(ECO_DIR)/repair_cells.txt \
+	openroad -exit -no_splash -threads $(THREADS) flow/eco_repair.tcl
+define eco_repair
+rm -f $(ECO_DIR)/repair.rpt
+@for round in $$(seq $(ECO_REPAIR_ROUNDS)); do \
+	changed=0; \
+	for corner in slow fast; do \
+		libs="$(call corner_libs,SS)"; test $$corner = slow || libs="$(call corner_libs,FF)"; \
+		TNR_REPAIR_LIBS="$$libs" $(eco_repair_session) > $(ECO_DIR)/repair_$${round}_$$corner.log 2>&1 \
+			|| { tail -5 $(ECO_DIR)/repair_$${round}_$$corner.log; exit 1; }; \
+		test -s $(ECO_DIR)/repair.nets || continue; \
+		changed=1; \
+		$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_repair_route_$${round}_$$corner \
+			TNR_ECO_PATCHED_DEF=$(CURDIR)/$(ECO_DIR)/repaired.def TNR_ECO_NETS=$(CURDIR)/$(ECO_DIR)/repair.nets \
+			TNR_ECO_ROUTED_DEF=$(CURDIR)/$(ECO_DIR)/repair_routed.def TNR_ECO_DRC=$(CURDIR)/$(ECO_DIR)/repair_drc.rpt \
+			|| exit 1; \
+		test ! -s $(ECO_DIR)/repair_drc.rpt || { echo "the repair's routing left violations"; exit 1; }; \
+		python3 flow/eco_splice.py $(ECO_DIR)/repaired.def $(ECO_DIR)/repair_routed.def $(ECO_DIR)/repair.nets \
+			--out $(FINAL_DEF) || exit 1; \
+		cp $(ECO_DIR)/repair_cells.txt $(ECO_DIR)/cells.txt; \
+		sort -u $(ECO_DIR)/nets.txt $(ECO_DIR)/repair.nets > $(ECO_DIR)/nets.new && mv $(ECO_DIR)/nets.new $(ECO_DIR)/nets.txt; \
+	done; \
+	test $$changed -eq 1 || break; \
+done
+cat $(ECO_DIR)/repair.rpt
+endef
+
 finish: $(RESULTS)/6_final.gds
 
 $(RESULTS)/6_final.gds $(FINAL_DEF) &: $(ECO_DIR)/patch.json $(ECO_SYNTH)
@@ -127,6 +164,7 @@ $(RESULTS)/6_final.gds $(FINAL_DEF) &: $(ECO_DIR)/patch.json $(ECO_SYNTH)
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
 	@test ! -s $(ECO_DIR)/route_drc.rpt || { echo "the ECO's routing left violations: $(ECO_DIR)/route_drc.rpt"; exit 1; }
 	python3 flow/eco_splice.py $(ECO_DIR)/patched.def $(ECO_DIR)/routed.def $(ECO_DIR)/nets.txt --out $(FINAL_DEF)
+	$(eco_repair)
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=eco_final
 	$(MAKE) --no-print-directory $(FLOW_ARGS) do-gds
 
@@ -200,11 +238,19 @@ eco-bench-base:
 	@grep -E '^FAIL  bench|error run' $(ECO_BASE_SRC)/bench.log | cut -c1-220
 	@echo "eco-bench-base: the ECO's bench fails on the base's RTL"
 
+# The repair must act once the ECO's hold paths are pushed below zero by a larger hold
+# uncertainty, route its changes clean and leave none of them below zero. It works on copies.
+eco-repair-case: $(FINAL_DEF)
+	TNR_REPAIR_LEFS="$(CELL_LEFS)" TNR_REPAIR_LIBS="$(call corner_libs,FF)" \
+		TNR_REPAIR_RCX=$(PLATFORM_DIR)/rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) \
+		sh tests/cases/eco_repair_case.sh $(FINAL_DEF) $(ECO_DIR)/cells.txt $(ECO_DIR)/nets.txt $(FUNC_SDC) \
+		$(ECO_DIR)/repair_case
+
 # The ECO's own checks on bad inputs, after its sign-off: a changed base, the bench on the
 # base's RTL, and a patch with one gate flipped
 .PHONY: eco-final-checks
 eco-final-checks: eco-periods eco-periods-broken eco-record eco-digest-broken eco-bench-base eco-logic-broken \
-	eco-logic-unpatched $(if $(GRADE),eco-gate-copy-broken)
+	eco-logic-unpatched $(if $(GRADE),eco-gate-copy-broken) eco-repair-case
 
 # The ECO level's design description, its limits, its modes and the build must give the same
 # periods, and the description must name the build's flow configuration.
