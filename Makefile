@@ -201,7 +201,7 @@ paths_spef = build/signoff/$(GRADE_NAME)/parasitics/$(call corner_kind,$(1)).spe
 paths_check = $(if $(filter slow,$(1)),setup,hold)
 paths_figure = $(if $(filter slow,$(1)),setup_slack_func_SS_ns,hold_slack_func_FF_ns)
 
-.PHONY: paths paths-slow paths-fast ir-compare ir-compare-SS ir-compare-TT
+.PHONY: paths paths-slow paths-fast ir-compare ir-compare-SS ir-compare-TT coverage-probe
 
 paths: paths-slow paths-fast
 
@@ -368,6 +368,12 @@ scan-shift-final: $(VIEWS)/$(VIEW).v
 reset-xcheck-final: $(VIEWS)/$(VIEW).v
 	$(MAKE) --no-print-directory reset-xcheck-netlist RESET_XCHECK_NETLIST=$(VIEWS)/$(VIEW).v \
 		RESET_XCHECK_DIR=$(BUILD)/reset_xcheck_final
+
+# Probe of sign-off's coverage build (after make signoff): every core_clk edge and reset change
+# around the beat where the reset run fails at the grade's period, in a copy of that build
+coverage-probe:
+	JOBS=$(THREADS) tests/coverage_probe/run_probe.sh build/signoff/$(GRADE_NAME)/coverage/line0 \
+		$(GRADE_BENCH_PERIOD) $(BUILD)/coverage_probe
 
 # Tape-out record of a frozen base: a digest of its final DEF, which ECO 1 checks before it
 # starts. It is written once, when the base is frozen, and committed.
