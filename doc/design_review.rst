@@ -370,3 +370,71 @@ faults (E1 to E5). The runs named below are in ``runs/``.
        that keeps every cell within 14 um of an island needs that many.
      - spares-01: ``make measure-spares``, 13.7 um at most from a cell to
        an island.
+
+ECO 1 on the 1.25 GHz base
+==========================
+
+A review of the plan to put ECO 1 on the grade's frozen base read it against
+the requirements, the released ECO scripts, the grade's flow settings and run
+records, and the sign-off command's rules for frozen databases, and found four
+faults (H1 to H4). The runs named below are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - The grade's tree step splits every clock gate with more than 192
+       registers, so its final netlist has 193 gates against 161 in any
+       synthesis. Every register behind a copy resolves to another gate on the
+       two sides, and the logic step stops with 4,961 registers on a changed
+       clock.
+     - high
+     - A copy counts as its original where the master, the clock root and the
+       buffered enable and test-enable nets agree. A copy with any other
+       enable stays apart, and its registers show as changed.
+     - eco1-1250-01: the step on the grade's base against its own synthesis
+       reports 0 registers changed (``eco-logic-unpatched``), and a copy with
+       a moved enable is refused (``eco-gate-copy-broken``); ECO 1's patch is
+       byte-identical.
+   * - H2
+     - The patched copy of the sources carried ``design.json`` (941 ps), so
+       sign-off's bench, coverage and power workload would run at 941 ps
+       while the constraints time 800 ps, and the grade's own coverage failure
+       would never be met.
+     - high
+     - The ECO scripts take the base's design description, flow
+       configuration, build folder, periods, record and names as parameters,
+       and ``GRADE=1250 ECO=1`` copies ``design_1250.json``.
+       ``flow/check_periods.py`` fails when the level's description, limits,
+       modes and build disagree.
+     - eco1-1250-01: ``eco-periods`` passes at 800 ps and
+       ``eco-periods-broken`` refuses ``design.json`` for the grade (in CI
+       too); coverage meets the grade's failure at 800 ps.
+   * - H3
+     - No digest of the grade's release 1.2 database existed, and one taken
+       after the scripts are shared passes by construction, so a rebuild that
+       differs from the masks would get metal that does not fit.
+     - high
+     - ``eco/base_1250.digest`` was written from release 1.2's signed-off
+       build folder before any script changed, and ``eco/eco1.digest`` from
+       ECO 1's. The grade's ECO refuses any other base.
+     - records-01: the grade's record equals a clean rebuild of 2a192bf at
+       six threads (117,509 components, 44,986 nets); signoff-11: the
+       clean-checkout rebuilds match both records.
+   * - H4
+     - ``tnr_eco1``'s worst hold at FF is +9.9 ps, under the flow's repair
+       margins, so a repair step triggered by a margin puts a spare buffer into
+       that path when ECO 1 is rebuilt, and its goal of 30 rerouted nets fails.
+     - medium
+     - The repair acts only on paths through the ECO's cells and nets with
+       slack below zero, at the corner being repaired and with the ECO's own
+       extraction, and uses free spare buffers or inverter pairs alone.
+     - signoff-10: the repair reports nothing changed on both ECOs, and
+       ``tnr_eco1``'s final DEF matches ``eco/eco1.digest``;
+       ``eco-repair-case`` shows the step acting on a stricter hold case.

@@ -270,6 +270,7 @@ eco-periods-broken: eco-src
 # The ECO's own tape-out record: a digest of its final DEF, written once when the ECO is
 # released and committed. A rebuild must give the same DEF.
 eco-record: $(FINAL_DEF)
+	@test -f $(ECO_RECORD) || { echo "$(GRADE_NAME) has no record $(ECO_RECORD)"; exit 1; }
 	python3 flow/def_digest.py $(FINAL_DEF) --name $(GRADE_NAME) --check $(ECO_RECORD)
 
 eco-record-write: $(FINAL_DEF)

@@ -21,7 +21,7 @@ layers = ["M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "ECO 1 is made after the base masks: only metal and vias change, the ECO's wires stay on M2 to M5"
 
 # The ECO's own targets: spare cells are rewired, none is added, removed, moved or resized,
-# and no net is rerouted but the ECO's own.
+# and no net is rerouted but the ECO's own, 29 on the grade's netlist.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -40,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 30
+max = 29
 
 [[macro]]
 name = "fakeram7_64x256"
