@@ -616,15 +616,25 @@ figures and the cost in timing and power are in run spares-01.
 Metal-only ECOs
 ---------------
 
-An ECO starts from the frozen base's final DEF, which must match the
-tape-out record ``eco/base.digest``. The patched RTL is synthesized, the
-changed registers are found by comparing next states with the base's, and
-each one's new input is built from its old input and base nets that are
-proved equal to what it needs, mapped onto the spare kinds. Each part of the
-patch goes to the nearest free spare of its kind, spare inputs leave their
-tie nets, and only the nets whose pins changed are routed again, on M2 to M5,
-with every other net held as it is. ECO 1 is the first such change (register
-map revision 2 in *Daffodil-TNR interface*).
+An ECO starts from a frozen base's final DEF, which must match that base's
+tape-out record (``eco/base.digest`` for the 1.0625 GHz base,
+``eco/base_1250.digest`` for the grade's). The patched RTL is synthesized
+with the base's design description, the changed registers are found by
+comparing next states with the base's, and each one's new input is built
+from its old input and base nets that are proved equal to what it needs,
+mapped onto the spare kinds. A clock gate that the grade's tree step split
+counts as its original where its master, clock and enables agree. Each part
+of the patch goes to the nearest free spare of its kind, spare inputs leave
+their tie nets, and only the nets whose pins changed are routed again, on M2
+to M5, with every other net held as it is.
+
+The stage then times the ECO's own paths with its own extraction, setup at
+SS and hold at FF. Only a path through the ECO's cells or nets that is below
+zero is repaired, with a free spare buffer or a pair of spare inverters of a
+nearby island, and the change is routed the same way. Both grades run the
+same ECO scripts. ECO 1 is the first such change (register map revision 2 in
+*Daffodil-TNR interface*), made on both bases, and each ECO's final DEF has a
+record of its own (``eco/eco1.digest``, ``eco/eco1_1250.digest``).
 
 Sizes
 =====

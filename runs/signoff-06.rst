@@ -209,6 +209,12 @@ item stays open and sign-off's verdict for the grade is SIGNOFF OPEN. Line
 and branch coverage of the grade is therefore not reported. The 1.0 bench
 gives 99.8% and 99.2% at 941 ps on the same RTL.
 
+Correction, release 1.3: the run does not pass in that build at every other
+period. The probe, kept since as ``tests/coverage_probe``, shows it failing
+the same way at 0.9 and 1.0 ns, and ECO 1's patched build at 0.85, 0.9, 1.0
+and 1.25 ns, where the reset again meets a falling edge, while 0.801 and
+0.941 ns pass (runs/eco1-1250-01.rst).
+
 Views at 800 ps
 ---------------
 
