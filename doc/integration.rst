@@ -14,8 +14,9 @@ and 1.1 with spare cells added for later changes in metal, laid out again in
 both speed grades. The base runs core_clk at 941 ps, and the sections up to
 Speed grade 1.25 GHz describe it, with figures from the run signoff-08
 (commit 63548bb). Section Speed grade 1.25 GHz gives what differs for the
-second grade, and section ECO 1 what the first metal-only change on the
-941 ps base means for the top. Figures of the views come from
+second grade, section ECO 1 what the first metal-only change on the 941 ps
+base means for the top, and section ECO 1 on the grade the same change on the
+grade's base (release 1.3). Figures of the views come from
 ``readback.txt``, which ``make views-readback`` writes by reading each view
 back with OpenROAD, OpenSTA and KLayout, as a top reads them. Sign-off
 figures come from that run's ``build/signoff/tnr/report.json`` and are named
@@ -596,3 +597,169 @@ its worst hold at FF 10.1 ps against the base's 10.6 ps. Sign-off reads
 setup +51.4 ps at SS and hold +9.9 ps at FF (base +10.4 ps), 40.68 mW at TT
 and a static drop of 0.45% VDD and 0.49% VSS at TT, as on the base
 (signoff-08).
+
+ECO 1 on the grade
+==================
+
+The grade's dies take ECO 1 as well, in metal only on the grade's frozen
+base, so that both products read revision 2 of the register map. ID, STATUS
+and OUT_STALL read as section ECO 1 describes. The level is
+``tnr_1250_eco1``. ``make GRADE=1250 ECO=1 views`` writes its views into
+``build/tnr_1250_eco1/views`` as ``tnr_1250_eco1.gds``, ``tnr_1250_eco1.lef``,
+``tnr_1250_eco1.v``, ``tnr_1250_eco1_slow.lib`` and so on, and ``make
+GRADE=1250 ECO=1 views-readback`` reads them back at 800 ps into the
+``readback.txt`` there. The cell in every view is still ``tnr``. Sign-off
+figures in this section are from run signoff-10 and the others from the
+read-back. Every comparison is made against the grade's own views
+``tnr_1250.*``, not against the 941 ps base.
+
+The change is ECO 1's logic, computed again on the grade's netlist. That
+netlist has other net names and other spares nearest to the change, so the
+metal differs from the 941 ps ECO's:
+
+==============================  ==============================  ==============================
+Figure                          ECO 1 at 941 ps                 ECO 1 on the grade
+==============================  ==============================  ==============================
+nets rerouted                   30                              29
+base nets reused                14                              12
+spare cells used                13                              13
+spare islands                   three, at x = 135, 153 and      the same three, and one at
+                                171 um on y = 106 um            x = 153 um, y = 87 um
+vias added, removed             213, 74                         214, 85
+OUT_STALL register              ``spare_153_106_cfgflop0``      ``spare_153_106_cfgflop0``
+its place in chain 15           position 405, inverted          position 336, not inverted
+==============================  ==============================  ==============================
+
+The 29 nets are the 12 new gate outputs, 12 base nets that gain a spare input
+or lose a register's D pin, the spare flop's QN net in chain 15 and the
+tie-low nets of the four islands.
+
+What stays on the grade
+-----------------------
+
+The pins, their order, the outline and the ports are the grade's.
+``tnr_1250_eco1.lef`` differs from ``tnr_1250.lef`` only in listing the two
+supply pins first, and the read-back gives the same outline, pins, straps and
+obstructions. In the GDS every cell is the grade's, at the same place and in
+the same orientation, with 72,296 filler and decap cells as before. No cell
+is added, removed, moved or resized. The constraint files give the same
+delays as the grade's and differ only in the register named as reference pin
+for the cfg_clk input delays of the AXI ports.
+
+The scan chains are unchanged. ``tnr_1250_eco1_scan_order.txt`` is identical
+to ``tnr_1250_scan_order.txt``, so the grade's shift patterns shift the same
+on an ECO 1 die of the grade. Capture differs, because the used spare flop and
+three read data registers take new inputs, so patterns that capture must be
+built from ``tnr_1250_eco1.v``. Patterns of the 941 ps ECO do not fit, since
+the grade's chains have their own order.
+
+Layout and netlist of the grade
+-------------------------------
+
+The change lies in the wires of the ECO's 29 nets, on M2 to M5 with vias V1
+to V4. Against ``tnr_1250.gds`` the vias change as follows:
+
+=====  =====  =======
+Via    Added  Removed
+=====  =====  =======
+V1     48     36
+V2     90     41
+V3     54     8
+V4     22     0
+total  214    85
+=====  =====  =======
+
+The V1 vias bring their own M1 pads, which lie on the cells' M1 pins, so the
+merged M1 is the grade's. No M1 shape changes, and M6 to M9 with their vias
+are as before. Sign-off's wire total rises by 302 um, from 366,645 to
+366,947 um (signoff-10).
+
+``tnr_1250_eco1.v`` holds the grade's 42,965 instances with the same masters.
+Sixteen of them change connections. The 13 spare cells below leave their
+tie-low nets, and the gates among them drive the new nets
+``eco_net_eco_g1`` to ``eco_net_eco_g12``. The D pins of
+``u_axil.r_data_q[0]``, ``[1]`` and ``[5]`` move to the new read data logic,
+bits 0 and 1 for the new ID and bit 5 for OUT_STALL. Twelve spares come from
+the three islands at y = 106 um, as at 941 ps. The AOI21 that takes three
+nets of the stall counter comes from the island at x = 153 um, y = 87 um,
+because it is the free AOI21 nearest to the pins it joins.
+
+============================  ==============================================
+Part of the change            Spare cells
+============================  ==============================================
+read data bit 0               ``spare_153_106_inv1``, ``spare_153_106_aoi0``
+read data bit 1               ``spare_153_106_inv0``, ``spare_153_106_nand0``,
+                              ``spare_153_106_nand1``
+read data bit 5               ``spare_171_106_inv0``, ``spare_171_106_nand0``,
+                              ``spare_153_106_oai0``
+OUT_STALL next state          ``spare_135_106_inv0``, ``spare_135_106_oai0``,
+                              ``spare_153_87_aoi0``, ``spare_135_106_aoi0``
+OUT_STALL register            ``spare_153_106_cfgflop0``
+============================  ==============================================
+
+The next state is built from an inverter, an OAI21 and two AOI21 here, where
+the 941 ps ECO uses an AOI21, an OAI21 and two NOR2. The OUT_STALL register
+``u_regs.status_q[5]`` keeps the spare's instance name in
+``tnr_1250_eco1.v``, so a tool that looks for the register must use
+``spare_153_106_cfgflop0``, the same name as at 941 ps. On the grade it
+stays at position 336 of chain 15, where it holds the bit shifted in and not,
+as at 941 ps, its complement.
+
+Timing views of the grade
+-------------------------
+
+The Liberty views keep the grade's pins, arcs and table sizes, and most
+entries move by a hundredth of a picosecond or not at all. The table gives
+the largest change over the entries of each table:
+
+=========================================  =======================  =======================
+Liberty figure                             Change at SS             Change at FF
+=========================================  =======================  =======================
+cfg_clk clock tree path, min               +0.03 ps                 +0.04 ps
+cfg_clk clock tree path, max               +0.06 ps                 +0.02 ps
+core_clk clock tree path, min and max      at most +0.01 ps         at most +0.01 ps
+``axi_rdata[0]`` clock to output           +0.05 ps                 +0.03 ps
+``axi_rdata[1]`` clock to output           +0.10 ps                 +0.05 ps
+``axi_rdata[3]`` clock to output           +0.15 ps                 +0.08 ps
+``axi_rdata[5]`` clock to output           +0.04 ps                 +0.03 ps
+``axi_wdata[2]`` setup, hold               -0.06, +0.06 ps          -0.03, +0.03 ps
+``axi_wdata[5]`` setup, hold               -0.11, +0.11 ps          -0.06, +0.05 ps
+other AXI pins, any arc                    at most 0.05 ps          at most 0.03 ps
+``out_valid``, ``ref_ready``,              +0.19 ps                 +0.08 ps
+``cur_ready`` clock to output, max
+other pixel pins, any arc                  at most 0.01 ps          at most 0.01 ps
+``core_rst_n`` setup                       -0.22 ps                 -0.09 ps
+``cfg_rst_n`` and scan pins, any arc       at most 0.04 ps          at most 0.02 ps
+cfg_clk minimum period                     1,245.3 to 1,254.1 ps    679.0 to 683.1 ps
+=========================================  =======================  =======================
+
+Unlike the 941 ps ECO, the grade's change reaches three pixel handshake
+outputs. The late arcs of ``out_valid``, ``ref_ready`` and ``cur_ready`` all
+start at ``u_core_reset.late`` of the core reset synchronizer. Its clock leaf
+``clknet_leaf_67_core_clk`` also clocks a spare flop of the island at
+x = 153 um, y = 106 um. The leaf's own wiring is unchanged, but its extracted
+capacitance rises by 0.11 fF with the ECO's wires beside it, so the
+synchronizer is clocked 0.15 ps later at SS, and the setup of ``core_rst_n``
+into ``u_core_reset.meta`` on the same leaf moves with it. The
+port figures of section Clocks of the grade move by 0.2 ps at most in the
+read-back (the latest ``out_valid`` and ``ref_ready`` outputs), and the
+longer cfg_clk minimum period stays far below the 1,600 ps period. Flat
+timing of the ECO's views gives these slacks between the clocks:
+
+===================  ===========  ==========  ==========
+Paths                Setup at SS  Hold at FF  Hold at SS
+===================  ===========  ==========  ==========
+core_clk to cfg_clk  568.4 ps     21.7 ps     50.8 ps
+cfg_clk to core_clk  348.2 ps     18.6 ps     50.1 ps
+===================  ===========  ==========  ==========
+
+The skew window stays at 15 ps later and 12 ps earlier (21.7 - 6 and
+18.6 - 6). The block's worst setup at SS reads 6.5 ps and its worst hold at
+FF 14.0 ps, both as on the grade's views. In shift mode the 800 ps bound from
+``cfg_rst_n`` to ``u_axil.r_data_q[5]`` now runs through the bit 5 gates and
+becomes the worst path, with 196.3 ps left against 294.0 ps on the grade,
+whose worst was 203.7 ps. Sign-off's own parasitics give that path +207.7 ps
+(+301.2 ps on the grade), just above sign-off's worst shift setup of
++207.0 ps, which is unchanged. Sign-off reads setup +13.5 ps at SS and hold
++13.3 ps at FF, 48.15 mW at TT and a static drop of 0.53% VDD and 0.58% VSS
+at TT, all as on the grade's base (signoff-10).

@@ -28,12 +28,16 @@ spares-01       fe32021     routed, both grades  +51.4     0        +22.1      0
 signoff-08      63548bb     sign-off, 3 levels   +51.4     0        +22.1      0         0       7,967
 eco1-01         9ce2490+    ECO 1 (PASS)         +51.4     0        +22.1      0         0       7,967
 signoff-09      2581b68     release, 3 levels    +51.4     0        +22.1      0         0       7,967
+records-01      2a192bf     tape-out records     n/a       n/a      n/a        n/a       n/a     n/a
+eco1-1250-01    c808ca5     ECO 1, grade (OPEN)  +13.5     0        +34.6      0         0       7,978
+signoff-10      c808ca5     sign-off, 2 ECOs     +51.4     0        +22.1      0         0       7,967
 ==============  ==========  ===================  ========  =======  =========  ========  ======  ========
 
 Records: ``synth-sad-n.rst``, ``place-01.rst``, ``layout_trial.rst``, ``scan-order-01.rst``,
 ``signoff-01.rst``, ``signoff-02.rst``, ``signoff-03.rst``, ``layout-band-01.rst``,
 ``ir-grid-01.rst``, ``signoff-04.rst``, ``mutants-01.rst``, ``signoff-05.rst``, ``grade-tree-01.rst``,
-``signoff-06.rst``, ``signoff-07.rst``, ``spares-01.rst``, ``signoff-08.rst``, ``eco1-01.rst``, ``signoff-09.rst``.
+``signoff-06.rst``, ``signoff-07.rst``, ``spares-01.rst``, ``signoff-08.rst``, ``eco1-01.rst``, ``signoff-09.rst``,
+``records-01.rst``, ``eco1-1250-01.rst``, ``signoff-10.rst``.
 The rows from spares-01 on give the 1.0625 GHz base of release 1.2; the grade's base reads
 +13.5 ps of setup and +13.3 ps of hold at FF, and ECO 1 +9.9 ps of hold at FF (signoff-08). Runs from grade-tree-01 on are of the 1.25 GHz grade at
 800 ps, and signoff-06 and signoff-07 also give 1.0 rebuilt beside it (signoff-07: 1.0 PASS with
@@ -43,10 +47,15 @@ the locked limits copied in (commit 27774c2). Hold at the fast corner is +8.4 ps
 signoff-02 and signoff-03, +11.0 ps in signoff-04 and signoff-05, and +9.2 ps in signoff-06. The
 commit ``38ebff2+`` is that commit with the gate split and settings that 1724744 holds.
 
+eco1-1250-01 is ECO 1 on the grade at 800 ps, with +13.3 ps of hold at FF
+like the grade's base, and signoff-10 gives ``tnr_eco1`` (the row's figures,
+rebuilt with the shared ECO scripts) and ``tnr_1250_eco1``.
+
 ``signoff.csv`` is generated: the sign-off command writes it with
 ``signoff run signoff/tnr.toml --record`` (rows ``tnr``) and
 ``signoff run signoff/tnr_1250.toml --record`` (rows ``tnr_1250``) and
-``signoff run signoff/tnr_eco1.toml --record`` (rows ``tnr_eco1``), and its
+``signoff run signoff/tnr_eco1.toml --record`` (rows ``tnr_eco1``) and
+``signoff run signoff/tnr_1250_eco1.toml --record`` (rows ``tnr_1250_eco1``), and its
 record check then holds later runs to it. The pictures in ``doc/images`` come from ``flow/picture.tcl``
 (``make picture`` for the routed one), and those of the spare cells from
 ``flow/mark_picture.py`` (``make spare-picture``).

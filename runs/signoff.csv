@@ -27,6 +27,20 @@ tnr_1250,setup_slack_ns,0.013498
 tnr_1250,synth_cells,33528
 tnr_1250,timed_endpoints,56187
 tnr_1250,wire_length_um,366645
+tnr_1250_eco1,bench_cycles_per_block,64
+tnr_1250_eco1,cell_area_um2,7977.88
+tnr_1250_eco1,core_area_um2,26707.6
+tnr_1250_eco1,die_area_um2,27462.3
+tnr_1250_eco1,excepted_endpoints,2843
+tnr_1250_eco1,exceptions,9
+tnr_1250_eco1,hold_slack_ns,0.013336
+tnr_1250_eco1,max_delays_ns,0.8
+tnr_1250_eco1,period_ns,0.8
+tnr_1250_eco1,power_mw,48.15
+tnr_1250_eco1,setup_slack_ns,0.013498
+tnr_1250_eco1,synth_cells,33541
+tnr_1250_eco1,timed_endpoints,56189
+tnr_1250_eco1,wire_length_um,366947
 tnr_eco1,bench_cycles_per_block,64
 tnr_eco1,cell_area_um2,7967.08
 tnr_eco1,core_area_um2,26707.6

@@ -20,49 +20,59 @@ signoff-08 (commit 63548bb), drawn by `make picture`. The luma window macros
 stand at the west edge, the current-block and chroma macros at the east edge,
 and the pixel pins along the south edge. The spare-cell islands are drawn in
 [doc/images/spare-islands.png](doc/images/spare-islands.png), and the spares
-that ECO 1 uses in [doc/images/tnr_eco1-spares.png](doc/images/tnr_eco1-spares.png).
+that ECO 1 uses in [doc/images/tnr_eco1-spares.png](doc/images/tnr_eco1-spares.png)
+on the 1.0625 GHz base and in
+[doc/images/tnr_1250_eco1-spares.png](doc/images/tnr_1250_eco1-spares.png)
+on the grade's (run eco1-1250-01).
 
 ## Status
 
-This is release 1.2, commit 2581b68 (tag `v1.2`), described in the
-[release note](doc/release-1.2.rst). It is the block's tape-out database:
-the design of releases 1.0 and 1.1 with 57 islands of spare cells laid out in
-both speed grades, and ECO 1, a change made in metal only on the 1.0625 GHz
-base (register map revision 2: ID 0x544E5202 and the sticky STATUS bit
-`OUT_STALL`). RTL is frozen with the outline 234.36 x 117.18 um (see
+This is release 1.3 (tag `v1.3`), described in the
+[release note](doc/release-1.3.rst). It puts ECO 1 on the 1.25 GHz grade's
+frozen base too, in metal only, from the same patches and the same ECO
+scripts, so both products read register map revision 2 (ID 0x544E5202 and
+the sticky STATUS bit `OUT_STALL`). Release 1.2 (commit 2581b68, tag `v1.2`)
+holds the two bases with 57 islands of spare cells and ECO 1 on the
+1.0625 GHz base. RTL is frozen with the outline 234.36 x 117.18 um (see
 [the specification](doc/spec.rst), section Floorplan).
 
-The base is frozen at commit **63548bb**: its RTL, bench and scripts stay as
-they are, and `eco/base.digest` holds a digest of its final DEF as the
-tape-out record, which `make base-digest` wrote and which ECO 1 checks before
-it starts. Later commits add ECO 1's stages, checks, records and documents
-and leave the base's layout as it is (its digest check passes).
+Both bases are frozen. The 1.0625 GHz base's record is `eco/base.digest`
+(base commit **63548bb**), and the grade's is `eco/base_1250.digest`, taken
+from release 1.2's signed-off database before any ECO script changed (run
+records-01). Each ECO refuses a base that does not match its record, and each
+ECO's final DEF has a record of its own, `eco/eco1.digest` and
+`eco/eco1_1250.digest`.
 
 - `make signoff` builds the 1.0625 GHz base and gives **SIGNOFF PASS** (run
   signoff-08), and our own checks pass, scan shift through all 16 chains with
   the spare flops among them.
-- `make GRADE=1250 signoff` builds the 1.25 GHz base and gives what release
-  1.1 gave: every check that sign-off judges passes but one coverage run, a
-  `tool:` row (see Open items), so its verdict is **SIGNOFF OPEN** and its
-  `--release` run fails on that row alone.
+- `make GRADE=1250 signoff` builds the 1.25 GHz base and gives what releases
+  1.1 and 1.2 gave: every check that sign-off judges passes but one coverage
+  run, a `tool:` row (see Open items), so its verdict is **SIGNOFF OPEN** and
+  its `--release` run fails on that row alone.
 - `make ECO=1 signoff` starts from the base's final DEF and gives **SIGNOFF
   PASS** with the frozen check and the ECO's goals (no cell added, removed,
-  moved or resized; only its own 30 nets rerouted), coverage and mutants on
-  the patched RTL included (runs eco1-01 and signoff-08).
+  moved or resized; only its own 30 nets rerouted). Rebuilt with the shared
+  ECO scripts, its repair step changes nothing, its final DEF matches
+  `eco/eco1.digest`, and `--record` finds every figure equal to release 1.2's
+  (run signoff-10).
+- `make GRADE=1250 ECO=1 signoff` starts from the grade's final DEF and gives
+  **SIGNOFF OPEN**: every group passes, frozen, the goals (only its own 29
+  nets rerouted) and mutants on the patched RTL at 800 ps included, but the
+  coverage build's reset run, which fails at 800 ps for the grade's reason and
+  has a `tool:` row of its own (runs eco1-1250-01 and signoff-10).
 
-On a clean checkout of 2581b68 with the locked limits beside it (run
-signoff-09), the three `make ... signoff SIGNOFF_ARGS=--release` runs gave
-SIGNOFF PASS for the base and for ECO 1 with nothing open, and the grade's
-failed on its tool row alone. Each record check passed against the committed
-figures, which the rebuild equalled, and the rebuilt base matched the
-tape-out record. `.ci/run` passed on a clean checkout in 13 minutes. Later
-commits change only documents and records.
+The release runs from a clean checkout of the tagged commit with the locked
+limits beside it (`make ... signoff SIGNOFF_ARGS=--release` for the four
+levels, and `.ci/run`) are made after tagging and recorded in runs/.
 
-Releases 1.0 and 1.1 rebuild from their own commits: `git checkout 06c3c9e`
-(tag `v1.0`) and `make signoff` for 1.0, `git checkout 51c9049` (tag `v1.1`)
-and `make GRADE=1250 signoff` for the 1.1 grade. Their tables are in
-[doc/release-1.0.rst](doc/release-1.0.rst) and
-[doc/release-1.1.rst](doc/release-1.1.rst).
+Releases 1.0, 1.1 and 1.2 rebuild from their own commits: `git checkout
+06c3c9e` (tag `v1.0`) and `make signoff` for 1.0, `git checkout 51c9049` (tag
+`v1.1`) and `make GRADE=1250 signoff` for the 1.1 grade, and `git checkout
+2581b68` (tag `v1.2`) for release 1.2's three levels. Their tables are in
+[doc/release-1.0.rst](doc/release-1.0.rst),
+[doc/release-1.1.rst](doc/release-1.1.rst) and
+[doc/release-1.2.rst](doc/release-1.2.rst).
 
 Figures from paths through the SRAMs rest on their typical-only timing view
 and are estimates.
@@ -123,21 +133,44 @@ and are estimates.
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 | signoff-08, 9ce2490+ |
 
 Commit `9ce2490+` is that commit with the bench and model patches that
-c6a273a committed unchanged (runs/signoff-08.rst).
+c6a273a committed unchanged (runs/signoff-08.rst). Rebuilt with release
+1.3's shared ECO scripts at commit c808ca5, every figure of this table came
+out equal (signoff-10).
+
+### ECO 1 on the 1.25 GHz base
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| function | register map revision 2 | bench passes on the patched RTL at 800 ps, and 7 of its 12 runs fail on the base's RTL | eco1-1250-01, c808ca5 |
+| metal only | no cell added, removed, moved or resized | 0, 0, 0, 0; 13 spare cells rewired | signoff-10, c808ca5 |
+| nets rerouted | the ECO's own | 29 of 29, on M2 to M5; M6 to M9 unchanged (frozen layers) | signoff-10, c808ca5 |
+| frozen base | base layers, pins, pin order, outline, ports, clock tree | frozen 13 of 13 | signoff-10, c808ca5 |
+| repair step | only the ECO's paths below zero | none below zero, nothing changed | eco1-1250-01, c808ca5 |
+| core_clk period, SS | 800 ps | setup slack +13.5 ps (base +13.5) | signoff-10, c808ca5 |
+| hold, FF | 0 ps | +13.3 ps (base +13.3) | signoff-10, c808ca5 |
+| paths through the ECO's cells | met | setup +909.9 ps at SS, hold +36.7 ps at FF | eco1-1250-01, c808ca5 |
+| static IR drop, macros at 3.0 mW | 2% per rail | 0.58%, as the base | signoff-10, c808ca5 |
+| power, workload at TT | none | 48.15 mW, as the base (estimate) | signoff-10, c808ca5 |
+| DRC, LVS | clean | clean | signoff-10, c808ca5 |
+| coverage | 90% lines and branches | open: the coverage build fails the reset run at 800 ps as the grade's does (tool row); stand-in passes | signoff-10, c808ca5 |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 | signoff-10, c808ca5 |
 
 ## Open items and known weaknesses
 
-- The 1.25 GHz grade is SIGNOFF OPEN on one item. Sign-off's line-coverage
-  build of the bench fails `test=reset_core` at 800 ps: with equal clock
-  halves the bench asserts a reset exactly on a falling clock edge, and that
-  build then runs none of the processes waiting on the edge, so the bench's
-  output sampler keeps a stale `out_last`. The plain bench build, the same
-  build at other periods and the four-state simulator pass the run, and the
-  design's outputs match the 941 ps run cycle for cycle (runs/signoff-06.rst,
-  section Coverage at 800 ps). The bench is locked, so the item is a `tool:`
-  row, and the grade's `--release` run fails on it. It was tried again with
-  sign-off 1.6d in this release and failed the same way (signoff-08). The
-  stand-in is `make GRADE=1250 grade-bench`.
+- The 1.25 GHz grade and ECO 1 on it are SIGNOFF OPEN on one item each.
+  Sign-off's line-coverage build of the bench fails `test=reset_core` at
+  800 ps: with equal clock halves the bench asserts a reset exactly on a
+  falling clock edge, and that build then runs none of the processes waiting
+  on the edge, so the bench's output sampler keeps a stale `out_last`. The
+  plain bench build and the four-state simulator pass the run, and the
+  design's outputs match the 941 ps run at every rising edge
+  (runs/signoff-06.rst, section Coverage at 800 ps). The probe
+  `make GRADE=1250 ECO=1 coverage-probe` shows the same missed edge in the
+  patched build, and shows the build failing wherever the reset meets a
+  falling edge (0.85 to 1.25 ns), not only at 800 ps (runs/eco1-1250-01.rst).
+  The bench is locked, so each item is a `tool:` row, and both levels'
+  `--release` runs fail on them. The stand-ins are `make GRADE=1250
+  grade-bench` and `make GRADE=1250 ECO=1 grade-bench`.
 - The grade's setup margin fell from +38.1 ps in 1.1 to +13.5 ps in the 1.2
   base. Its worst path, chroma stage 5 to 6, loses about 19 ps to the skew
   between two clock-gate branches; trial layouts without the new SRAM clock
@@ -146,21 +179,29 @@ c6a273a committed unchanged (runs/signoff-08.rst).
   (runs/spares-01.rst). The base is frozen with it.
 - The spare cells are 1.86% of the placed cells, not the 1.5% first planned:
   the grid that keeps every cell within 14 um of an island needs 57 islands.
-- ECO 1's `files.synth` is the base's synthesis with the change, not the
+- Each ECO's `files.synth` is its base's synthesis with the change, not the
   patched RTL's own synthesis, whose equivalence with the base's layout
   sign-off leaves undecided on unchanged logic (`u_alpha.index[0]`). The two
   netlists are proved equal by the ECO's logic step, and sign-off's rtl check
   compares the final layout with the patched RTL directly (runs/eco1-01.rst).
-- The ECO stage has no hold or slew repair step of its own. ECO 1 needed
-  none (hold through its cells +25.8 ps at FF, no slew or capacitance
-  violation), so no spare buffer was used for it; a later ECO that needs
-  repair must add it on spares.
+- The ECO stage's repair step acted on neither ECO. It was seen to act only
+  on copies: hold with a 60 ps stricter hold uncertainty (`eco-repair-case`,
+  20 spares on the grade), and setup once with cfg_clk shortened on a copy of
+  ECO 1. Its hold estimate leaves out the wires of the nets it has just made,
+  so it uses more spares than needed, and its setup rules (split length,
+  reach of 40 um) are untuned. It times in OpenROAD rather than the router's
+  own timer (tools/README.rst).
+- The logic step matches a split clock gate to its original by structure
+  (master, clock root and enables through buffers), not by proof, and refuses
+  a copy whose enable is rebuilt by other logic. On the grade its greedy
+  choice of base signals needed one exchange to find a small enough set;
+  the patch is then proved exactly.
 - The ECO's bench checks that `OUT_STALL` and `CNT_OUT_STALL` step at the same
   cfg_clk edge, not that edge's absolute cycle, because Verilator and the
   four-state simulator number the bench's cycles one apart in its access
   tasks.
 - Hold at FF is +10.4 ps in the base and +9.9 ps in ECO 1, on the
-  `axi_araddr` inputs.
+  `axi_araddr` inputs, and +13.3 ps in the grade's base and its ECO.
 - Both grades are limited by logic into the `u_sad` row sums fed from
   `u_select`, with the capture clock ahead after the reconvergence credit,
   since the two units' clock gates hang on different branches near the root
@@ -203,7 +244,7 @@ which says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the bench through sign-off with coverage and mutants, the four-state reset check, the flow through placement with its constraint and supply checks, the floorplan and scan checker, the spare islands' reach, the scan shift simulation, the equivalence check of the placed netlist, and sign-off's early run; then for the 1.25 GHz grade its placement, constraint checks, spare islands, sign-off's early run and the bench's core reset run at 800 ps in the four-state simulator; then for ECO 1 the patches applied to a copy, its constraint checks on the patched netlist, and sign-off's lock, design and bench groups on its configuration |
+| `make ci` | the test command: the bench through sign-off with coverage and mutants, the four-state reset check, the flow through placement with its constraint and supply checks, the floorplan and scan checker, the spare islands' reach, the scan shift simulation, the equivalence check of the placed netlist, and sign-off's early run; then for the 1.25 GHz grade its placement, constraint checks, spare islands, sign-off's early run and the bench's core reset run at 800 ps in the four-state simulator; then for ECO 1 on each grade the patches applied to a copy with the grade's design description, the period check and its failing case, the constraint checks on the patched netlist, and sign-off's lock, design and bench groups on its configuration |
 | `make signoff` | everything from a clean checkout to the routed GDS and the hand-off views, then the full sign-off and our own checks on the final layout |
 | `make views` | the hand-off views in `build/tnr/views`: filled GDS, LEF abstract, Liberty at SS and FF, final netlist, SPEF at SS and FF, the SDC of each mode at each corner, and the scan order of every chain |
 | `make views-readback` | reads every view back with OpenROAD, OpenSTA and KLayout, as the top would, into `build/tnr/views/readback.txt` |
@@ -215,17 +256,22 @@ which says which tool runs each step.
 | `make mutant-proofs` | formal equivalence runs for the mutants that sign-off leaves as survivors |
 | `make measure-spares` | the spare islands' count, mix, reach and scan chains on the placed design |
 | `make spare-picture` | the placement with the spare islands marked, and under `ECO=1` the spares that the ECO uses |
-| `make base-digest` | writes the frozen base's tape-out record `eco/base.digest` from its final DEF |
+| `make base-digest` | writes a frozen base's tape-out record (`eco/base.digest`, or `eco/base_1250.digest` with `GRADE=1250`) once from its final DEF |
 | `make ECO=1 eco-paths` | the worst setup and hold paths through the ECO's cells, after `make ECO=1 signoff` |
+| `make ECO=1 eco-periods`, `eco-record` | the ECO level's periods against its design description, limits and modes; its final DEF against its record |
+| `make GRADE=1250 coverage-probe` | the probe of sign-off's coverage build around the failing reset beat, after `make signoff` |
 
 Every target takes `GRADE=1250` for the 1.25 GHz grade, which builds in
 `build/tnr_1250` from `design_1250.json`, `flow/config_1250.mk` and
-`signoff/tnr_1250.toml`, and names its views `tnr_1250.*`, or `ECO=1` for
-ECO 1, which builds in `build/tnr_eco1` from a copy of the sources with
-`eco/*.patch` applied and `signoff/tnr_eco1.toml`, and names its views
-`tnr_eco1.*`. Without either the targets build the 1.0625 GHz base. ECO 1
-starts from the base's final layout in `build/tnr`, which it makes first if
-needed, and refuses to start unless that layout matches `eco/base.digest`.
+`signoff/tnr_1250.toml`, and names its views `tnr_1250.*`, and `ECO=1` for
+ECO 1 on the selected grade's base. `make ECO=1` builds `tnr_eco1` in
+`build/tnr_eco1`, and `make GRADE=1250 ECO=1` builds `tnr_1250_eco1` in
+`build/tnr_1250_eco1`, each from a copy of the sources with `eco/*.patch`
+applied and the base's design description, and from
+`signoff/<level>.toml`. Without either the targets build the 1.0625 GHz
+base. An ECO starts from its base's final layout in `build/tnr` or
+`build/tnr_1250`, which it makes first if needed, and refuses to start unless
+that layout matches the base's record.
 `make signoff SIGNOFF_ARGS=--record` renews a level's figures in
 `runs/signoff.csv`.
 
@@ -243,6 +289,7 @@ content changes.
 - [doc/spec.rst](doc/spec.rst): the specification, with floorplan and clocking
 - [doc/interface.rst](doc/interface.rst): ports, registers, and the outcome wherever requests meet
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [doc/release-1.3.rst](doc/release-1.3.rst): what release 1.3 adds, what is signed off and what stays open
 - [doc/release-1.2.rst](doc/release-1.2.rst): what release 1.2 adds, what is signed off and what stays open
 - [doc/release-1.1.rst](doc/release-1.1.rst): what release 1.1 adds, what is signed off and what stays open
 - [doc/release-1.0.rst](doc/release-1.0.rst): what release 1.0 contains and what stays open
