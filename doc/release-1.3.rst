@@ -5,8 +5,8 @@ Daffodil-TNR release 1.3
 Release 1.3 puts ECO 1 on the 1.25 GHz grade's frozen base, in metal only,
 so that both products read register map revision 2 and run the same
 software. The patches, the bench and its lock are ECO 1's, and both bases
-and their RTL and scripts stay as release 1.2 froze them. It is tagged
-``v1.3``. Release 1.2 (commit 2581b68, ``v1.2``) holds the two bases and ECO 1
+and their RTL and scripts stay as release 1.2 froze them. It is commit
+c007690, tagged ``v1.3``, and its clean-checkout run is signoff-11. Release 1.2 (commit 2581b68, ``v1.2``) holds the two bases and ECO 1
 on the 1.0625 GHz base, and its figures stay in its own release note.
 
 What changed
@@ -86,8 +86,11 @@ stricter hold case). ``make GRADE=1250 ECO=1 views`` writes the views
 ``tnr_1250_eco1.*``, read back as the top reads them and timed at 800 ps, and
 *Daffodil-TNR integration notes*, section ECO 1, covers both products.
 
-The release runs from a clean checkout of the tagged commit are recorded in
-runs/ after tagging.
+On a clean checkout of c007690 with the locked limits beside it, the release
+runs (``SIGNOFF_ARGS=--release``) of the base and of ECO 1 pass with nothing
+open, and those of the grade and of ECO 1 on the grade fail on their coverage
+tool rows alone. Every record check passes, every rebuilt final DEF matches
+its record, and our own checks pass at all four levels (signoff-11).
 
 Open items and known weaknesses
 ===============================

@@ -27,7 +27,7 @@ on the grade's (run eco1-1250-01).
 
 ## Status
 
-This is release 1.3 (tag `v1.3`), described in the
+This is release 1.3, commit c007690 (tag `v1.3`), described in the
 [release note](doc/release-1.3.rst). It puts ECO 1 on the 1.25 GHz grade's
 frozen base too, in metal only, from the same patches and the same ECO
 scripts, so both products read register map revision 2 (ID 0x544E5202 and
@@ -62,9 +62,14 @@ ECO's final DEF has a record of its own, `eco/eco1.digest` and
   coverage build's reset run, which fails at 800 ps for the grade's reason and
   has a `tool:` row of its own (runs eco1-1250-01 and signoff-10).
 
-The release runs from a clean checkout of the tagged commit with the locked
-limits beside it (`make ... signoff SIGNOFF_ARGS=--release` for the four
-levels, and `.ci/run`) are made after tagging and recorded in runs/.
+On a clean checkout of c007690 with the locked limits beside it (run
+signoff-11), the four `make ... signoff SIGNOFF_ARGS=--release` runs gave
+SIGNOFF PASS for the base and for ECO 1 with nothing open, and failed for the
+grade and ECO 1 on the grade on their coverage tool rows alone. Every record
+check passed against the committed figures, every rebuilt final DEF matched
+its record, both repair steps changed nothing, and our own checks passed at
+all four levels. `.ci/run` passed on a clean checkout in 15 minutes. Later
+commits change only documents and records.
 
 Releases 1.0, 1.1 and 1.2 rebuild from their own commits: `git checkout
 06c3c9e` (tag `v1.0`) and `make signoff` for 1.0, `git checkout 51c9049` (tag
