@@ -117,6 +117,9 @@ Open items and known weaknesses
   final layout with the patched RTL and passes.
 * The ECO's bench checks that OUT_STALL and the stall counter step at the
   same edge, not that edge's absolute cycle.
+* Sign-off's mutants group once failed to start a bench under heavy load
+  (``Text file busy``), a race in the sign-off command. CI on the same
+  commit passed when run again (signoff-11).
 * Three control mutants stay survivors in sign-off's own count. Our formal
   runs prove each equivalent to the RTL (run mutants-01).
 * The SRAMs have a typical timing view only and no layout, so the figures on

@@ -196,6 +196,9 @@ out equal (signoff-10).
   so it uses more spares than needed, and its setup rules (split length,
   reach of 40 um) are untuned. It times in OpenROAD rather than the router's
   own timer (tools/README.rst).
+- Sign-off's mutants group once failed to start a bench under heavy load
+  (`Text file busy` on the bench's script), a race in the sign-off command;
+  CI on the same commit passed when run again (runs/signoff-11.rst).
 - The logic step matches a split clock gate to its original by structure
   (master, clock root and enables through buffers), not by proof, and refuses
   a copy whose enable is rebuilt by other logic. On the grade its greedy
