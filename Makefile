@@ -3,51 +3,20 @@
 TOP := tnr
 THREADS ?= 4
 
-# Speed grade. Empty builds release 1.0 at 941 ps; GRADE=1250 builds the 1.25 GHz grade at
-# 800 ps. The grade selects its build folder, design description, sign-off configuration,
-# flow settings, the periods and reset bound that the constraints take, and its view names.
-GRADE ?=
-ifeq ($(GRADE),)
-GRADE_NAME := $(TOP)
+# Level: revision 2 of the 1.0625 GHz product. Register map revision 2 (ECO 1) is in the RTL,
+# at release 1.0's clocks, outline and pins. Release 1.3's levels (tnr, tnr_eco1, tnr_1250,
+# tnr_1250_eco1) rebuild from commit c007690 (README, section Rebuilding release 1.3).
+LEVEL := $(TOP)_r2
 DESIGN_JSON := design.json
 FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
 export TNR_CORE_PERIOD := 941
 export TNR_CFG_PERIOD := 1882
 export TNR_RESET_BOUND := 941
-else ifeq ($(GRADE),1250)
-GRADE_NAME := $(TOP)_1250
-DESIGN_JSON := design_1250.json
-FLOW_CONFIG ?= $(CURDIR)/flow/config_1250.mk
-export TNR_CORE_PERIOD := 800
-export TNR_CFG_PERIOD := 1600
-export TNR_RESET_BOUND := 800
-else
-$(error GRADE=$(GRADE) is no speed grade: leave it empty for 941 ps or give 1250)
-endif
 
-# ECO 1. ECO=1 selects the metal-only change on the base of the grade that GRADE names: its
-# build folder, a patched copy of the sources with the base's design description, its
-# sign-off configuration and its view names (tnr_eco1 on the 1.0625 GHz base, tnr_1250_eco1 on
-# the grade's). The base's own build (build/tnr or build/tnr_1250) gives the database that the
-# ECO starts from.
-ECO ?=
-ifneq ($(ECO),)
-ifneq ($(ECO),1)
-$(error ECO=$(ECO): the only ECO is ECO=1)
-endif
-BASE_NAME := $(GRADE_NAME)
-BASE_DESIGN_JSON := $(DESIGN_JSON)
-GRADE_NAME := $(BASE_NAME)_eco1
-ECO_SRC := build/$(GRADE_NAME)/src
-DESIGN_FILES ?= $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(BASE_DESIGN_JSON)"))["files"]))'))
-DESIGN_JSON := $(ECO_SRC)/$(BASE_DESIGN_JSON)
-endif
-
-SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
-# Hand-off views carry the level's name: tnr.gds for 1.0, tnr_1250.gds for the grade,
-# tnr_eco1.gds for ECO 1
-VIEW := $(GRADE_NAME)
-GRADE_SDC_VALUES = core $(TNR_CORE_PERIOD) cfg $(TNR_CFG_PERIOD) reset $(TNR_RESET_BOUND)
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+# Hand-off views carry the level's name: tnr_r2.gds, tnr_r2.lef and so on; the cell is tnr.
+VIEW := $(LEVEL)
+PERIOD_SDC_VALUES = core $(TNR_CORE_PERIOD) cfg $(TNR_CFG_PERIOD) reset $(TNR_RESET_BOUND)
 
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -74,7 +43,7 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 include tools/tools.mk
 
 # Build folders
-BUILD ?= build/$(GRADE_NAME)
+BUILD ?= build/$(LEVEL)
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_DIR := $(BUILD)/flow
@@ -95,20 +64,16 @@ include tests/reset_xcheck/reset_xcheck.mk
 # Formal equivalence runs for the mutants that sign-off leaves as survivors
 include tests/mutant_proofs/mutant_proofs.mk
 
-# The bench's core reset run in the four-state simulator at the grade's period
-include tests/grade_bench/grade_bench.mk
-
 # Content stamps
 # The checkout is new in every session while build/ stays, so file dates say nothing about
 # the sources. An expensive stage depends on a stamp that holds the hash of its inputs'
 # content and settings, and the stamp is written again only when that hash changes.
 STAMPS := $(BUILD)/stamps
 # Settings given on make's command line count too, but not the thread count, the
-# outputs of our own checks or where the checkout and the build folder lie. ECO selects a
-# build folder of its own, and an empty GRADE is the default, so neither counts.
+# outputs of our own checks or where the checkout and the build folder lie.
 FLOW_SETTINGS = $(subst $(CURDIR)/$(BUILD)/,,$(filter-out NUM_CORES=%,$(FLOW_ARGS))) \
-	$(sort $(filter-out THREADS=% BUILD=% SCAN_% RESET_XCHECK_% SIGNOFF_ARGS=% SPARES_% ECO=% GRADE=,$(MAKEOVERRIDES))) \
-	$(GRADE_SDC_VALUES)
+	$(sort $(filter-out THREADS=% BUILD=% SCAN_% RESET_XCHECK_% SIGNOFF_ARGS=% SPARES_%,$(MAKEOVERRIDES))) \
+	$(PERIOD_SDC_VALUES)
 
 # $(call stamp,NAME,FILES,SETTINGS)
 # Only the files' content counts, not their names, so a build folder copied elsewhere
@@ -123,7 +88,7 @@ comma := ,
 space := $() $()
 EQUIV_LIBS := $(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),"$(lib)"))
 
-.PHONY: all tools synth floorplan place check congestion ci-grade ci-eco measure-spares-final floorplan-check floorplan-check-faults check-faults equiv early bench ci signoff \
+.PHONY: all tools synth floorplan place check congestion measure-spares-final floorplan-check floorplan-check-faults check-faults equiv early bench ci signoff \
 	final-checks scan-shift-final reset-xcheck-final clean FORCE
 
 FORCE:
@@ -156,8 +121,8 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 	@if $(call synth_sdc_warnings,$(SYNTH_DIR)/synth.log); then echo "$(FUNC_SDC) does not apply in synthesis"; exit 1; fi
 	cat $(SYNTH_DIR)/vt_share.txt
 
-$(STAMPS)/synth.sha256: $(if $(ECO),eco-src) FORCE
-	$(call stamp,synth,$(DESIGN_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(TOP) $(GRADE_SDC_VALUES) $(CELL_LIBS) $(MACRO_LIBS) $(CELL_LEFS))
+$(STAMPS)/synth.sha256: FORCE
+	$(call stamp,synth,$(DESIGN_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(TOP) $(PERIOD_SDC_VALUES) $(CELL_LIBS) $(MACRO_LIBS) $(CELL_LEFS))
 
 # Flow through placement
 # The flow starts from our netlist and constraints. Its own synthesis step is skipped by
@@ -196,12 +161,12 @@ include flow/layout.mk
 # They are read with the last sign-off run's parasitics, with which the slacks equal
 # sign-off's; the hand-off views' own extraction reads setup about 7 ps lower.
 PATHS_DIR = $(BUILD)/paths
-SIGNOFF_REPORT = build/signoff/$(GRADE_NAME)/report.json
-paths_spef = build/signoff/$(GRADE_NAME)/parasitics/$(call corner_kind,$(1)).spef
+SIGNOFF_REPORT = build/signoff/$(LEVEL)/report.json
+paths_spef = build/signoff/$(LEVEL)/parasitics/$(call corner_kind,$(1)).spef
 paths_check = $(if $(filter slow,$(1)),setup,hold)
 paths_figure = $(if $(filter slow,$(1)),setup_slack_func_SS_ns,hold_slack_func_FF_ns)
 
-.PHONY: paths paths-slow paths-fast ir-compare ir-compare-SS ir-compare-TT coverage-probe
+.PHONY: paths paths-slow paths-fast ir-compare ir-compare-SS ir-compare-TT freeze-record freeze-check
 
 paths: paths-slow paths-fast
 
@@ -218,11 +183,11 @@ paths-slow paths-fast: paths-%: $(VIEWS)/$(VIEW).gds
 # Static drop under the flow's settings and sign-off's, one factor at a time, at SS and TT.
 # The workload's activity comes from the last sign-off run.
 IR_COMPARE_DIR = $(BUILD)/ir_compare
-IR_ACTIVITY = build/signoff/$(GRADE_NAME)/activity/activity.tcl
+IR_ACTIVITY = build/signoff/$(LEVEL)/activity/activity.tcl
 IR_SUPPLY_SS = 0.63
 IR_SUPPLY_TT = 0.70
-# Each SRAM's power beside its Liberty, as the limits count it: 2.5 mW at 941 ps, 3.0 at 800 ps
-IR_MACRO_MW = $(if $(GRADE),3.0,2.5)
+# Each SRAM's power beside its Liberty, as the limits count it
+IR_MACRO_MW = 2.5
 
 ir-compare: ir-compare-SS ir-compare-TT
 
@@ -276,8 +241,7 @@ floorplan-check-faults: $(PLACED_DEF) $(SYNTH_NETLIST)
 # measurement must fail on a copy without the four islands nearest the middle.
 SPARES_DEF ?= $(PLACED_DEF)
 measure_spares = python3 flow/measure_spares.py --def $(1) $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
-	--max-island-distance 15 --max-flop-distance 15 --island-cells 14 --share 1.0 2.5 \
-	$(if $(ECO),--used $(BUILD)/eco/cells.txt)
+	--max-island-distance 15 --max-flop-distance 15 --island-cells 14 --share 1.0 2.5
 
 .PHONY: measure-spares measure-spares-fault
 
@@ -320,24 +284,10 @@ equiv: $(PLACED_FUNCTIONAL_NETLIST) $(SYNTH_NETLIST)
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-bench: $(if $(ECO),eco-src)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(GRADE_NAME).bench
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(LEVEL).bench
 
-ci: tools bench reset-xcheck check floorplan-check measure-spares scan-shift equiv early check-faults mutant-proofs ci-grade ci-eco
-
-# The 1.25 GHz grade: its constraint checks and spare islands, sign-off's early run on its
-# placed database, and the bench's core reset run at its period in the four-state simulator
-ci-grade:
-	$(MAKE) --no-print-directory GRADE=1250 check measure-spares early grade-bench grade-bench-broken
-
-# ECO 1 on both grades: the patches applied to a copy with the grade's design description,
-# the period check and its fault, sign-off's lock, design and bench groups on the patched
-# copy, and the constraints on its synthesized netlist
-ci-eco:
-	$(MAKE) --no-print-directory ECO=1 eco-src eco-periods eco-periods-broken eco-check eco-check-broken
-	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out build/signoff/$(TOP)_eco1.ci
-	$(MAKE) --no-print-directory GRADE=1250 ECO=1 eco-src eco-periods eco-periods-broken eco-check eco-check-broken
-	signoff run signoff/$(TOP)_1250_eco1.toml --only lock,design,bench --out build/signoff/$(TOP)_1250_eco1.ci
+ci: tools bench reset-xcheck check floorplan-check measure-spares scan-shift equiv early check-faults mutant-proofs
 
 # Everything from the sources: the layout and its views, the sign-off command, then our own
 # checks on the final layout. SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.
@@ -354,8 +304,7 @@ signoff: views
 # under them, even if a source changed meanwhile.
 FINAL_HELD = -o $(VIEWS)/$(VIEW).gds -o $(VIEWS)/$(VIEW).v -o $(FINAL_DEF)
 
-final-checks: scan-shift-final reset-xcheck-final measure measure-spares-final $(if $(GRADE),grade-bench) \
-	$(if $(ECO),eco-final-checks)
+final-checks: scan-shift-final reset-xcheck-final measure measure-spares-final
 
 # The spare islands' reach and chains on the final layout
 measure-spares-final: $(FINAL_DEF)
@@ -369,18 +318,17 @@ reset-xcheck-final: $(VIEWS)/$(VIEW).v
 	$(MAKE) --no-print-directory reset-xcheck-netlist RESET_XCHECK_NETLIST=$(VIEWS)/$(VIEW).v \
 		RESET_XCHECK_DIR=$(BUILD)/reset_xcheck_final
 
-# Probe of sign-off's coverage build (after make signoff): every core_clk edge and reset change
-# around the beat where the reset run fails at the grade's period, in a copy of that build
-coverage-probe:
-	JOBS=$(THREADS) tests/coverage_probe/run_probe.sh build/signoff/$(GRADE_NAME)/coverage/line0 \
-		$(GRADE_BENCH_PERIOD) $(BUILD)/coverage_probe
+# Tape-out record of a frozen level: a digest of its final DEF, which a metal-only ECO checks
+# before it starts. It is written once, when the level is frozen, and committed.
+FREEZE_RECORD := eco/$(LEVEL).digest
 
-# Tape-out record of a frozen base: a digest of its final DEF, which ECO 1 checks before it
-# starts. It is written once, when the base is frozen, and committed.
-base-digest: $(FINAL_DEF)
-	@test -z "$(ECO)" || { echo "a tape-out record of a base is written from the base's own build"; exit 1; }
-	@test ! -f eco/base$(if $(GRADE),_$(GRADE)).digest || { echo "the base's record exists and is not written again"; exit 1; }
-	python3 flow/def_digest.py $(FINAL_DEF) --name $(GRADE_NAME) --write eco/base$(if $(GRADE),_$(GRADE)).digest
+freeze-record: $(FINAL_DEF)
+	@test ! -f $(FREEZE_RECORD) || { echo "$(FREEZE_RECORD) exists and is not written again"; exit 1; }
+	python3 flow/def_digest.py $(FINAL_DEF) --name $(LEVEL) --write $(FREEZE_RECORD)
+
+# The rebuilt final DEF against the tape-out record
+freeze-check: $(FINAL_DEF)
+	python3 flow/def_digest.py $(FINAL_DEF) --name $(LEVEL) --check $(FREEZE_RECORD)
 
 # Picture of the routed layout for the README (doc/images/tnr-routed.png)
 picture: $(VIEWS)/$(VIEW).gds
@@ -394,8 +342,3 @@ clean:
 
 # Reports on clock gates and port paths for the run records
 -include flow/reports.mk
-
-# ECO 1 takes the base's final layout and changes it in metal only.
-ifneq ($(ECO),)
-include flow/eco1.mk
-endif

@@ -21,9 +21,11 @@ export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Floorplan: the outline is sized from the netlist unless TNR_CORE_ROWS freezes it
+# Floorplan: the outline is sized from the netlist unless TNR_CORE_ROWS freezes it. It is
+# frozen at release 1.0's 426 rows (die 234.36 x 117.18 um), so that revision 2 keeps the
+# outline and the pins of release 1.3's abstract.
 export TNR_UTILIZATION ?= 0.46
-export TNR_CORE_ROWS   ?=
+export TNR_CORE_ROWS   ?= 426
 export TNR_OUTLINE_SCAN ?= 0
 export TNR_CORE_MARGIN ?= 1.08
 export TNR_STRIP       ?= 18

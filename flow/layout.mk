@@ -21,8 +21,6 @@ LAYOUT_INPUTS := $(FLOW_CONFIG_FILES) $(FUNC_SDC)
 # Tree, global and detailed routing
 # Each stage runs again when its stamp changes (the stage before it, its scripts, the flow's
 # settings or the constraints), so the flow's own targets are called by their do- names.
-# ECO 1 has none of these stages: flow/eco1.mk makes its final layout.
-ifeq ($(ECO),)
 
 $(STAMPS)/cts.sha256: $(STAMPS)/place.sha256 FORCE
 	$(call stamp,cts,$(STAMPS)/place.sha256 $(LAYOUT_INPUTS) flow/tree_before.tcl flow/tree_after.tcl,$(FLOW_SETTINGS))
@@ -69,7 +67,6 @@ finish: $(RESULTS)/6_final.gds
 
 $(RESULTS)/6_final.gds $(FINAL_DEF) &: $(RESULTS)/5_2_eco.done $(STAMPS)/finish.sha256
 	$(MAKE) --no-print-directory $(FLOW_ARGS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
-endif
 
 # Hand-off views, each written with one corner loaded: SPEF, Liberty and the LEF first,
 # then the SDC of each mode from that corner's parasitics, and the scan order

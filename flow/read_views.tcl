@@ -1,7 +1,7 @@
 # Hand-off views read back as a top reads them; TNR_READBACK_PART is lef, liberty or timing
 
 set views $::env(TNR_VIEWS_DIR)
-# Files carry the grade's name (tnr or tnr_1250); the cell is tnr in every grade.
+# Files carry the level's name (tnr_r2); the cell is tnr.
 set view_name $::env(TNR_VIEW_NAME)
 set part $::env(TNR_READBACK_PART)
 set report [open $::env(TNR_READBACK_OUT) w]

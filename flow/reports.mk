@@ -39,11 +39,10 @@ port-paths-slow port-paths-fast: port-paths-%:
 	@cat $(PATHS_DIR)/ports-$*.txt
 
 # Picture of the placement with the spare islands marked, cfg_clk flops apart
-# (doc/images/spare-islands.png), and with the spare cells that ECO 1 uses (make ECO=1)
+# (doc/images/spare-islands.png)
 .PHONY: spare-picture
 
 spare-picture: $(FINAL_DEF)
 	python3 flow/mark_picture.py --def $(FINAL_DEF) $(foreach lef,$(filter-out %tech%,$(CELL_LEFS)),--lef $(lef)) \
 		--mark 'spare_*=e07000' --mark 'spare_*_cfgflop*=c00060' \
-		$(if $(ECO),$(foreach spare,$(shell awk 'NR > 1 { print $$3 }' $(BUILD)/eco/cells.txt 2>/dev/null),--mark '$(spare)=00a000')) \
 		--grow 0.4 --width 1200 --out $(BUILD)/$(VIEW)-spares.png

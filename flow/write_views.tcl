@@ -7,7 +7,7 @@ if { [llength $::env(CORNERS)] != 1 } {
 }
 set part $::env(TNR_VIEW_PART)
 set views $::env(TNR_VIEWS_DIR)
-# Files carry the grade's name (tnr or tnr_1250); the cell is tnr in every grade.
+# Files carry the level's name (tnr_r2); the cell is tnr.
 set view_name $::env(TNR_VIEW_NAME)
 file mkdir $views
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

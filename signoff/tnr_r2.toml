@@ -1,45 +1,13 @@
-include = "signoff/tnr_eco1.limits.toml"
-# ECO 1 on the base of release 1.2: the patched copy of the sources that make ECO=1 writes
-design = "build/tnr_eco1/src/design.json"
+include = "signoff/tnr_r2.limits.toml"
+design = "design.json"
 
 # cfg_clk is core_clk divided by two outside the block with its rising edges aligned.
 related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
-# The base's synthesis with ECO 1's change (make ECO=1 writes it beside the patched RTL's
-# own synthesis, and proves the two equal)
-synth = "build/tnr_eco1/eco_synth/tnr.v"
-def = "build/tnr_eco1/flow/results/asap7/tnr/base/6_final.def"
-gds = "build/tnr_eco1/flow/results/asap7/tnr/base/6_final.gds"
-
-# The base's final layout, whose masks below M6 other than the ECO's wires stay as made.
-[frozen]
-start = "build/tnr/flow/results/asap7/tnr/base/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "ECO 1 is made after the base masks: only metal and vias change, the ECO's wires stay on M2 to M5"
-
-# The ECO's own targets: spare cells are rewired, none is added, removed, moved or resized,
-# and no net is rerouted but the ECO's own.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 30
+synth = "build/tnr_r2/synth/tnr.v"
+def = "build/tnr_r2/flow/results/asap7/tnr/base/6_final.def"
+gds = "build/tnr_r2/flow/results/asap7/tnr/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
