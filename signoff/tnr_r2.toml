@@ -4,10 +4,14 @@ design = "design.json"
 # cfg_clk is core_clk divided by two outside the block with its rising edges aligned.
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# The build folder; a trial layout is judged with -D build=build/NAME
+[vars]
+build = "build/tnr_r2"
+
 [files]
-synth = "build/tnr_r2/synth/tnr.v"
-def = "build/tnr_r2/flow/results/asap7/tnr/base/6_final.def"
-gds = "build/tnr_r2/flow/results/asap7/tnr/base/6_final.gds"
+synth = "$build/synth/tnr.v"
+def = "$build/flow/results/asap7/tnr/base/6_final.def"
+gds = "$build/flow/results/asap7/tnr/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
