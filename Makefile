@@ -157,6 +157,9 @@ $(RESULTS)/3_place.odb: $(RESULTS)/1_2_yosys.v
 # Tree, routing, ECO, fill, hand-off views and the layout measurements
 include flow/layout.mk
 
+# Release 1.3's outline and pins on the placed and the routed abstract
+include flow/dropin.mk
+
 # Worst paths on record: setup at the slow corner, hold at the fast one, one corner a session.
 # They are read with the last sign-off run's parasitics, with which the slacks equal
 # sign-off's; the hand-off views' own extraction reads setup about 7 ps lower.
@@ -287,7 +290,8 @@ early: $(PLACED_DEF)
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(LEVEL).bench
 
-ci: tools bench reset-xcheck check floorplan-check measure-spares scan-shift equiv early check-faults mutant-proofs
+ci: tools bench reset-xcheck check floorplan-check measure-spares scan-shift equiv early check-faults mutant-proofs \
+	dropin-check-placed dropin-check-broken
 
 # Everything from the sources: the layout and its views, the sign-off command, then our own
 # checks on the final layout. SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.
@@ -304,7 +308,7 @@ signoff: views
 # under them, even if a source changed meanwhile.
 FINAL_HELD = -o $(VIEWS)/$(VIEW).gds -o $(VIEWS)/$(VIEW).v -o $(FINAL_DEF)
 
-final-checks: scan-shift-final reset-xcheck-final measure measure-spares-final
+final-checks: scan-shift-final reset-xcheck-final measure measure-spares-final dropin-check
 
 # The spare islands' reach and chains on the final layout
 measure-spares-final: $(FINAL_DEF)
