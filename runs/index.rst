@@ -32,13 +32,15 @@ records-01      2a192bf     tape-out records     n/a       n/a      n/a        n
 eco1-1250-01    c808ca5     ECO 1, grade (OPEN)  +13.5     0        +34.6      0         0       7,978
 signoff-10      c808ca5     sign-off, 2 ECOs     +51.4     0        +22.1      0         0       7,967
 signoff-11      c007690     release, 4 levels    +51.4     0        +22.1      0         0       7,967
+power-01        2646867     sign-off (FAIL)      +51.2     0        +19.9      0         0       7,904
 ==============  ==========  ===================  ========  =======  =========  ========  ======  ========
 
 Records: ``synth-sad-n.rst``, ``place-01.rst``, ``layout_trial.rst``, ``scan-order-01.rst``,
 ``signoff-01.rst``, ``signoff-02.rst``, ``signoff-03.rst``, ``layout-band-01.rst``,
 ``ir-grid-01.rst``, ``signoff-04.rst``, ``mutants-01.rst``, ``signoff-05.rst``, ``grade-tree-01.rst``,
 ``signoff-06.rst``, ``signoff-07.rst``, ``spares-01.rst``, ``signoff-08.rst``, ``eco1-01.rst``, ``signoff-09.rst``,
-``records-01.rst``, ``eco1-1250-01.rst``, ``signoff-10.rst``, ``signoff-11.rst``.
+``records-01.rst``, ``eco1-1250-01.rst``, ``signoff-10.rst``, ``signoff-11.rst``,
+``power-01.rst``.
 The rows from spares-01 on give the 1.0625 GHz base of release 1.2; the grade's base reads
 +13.5 ps of setup and +13.3 ps of hold at FF, and ECO 1 +9.9 ps of hold at FF (signoff-08). Runs from grade-tree-01 on are of the 1.25 GHz grade at
 800 ps, and signoff-06 and signoff-07 also give 1.0 rebuilt beside it (signoff-07: 1.0 PASS with
