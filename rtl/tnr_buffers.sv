@@ -231,40 +231,52 @@ module tnr_buffers (
   end
 
   // macros
+  logic [3:0] macro_request;
+
+  assign macro_request = read_now | write_now;
+
   tnr_sram_64x256 u_win_even (
-    .clk        (clk),
-    .enable     (read_now[EVEN] | write_now[EVEN]),
-    .write      (write_now[EVEN]),
-    .address    (macro_address[EVEN]),
-    .write_data (hold_data[EVEN]),
-    .read_data  (macro_data[EVEN])
+    .clk          (clk),
+    .clock_enable (macro_request[EVEN]),
+    .test_enable  (scan_en),
+    .enable       (macro_request[EVEN]),
+    .write        (write_now[EVEN]),
+    .address      (macro_address[EVEN]),
+    .write_data   (hold_data[EVEN]),
+    .read_data    (macro_data[EVEN])
   );
 
   tnr_sram_64x256 u_win_odd (
-    .clk        (clk),
-    .enable     (read_now[ODD] | write_now[ODD]),
-    .write      (write_now[ODD]),
-    .address    (macro_address[ODD]),
-    .write_data (hold_data[ODD]),
-    .read_data  (macro_data[ODD])
+    .clk          (clk),
+    .clock_enable (macro_request[ODD]),
+    .test_enable  (scan_en),
+    .enable       (macro_request[ODD]),
+    .write        (write_now[ODD]),
+    .address      (macro_address[ODD]),
+    .write_data   (hold_data[ODD]),
+    .read_data    (macro_data[ODD])
   );
 
   tnr_sram_64x256 u_win_chroma (
-    .clk        (clk),
-    .enable     (read_now[CHROMA] | write_now[CHROMA]),
-    .write      (write_now[CHROMA]),
-    .address    (macro_address[CHROMA]),
-    .write_data (hold_data[CHROMA]),
-    .read_data  (macro_data[CHROMA])
+    .clk          (clk),
+    .clock_enable (macro_request[CHROMA]),
+    .test_enable  (scan_en),
+    .enable       (macro_request[CHROMA]),
+    .write        (write_now[CHROMA]),
+    .address      (macro_address[CHROMA]),
+    .write_data   (hold_data[CHROMA]),
+    .read_data    (macro_data[CHROMA])
   );
 
   tnr_sram_64x256 u_cur (
-    .clk        (clk),
-    .enable     (read_now[CUR] | write_now[CUR]),
-    .write      (write_now[CUR]),
-    .address    (macro_address[CUR]),
-    .write_data (hold_data[CUR]),
-    .read_data  (macro_data[CUR])
+    .clk          (clk),
+    .clock_enable (macro_request[CUR]),
+    .test_enable  (scan_en),
+    .enable       (macro_request[CUR]),
+    .write        (write_now[CUR]),
+    .address      (macro_address[CUR]),
+    .write_data   (hold_data[CUR]),
+    .read_data    (macro_data[CUR])
   );
 
   // block completion and bank counts

@@ -1,6 +1,8 @@
-// Single-port 64x256 macro wrapper
+// Single-port 64x256 macro wrapper with its own clock gate
 module tnr_sram_64x256 (
   input  logic         clk,
+  input  logic         clock_enable,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [5:0]   address,
@@ -8,8 +10,18 @@ module tnr_sram_64x256 (
   output logic [255:0] read_data
 );
 
+  logic macro_clock;
+
+  // The macro is clocked only at an access, since its Liberty charges every edge.
+  tnr_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clock)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

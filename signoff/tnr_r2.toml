@@ -124,3 +124,56 @@ driver = "BUFx2_ASAP7_75t_L"
 [[timing.port]]
 name = "cfg_rst_n"
 driver = "BUFx2_ASAP7_75t_L"
+
+# Macro clock gates
+# A gate that stays closed at an access loses the macro's read or write without a trace, so
+# the bench must fail with each macro's gate enable held low, or with its read or write
+# term dropped (tests/faults/make_faults.py writes the patches).
+
+[[fault]]
+patch = "tests/faults/win_even_closed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/win_even_no_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/win_even_no_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/win_odd_closed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/win_odd_no_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/win_odd_no_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/win_chroma_closed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/win_chroma_no_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/win_chroma_no_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cur_closed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cur_no_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cur_no_write.patch"
+fails = "bench"
