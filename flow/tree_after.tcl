@@ -69,21 +69,24 @@ estimate_parasitics -placement
 set scene_name [[lindex [sta::scenes] 0] name]
 
 # Macro clock pins
-# Each macro gets a buffer at its clock pin, fed from the ungated tree net, among the
-# nearest, that brings the pin closest to its target at the slow corner. The target is
-# the registers' mean arrival less TNR_MACRO_CLOCK_ADVANCE. The macro inputs need 50 ps
-# of hold, while every path into or out of a macro has over 400 ps of setup slack, so an
-# early macro clock meets that hold without hold buffers in front of the pin edge.
-# The early nets are upper tree nets whose drivers can lie over 100 um away. With the
-# buffer at the pin, that wire comes ahead of its input (65 ps of slew at u_win_odd in
-# 1.0), so a net is tried with the buffer at the pin and then at steps towards its
-# driver, and taken only where the slew at the buffer's pins and at the macro pin is
-# within TNR_MACRO_CLOCK_SLEW.
+# Each macro gets a buffer at its clock pin, fed from the ungated tree net that brings the
+# pin closest to its target at the slow corner. The target is the registers' mean arrival
+# less TNR_MACRO_CLOCK_ADVANCE. The macro inputs need 50 ps of hold, while every path into
+# or out of a macro has over 400 ps of setup slack, so an early macro clock meets that
+# hold without hold buffers in front of the pin edge.
+# A macro behind its own clock gate keeps the gate ahead of its buffer, and the gate is
+# hung on the tree net, so the pin's lead counts the gate's delay too.
+# The nets tried are the nearest whose own arrival leaves room for the delay from the
+# net to the pin, measured on the nearest net first. Their drivers can lie over 100 um
+# away, and with the buffer at the pin that wire comes ahead of it (65 ps of slew at
+# u_win_odd in 1.0), so the buffer, with its gate, is tried at the pin and then at steps
+# towards the driver, and a net is taken only where the slew at the gate's and buffer's
+# pins and at the macro pin is within TNR_MACRO_CLOCK_SLEW.
 set candidates_per_macro 40
 set steps_to_driver {0.0 0.2 0.4 0.6}
 set means {}
 foreach entry $::tnr_macro_clock_pins {
-  lassign $entry iterm root_name
+  lassign $entry iterm root_name gate_clock
   if { ![dict exists $means $root_name] } {
     dict set means $root_name [tnr_mean_arrival $root_name $scene_name]
   }
@@ -92,20 +95,32 @@ foreach entry $::tnr_macro_clock_pins {
   set box [$iterm getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  set ranked {}
+
+  # Tree nets with their drivers' place and arrival
+  set nets {}
   foreach net [tnr_ungated_nets $root_name] {
     set driver [$net getFirstOutput]
     if { $driver eq "NULL" } {
       set port_box [[lindex [$net getBTerms] 0] getBBox]
       set dx [$port_box xMin]
       set dy [$port_box yMin]
+      set net_arrival 0.0
     } else {
       lassign [[$driver getInst] getLocation] dx dy
+      set net_arrival [tnr_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] \
+        $scene_name $root_name]
+      if { $net_arrival eq "" } {
+        continue
+      }
     }
-    lappend ranked [list [expr { abs($dx - $x) + abs($dy - $y) }] $net $dx $dy]
+    lappend nets [list [expr { abs($dx - $x) + abs($dy - $y) }] $net $dx $dy $net_arrival]
   }
-  set ranked [lrange [lsort -integer -index 0 $ranked] 0 [expr { $candidates_per_macro - 1 }]]
-  $iterm connect [lindex $ranked 0 1]
+  set nets [lsort -integer -index 0 $nets]
+
+  # Buffer at the pin, on the nearest net
+  set nearest_net [lindex $nets 0 1]
+  set hung_input [expr { $gate_clock eq "" ? $iterm : $gate_clock }]
+  $hung_input connect $nearest_net
   set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
   set buffer [insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $::env(TNR_MACRO_CLOCK_CELL) \
     -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] \
@@ -120,17 +135,46 @@ foreach entry $::tnr_macro_clock_pins {
       lappend slew_pins [get_pins "[get_name $buffer]/[[$buffer_iterm getMTerm] getName]"]
     }
   }
+  set hung_insts [list $buffer_inst]
+  if { $gate_clock eq "" } {
+    set hung_input $buffer_input
+  } else {
+    set gate [$gate_clock getInst]
+    lappend hung_insts $gate
+    foreach gate_iterm [$gate getITerms] {
+      if { [$gate_iterm isOutputSignal] || [$gate_iterm isInputSignal] && [$gate_iterm getNet] eq $nearest_net } {
+        lappend slew_pins [get_pins "[$gate getName]/[[$gate_iterm getMTerm] getName]"]
+      }
+    }
+  }
   lassign [$buffer_inst getLocation] pin_x pin_y
+  foreach hung $hung_insts {
+    $hung setLocation $pin_x $pin_y
+  }
+  estimate_parasitics -placement
+  set chain_delay [expr { [tnr_arrival [get_pins $pin_name] $scene_name $root_name] - [lindex $nets 0 4] }]
+
+  # Nets early enough for that delay, nearest first, and the nearest of all as a fallback
+  set early {}
+  foreach entry $nets {
+    if { [lindex $entry 4] + $chain_delay <= $target } {
+      lappend early $entry
+    }
+  }
+  set ranked [concat [lrange $early 0 [expr { $candidates_per_macro - 1 }]] [lrange $nets 0 9]]
+
   set best ""
   set nearest ""
   foreach candidate $ranked {
     lassign $candidate distance net driver_x driver_y
-    $buffer_input disconnect
-    $buffer_input connect $net
+    $hung_input disconnect
+    $hung_input connect $net
     foreach step $steps_to_driver {
       set place [list [expr { round($pin_x + $step * ($driver_x - $pin_x)) }] \
         [expr { round($pin_y + $step * ($driver_y - $pin_y)) }]]
-      $buffer_inst setLocation {*}$place
+      foreach hung $hung_insts {
+        $hung setLocation {*}$place
+      }
       estimate_parasitics -placement
       set arrival [tnr_arrival [get_pins $pin_name] $scene_name $root_name]
       if { $arrival eq "" } {
@@ -157,13 +201,16 @@ foreach entry $::tnr_macro_clock_pins {
     set best $nearest
   }
   lassign $best arrival net distance place slew
-  $buffer_input disconnect
-  $buffer_input connect $net
-  $buffer_inst setLocation {*}$place
+  $hung_input disconnect
+  $hung_input connect $net
+  foreach hung $hung_insts {
+    $hung setLocation {*}$place
+  }
   utl::info FLW 1004 "$pin_name clocked from [$net getName] ([format %.1f [expr { $distance / 1000.0 }]] um):\
     arrival [format %.1f $arrival], target [format %.1f $target], slew [format %.1f $slew],\
-    buffer [format %.1f [expr { (abs([lindex $place 0] - $pin_x) + abs([lindex $place 1] - $pin_y)) / 1000.0 }]] um\
-    from the pin"
+    [expr { $gate_clock eq "" ? "buffer" : "gate and buffer" }]\
+    [format %.1f [expr { (abs([lindex $place 0] - $pin_x) + abs([lindex $place 1] - $pin_y)) / 1000.0 }]] um from the pin,\
+    [llength $early] nets early enough for [format %.1f $chain_delay] ps"
 }
 estimate_parasitics -placement
 

@@ -9,7 +9,14 @@ set_max_transition $::env(TNR_CLOCK_SLEW) -clock_path [all_clocks]
 
 # Macro clock pins
 # The tree builder would put the SRAMs on a tree of their own, clocked well before the
-# registers. They are taken off the clock now and hung on the register tree afterwards.
+# registers. They are taken off the clock now and hung on the register tree afterwards. A
+# macro behind its own clock gate stays on the gate, and the gate's clock pin is taken off
+# instead, so the tree never sees the gate and the macro keeps its early clock.
+proc tnr_is_clock_gate {inst} {
+  set cell [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
+  return [expr { $cell ne "" && [get_property $cell is_clock_gate] }]
+}
+
 set ::tnr_macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -22,7 +29,24 @@ foreach inst [[ord::get_db_block] getInsts] {
   foreach name [lsort -unique $names] {
     set iterm [$inst findITerm $name]
     set net [$iterm getNet]
-    lappend ::tnr_macro_clock_pins [list $iterm [$net getName]]
+    set driver [$net getFirstOutput]
+    set gate_clock ""
+    if { $driver ne "NULL" && [tnr_is_clock_gate [$driver getInst]] } {
+      set gate [$driver getInst]
+      foreach port [get_lib_pins -of_objects [get_lib_cells [[$gate getMaster] getName]] -filter "is_clock==1"] {
+        set gate_clock [$gate findITerm [get_name $port]]
+      }
+      if { $gate_clock eq "" } {
+        utl::error FLW 1013 "Clock gate [$gate getName] of [$inst getName] has no clock pin"
+      }
+      set net [$gate_clock getNet]
+      lappend ::tnr_macro_clock_pins [list $iterm [$net getName] $gate_clock]
+      $gate_clock disconnect
+      utl::info FLW 1014 "Clock pin [$gate getName]/[[$gate_clock getMTerm] getName] of [$inst getName]'s gate\
+        taken off [$net getName]"
+      continue
+    }
+    lappend ::tnr_macro_clock_pins [list $iterm [$net getName] ""]
     $iterm disconnect
     utl::info FLW 1001 "Clock pin [$inst getName]/$name taken off [$net getName]"
   }
