@@ -46,3 +46,17 @@ spare-picture: $(FINAL_DEF)
 	python3 flow/mark_picture.py --def $(FINAL_DEF) $(foreach lef,$(filter-out %tech%,$(CELL_LEFS)),--lef $(lef)) \
 		--mark 'spare_*=e07000' --mark 'spare_*_cfgflop*=c00060' \
 		--grow 0.4 --width 1200 --out $(BUILD)/$(VIEW)-spares.png
+
+# Macro clocks: each macro's lead on the registers, hold and setup at its inputs, hold buffers
+# at its pins and its clock gate's enable, with sign-off's parasitics (after make signoff)
+.PHONY: macro-pins macro-pins-slow macro-pins-fast
+
+macro-pins: macro-pins-slow macro-pins-fast
+
+macro-pins-slow macro-pins-fast: macro-pins-%: $(FINAL_DEF)
+	@test -f $(call paths_spef,$*) || { echo "no sign-off parasitics, run make signoff first"; exit 1; }
+	mkdir -p $(PATHS_DIR)
+	PATHS_LEFS="$(CELL_LEFS)" PATHS_LAYOUT=$(FINAL_DEF) PATHS_LIBS="$(call corner_libs,$(call corner_kind,$*))" \
+		PATHS_SPEF=$(call paths_spef,$*) PATHS_SDC=$(FUNC_SDC) \
+		openroad -exit -no_splash -threads $(THREADS) flow/report_macro_pins.tcl > $(PATHS_DIR)/macros-$*.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|core_clk|Error)' $(PATHS_DIR)/macros-$*.log; test $$status -eq 0
