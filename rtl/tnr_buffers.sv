@@ -310,7 +310,16 @@ module tnr_buffers (
   end
 
   // descriptor of each bank
-  always_ff @(posedge clk) begin
+  logic desc_clock;
+
+  tnr_clock_gate u_desc_gate (
+    .clk         (clk),
+    .enable      (cur_open | rst),
+    .test_enable (scan_en),
+    .gated_clk   (desc_clock)
+  );
+
+  always_ff @(posedge desc_clock) begin
     if (rst) begin
       desc_mv_x[0] <= 5'd0;
       desc_mv_x[1] <= 5'd0;
@@ -320,7 +329,7 @@ module tnr_buffers (
       desc_noise_scale[1] <= 8'd0;
       desc_history_reset <= 2'd0;
       desc_frame_start <= 2'd0;
-    end else if (cur_open) begin
+    end else begin
       desc_mv_x[cur_fill_bank] <= cur_beat_mv_x;
       desc_mv_y[cur_fill_bank] <= cur_beat_mv_y;
       desc_noise_scale[cur_fill_bank] <= cur_beat_noise_scale;
@@ -396,7 +405,16 @@ module tnr_buffers (
   end
 
   // descriptor of the loading block
-  always_ff @(posedge clk) begin
+  logic load_clock;
+
+  tnr_clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (start_block | rst),
+    .test_enable (scan_en),
+    .gated_clk   (load_clock)
+  );
+
+  always_ff @(posedge load_clock) begin
     if (rst) begin
       load_mv_x <= 5'd0;
       load_mv_y <= 5'd0;
@@ -405,7 +423,7 @@ module tnr_buffers (
       load_frame_start <= 1'b0;
       shift_luma <= 17'd1 << 8;
       shift_chroma <= 9'd1 << 4;
-    end else if (start_block) begin
+    end else begin
       load_mv_x <= desc_mv_x[~read_bank];
       load_mv_y <= desc_mv_y[~read_bank];
       load_noise_scale <= desc_noise_scale[~read_bank];
@@ -601,18 +619,15 @@ module tnr_buffers (
   logic         vector_capture;
   logic [1:0]   zero_capture;
   logic         chroma_capture;
-  logic         cur_capture;
   logic         vector_clock;
   logic [1:0]   zero_clock;
   logic         chroma_clock;
-  logic         cur_clock;
 
   assign vector_from_even = access_valid[EVEN] & access_tag[EVEN].flag;
   assign vector_capture = vector_from_even | (access_valid[ODD] & access_tag[ODD].flag);
   assign zero_capture[0] = access_valid[EVEN] & ~access_tag[EVEN].flag;
   assign zero_capture[1] = access_valid[ODD] & ~access_tag[ODD].flag;
   assign chroma_capture = access_valid[CHROMA];
-  assign cur_capture = access_valid[CUR];
 
   tnr_clock_gate u_vector_gate (
     .clk         (clk),
@@ -642,13 +657,6 @@ module tnr_buffers (
     .gated_clk   (chroma_clock)
   );
 
-  tnr_clock_gate u_cur_gate (
-    .clk         (clk),
-    .enable      (cur_capture),
-    .test_enable (scan_en),
-    .gated_clk   (cur_clock)
-  );
-
   always_ff @(posedge vector_clock) begin
     read_vector <= vector_from_even ? macro_data[EVEN] : macro_data[ODD];
   end
@@ -665,8 +673,24 @@ module tnr_buffers (
     read_chroma <= macro_data[CHROMA];
   end
 
-  always_ff @(posedge cur_clock) begin
-    read_cur <= macro_data[CUR];
+  // The slots take only the half of a current-block word that its tag names, so only that
+  // half is captured.
+  for (genvar half = 0; half < 2; half++) begin : g_cur_half
+    logic         cur_clock;
+    logic [127:0] cur_stored;
+
+    tnr_clock_gate u_cur_gate (
+      .clk         (clk),
+      .enable      (access_valid[CUR] & (access_tag[CUR].high == 1'(half))),
+      .test_enable (scan_en),
+      .gated_clk   (cur_clock)
+    );
+
+    always_ff @(posedge cur_clock) begin
+      cur_stored <= macro_data[CUR][128*half +: 128];
+    end
+
+    assign read_cur[128*half +: 128] = cur_stored;
   end
 
   assign even_load_valid = capture_valid[EVEN];

@@ -75,9 +75,15 @@ module tnr_out_pack (
   end
 
   // Luma word slots, one gated group per quad column
+  // A slot's inputs see the blended quads only while that slot is written, so the inputs of
+  // the other slots' registers stay still.
   logic [255:0] luma_word [LUMA_SLOTS];
 
   for (genvar s = 0; s < LUMA_SLOTS; s++) begin : g_luma_slot
+    logic [31:0] slot_luma;
+
+    assign slot_luma = (luma_write_slot == 2'(s)) ? blend_luma : 32'd0;
+
     for (genvar g = 0; g < 8; g++) begin : g_group
       logic [15:0] upper;
       logic [15:0] lower;
@@ -91,8 +97,8 @@ module tnr_out_pack (
       );
 
       always_ff @(posedge group_clk) begin
-        upper <= blend_luma[15:0];
-        lower <= blend_luma[31:16];
+        upper <= slot_luma[15:0];
+        lower <= slot_luma[31:16];
       end
 
       assign luma_word[s][16*g +: 16] = upper;
@@ -100,10 +106,14 @@ module tnr_out_pack (
     end
   end
 
-  // Chroma ring, one gated group per pair
+  // Chroma ring, one gated group per pair, with the inputs held still outside the word written
   logic [255:0] chroma_word [CHROMA_WORDS];
 
   for (genvar w = 0; w < CHROMA_WORDS; w++) begin : g_chroma_word
+    logic [15:0] word_chroma;
+
+    assign word_chroma = (chroma_write_word == 3'(w)) ? blend_chroma : 16'd0;
+
     for (genvar g = 0; g < 16; g++) begin : g_group
       logic [15:0] pair;
       logic        group_clk;
@@ -116,7 +126,7 @@ module tnr_out_pack (
       );
 
       always_ff @(posedge group_clk) begin
-        pair <= blend_chroma;
+        pair <= word_chroma;
       end
 
       assign chroma_word[w][16*g +: 16] = pair;

@@ -195,17 +195,33 @@ module tnr_regs (
   end
 
   // Counters
-  // A clear and the events of the same cycle give the event count, not zero.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < COUNTERS; k++) begin
+  // A clear and the events of the same cycle give the event count, not zero. A counter is
+  // clocked only for reset, a clear or a step, since it would otherwise add zero.
+  for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+    logic        clear;
+    logic        counter_clk;
+    logic [31:0] counter_q;
+
+    assign clear = reg_write & write_count[k] & strobe_any;
+
+    tnr_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (rst | clear | (event_delta[k] != 2'd0)),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
       if (rst) begin
-        count_q[k] <= '0;
-      end else if (reg_write & write_count[k] & strobe_any) begin
-        count_q[k] <= 32'(event_delta[k]);
+        counter_q <= '0;
+      end else if (clear) begin
+        counter_q <= 32'(event_delta[k]);
       end else begin
-        count_q[k] <= count_q[k] + 32'(event_delta[k]);
+        counter_q <= counter_q + 32'(event_delta[k]);
       end
     end
+
+    assign count_q[k] = counter_q;
   end
 
   // Status

@@ -57,6 +57,8 @@ module tnr_select (
   endfunction
 
   // Stage 1 candidates, half h holds the choice for col[2] = h
+  // The half that the quad leaves unused is driven to zero, so its multiplexers and register
+  // inputs stay still while that half's register holds.
   logic [2*PATCH_BITS-1:0] cur_next;
   logic [2*PATCH_BITS-1:0] zero_next;
   logic [2*PATCH_BITS-1:0] vec_next;
@@ -97,6 +99,11 @@ module tnr_select (
               vec_next[BASE +: 8] = luma_vec[ROW + C3 +: 8];
             end
           endcase
+          if (issue_col[2] != 1'(h)) begin
+            cur_next[BASE +: 8] = 8'd0;
+            zero_next[BASE +: 8] = 8'd0;
+            vec_next[BASE +: 8] = 8'd0;
+          end
         end
       end
     end
@@ -113,6 +120,11 @@ module tnr_select (
         for (int m = 0; m < 2; m++) begin
           pair_vec_next[64*h + 32*k + 16*m +: 16] = chroma_vec[144*k + 16*(first_pair + m) +: 16];
         end
+      end
+      if (issue_col[2] != 1'(h)) begin
+        pair_cur_next[16*h +: 16] = 16'd0;
+        pair_zero_next[16*h +: 16] = 16'd0;
+        pair_vec_next[64*h +: 64] = 64'd0;
       end
     end
   end
@@ -157,12 +169,42 @@ module tnr_select (
     stage1_mv_y <= issue_mv_y;
     stage1_noise_scale <= issue_noise_scale;
     stage1_history_reset <= issue_history_reset;
-    stage1_cur <= cur_next;
-    stage1_zero <= zero_next;
-    stage1_vec <= vec_next;
-    stage1_pair_cur <= pair_cur_next;
-    stage1_pair_zero <= pair_zero_next;
-    stage1_pair_vec <= pair_vec_next;
+  end
+
+  // Stage 1 halves
+  // Each half loads only for quads of its own column half, since stage 2 reads only the half
+  // that col[2] picks.
+  for (genvar h = 0; h < 2; h++) begin : g_stage1_half
+    logic                  half_clk;
+    logic [PATCH_BITS-1:0] cur;
+    logic [PATCH_BITS-1:0] zero;
+    logic [PATCH_BITS-1:0] vec;
+    logic [15:0]           cur_pair;
+    logic [15:0]           zero_pair;
+    logic [63:0]           vec_pairs;
+
+    tnr_clock_gate u_half_gate (
+      .clk         (clk),
+      .enable      (issue_valid & (issue_col[2] == 1'(h))),
+      .test_enable (scan_en),
+      .gated_clk   (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      cur <= cur_next[PATCH_BITS*h +: PATCH_BITS];
+      zero <= zero_next[PATCH_BITS*h +: PATCH_BITS];
+      vec <= vec_next[PATCH_BITS*h +: PATCH_BITS];
+      cur_pair <= pair_cur_next[16*h +: 16];
+      zero_pair <= pair_zero_next[16*h +: 16];
+      vec_pairs <= pair_vec_next[64*h +: 64];
+    end
+
+    assign stage1_cur[PATCH_BITS*h +: PATCH_BITS] = cur;
+    assign stage1_zero[PATCH_BITS*h +: PATCH_BITS] = zero;
+    assign stage1_vec[PATCH_BITS*h +: PATCH_BITS] = vec;
+    assign stage1_pair_cur[16*h +: 16] = cur_pair;
+    assign stage1_pair_zero[16*h +: 16] = zero_pair;
+    assign stage1_pair_vec[64*h +: 64] = vec_pairs;
   end
 
   // Stage 2 registers

@@ -97,14 +97,23 @@ module tnr_seq #(
   end
 
   // descriptor of the issuing block
-  always_ff @(posedge clk) begin
+  logic descriptor_clock;
+
+  tnr_clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      ((advance & last_row) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clock)
+  );
+
+  always_ff @(posedge descriptor_clock) begin
     if (rst) begin
       issue_mv_x <= 5'd0;
       issue_mv_y <= 5'd0;
       issue_noise_scale <= 8'd0;
       issue_history_reset <= 1'b0;
       frame_start <= 1'b0;
-    end else if (advance && last_row) begin
+    end else begin
       issue_mv_x <= load_mv_x;
       issue_mv_y <= load_mv_y;
       issue_noise_scale <= load_noise_scale;
