@@ -1,31 +1,21 @@
-# Proofs that three surviving mutants of the sign-off draw change no output, included by the top Makefile
+# Proofs that two surviving mutants of the sign-off draw change no output, included by the top Makefile
 
 MUTANT_PROOFS_DIR ?= $(BUILD)/mutant_proofs
 MUTANT_PROOFS_SRC := tests/mutant_proofs
 
 # Each mutant's proof copies the instances of its region from the mutant design
-MUTANT_PROOFS := 98 99 109
+MUTANT_PROOFS := 98 107
 MUTANT_PROOF_REGION_98 := u_buffers
-MUTANT_PROOF_REGION_99 := u_seq
-MUTANT_PROOF_REGION_109 := u_chroma,u_blend
-
-# Mutant 99 is proven at a cut point, with helper invariants in three levels
-MUTANT_PROOF_CUT_99 := u_seq.take_tables
-MUTANT_PROOF_HELPERS_99 := $(MUTANT_PROOFS_SRC)/helpers_99.sv
-MUTANT_PROOF_TASKS_99 := level1 level2 level3 miter
+MUTANT_PROOF_REGION_107 := u_chroma,u_blend
 
 # Mutants that change outputs must fail the same proofs. The bench catches 29 (the proof of
-# 98) and 0 (that of 99), and blend_valid is 109's change one stage later (that of 109).
-MUTANT_PROOFS_BROKEN := 29 0 blend_valid
+# 98), and blend_valid is 107's change one stage later (that of 107).
+MUTANT_PROOFS_BROKEN := 29 blend_valid
 MUTANT_PROOF_REGION_29 := $(MUTANT_PROOF_REGION_98)
-MUTANT_PROOF_REGION_blend_valid := $(MUTANT_PROOF_REGION_109)
-MUTANT_PROOF_REGION_0 := $(MUTANT_PROOF_REGION_99)
-MUTANT_PROOF_CUT_0 := $(MUTANT_PROOF_CUT_99)
-MUTANT_PROOF_HELPERS_0 := $(MUTANT_PROOF_HELPERS_99)
-MUTANT_PROOF_TASKS_0 := $(MUTANT_PROOF_TASKS_99)
+MUTANT_PROOF_REGION_blend_valid := $(MUTANT_PROOF_REGION_107)
 
 MUTANT_PROOF_SCRIPTS := $(addprefix $(MUTANT_PROOFS_SRC)/,boxes.v prepare.ys flatten.ys tnr_miter.sv miter.sby \
-	mutate.sh region_miter.py proof_netlist.py share_init.py helpers_99.sv)
+	mutate.sh region_miter.py proof_netlist.py share_init.py)
 
 # $(call mutant_proof_read,FILES,JSON): elaborate the design with its hierarchy
 mutant_proof_read = yosys -q -l $(basename $(2)).log -p "read_verilog -sv $(MUTANT_PROOFS_SRC)/boxes.v; \

@@ -11,33 +11,17 @@ case $mutant in
   98)
     file=rtl/tnr_buffers.sv
     lines=1
-    edit="582s/ & (access_valid == 4'd0)//"
-    ;;
-
-  # u_seq.frame_start loads in every cycle but those of advance && last_row
-  99)
-    file=rtl/tnr_seq.sv
-    lines=2
-    edit='112s/frame_start <= load_frame_start;/frame_start <= frame_start;/
-113s/^    end$/    end else begin frame_start <= load_frame_start; end/'
+    edit="612s/ & (access_valid == 4'd0)//"
     ;;
 
   # u_chroma.correct_valid high in every cycle after a reset
-  109)
+  107)
     file=rtl/tnr_chroma.sv
     lines=1
     edit="175s/correct_valid <= wait_valid;/correct_valid <= 1'b1;/"
     ;;
 
-  # u_seq.commit_toggle held at 0, caught by the bench
-  0)
-    file=rtl/tnr_seq.sv
-    lines=2
-    edit="144s/commit_toggle <= ~commit_toggle;/commit_toggle <= 1'b0;/
-145s/^    end\$/    end else begin commit_toggle <= 1'b0; end/"
-    ;;
-
-  # Not drawn by sign-off: the change of 109 one stage later, where the valid is an output of
+  # Not drawn by sign-off: the change of 107 one stage later, where the valid is an output of
   # the region (u_blend.blend_valid high in every cycle after a reset)
   blend_valid)
     file=rtl/tnr_blend.sv
@@ -49,8 +33,8 @@ case $mutant in
   29)
     file=rtl/tnr_buffers.sv
     lines=2
-    edit="582s/$/;/
-583s/^ *& (capture_valid == 4'd0);$//"
+    edit="612s/$/;/
+613s/^ *& (capture_valid == 4'd0);$//"
     ;;
 
   *)

@@ -121,10 +121,14 @@ def main():
     # The read data of a macro is free in every cycle, which covers any contents. A macro of
     # the mutant region reads the same data as its original, so mutant_match also requires
     # that both make the same access.
+    # A macro behind a clock gate takes an access only where the gate is open, so its chip
+    # enable counts together with the gate's enable.
     macros = {name: cell for name, cell in cells.items() if cell["type"] == MACRO}
+    chip_enable = {}
     for name, cell in macros.items():
-        if cell["connections"]["clk"] != [core_clk]:
-            fail(f"{name}: macro clock is not core_clk")
+        enable = enable_of(cell["connections"]["clk"][0])
+        ce = cell["connections"]["ce_in"]
+        chip_enable[name] = ce if enable is None else gate("$and", {"A": ce, "B": [enable]})
     checks = []
     for name, cell in macros.items():
         pins = cell["connections"]
@@ -150,11 +154,13 @@ def main():
         def same(pin):
             return gate("$eq", {"A": gold[pin], "B": pins[pin]})
 
-        idle = gate("$not", {"A": gold["ce_in"]})
+        gold_enable = chip_enable[name.replace(SUFFIX + ".", ".", 1)]
+        same_enable = gate("$eq", {"A": gold_enable, "B": chip_enable[name]})
+        idle = gate("$not", {"A": gold_enable})
         read_only = gate("$not", {"A": gold["we_in"]})
         data = gate("$or", {"A": read_only, "B": same("wd_in")})
         access = gate("$and", {"A": gate("$and", {"A": same("we_in"), "B": same("addr_in")}), "B": data})
-        checks.append((name, gate("$and", {"A": same("ce_in"), "B": gate("$or", {"A": idle, "B": access})})))
+        checks.append((name, gate("$and", {"A": same_enable, "B": gate("$or", {"A": idle, "B": access})})))
 
     for name in macros:
         del cells[name]
