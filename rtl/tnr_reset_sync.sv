@@ -20,8 +20,13 @@ module tnr_reset_sync (
     late <= held;
   end
 
-  // test mode drives the resets straight from the pin
-  assign port_block = scan_mode ? ~rst_n_in : (held | late);
-  assign rst = scan_mode ? ~rst_n_in : late;
+  // Test mode drives the resets straight from the pin. The pin's path ends in a kept gate
+  // with scan_mode, so synthesis can't fold the raw reset into logic where a constant
+  // scan_mode would no longer cut it off.
+  (* keep *) logic pin_reset;
+
+  assign pin_reset = scan_mode & ~rst_n_in;
+  assign port_block = pin_reset | (~scan_mode & (held | late));
+  assign rst = pin_reset | (~scan_mode & late);
 
 endmodule
