@@ -16,9 +16,10 @@ export SETUP_SLACK_MARGIN    ?= 0
 # keeps the pin's slew low also where it stands part of the way towards its tree net's driver.
 export TNR_MACRO_CLOCK_CELL  ?= BUFx12_ASAP7_75t_L
 export TNR_MACRO_CLOCK_ADVANCE ?= 60
-# Slew aim at the macro clock buffer's pins and the macro pin in the placement estimate,
-# which read 70 ps where sign-off's extraction gave 65, so there is room under the limit
-export TNR_MACRO_CLOCK_SLEW  ?= 55
+# Slew aim at the macro clock gate's, feed's and buffer's pins and at the macro pin in the
+# placement estimate at SS. It is the tree's own aim: at 55 ps no early net near the west
+# macros passed, and the clock slew limit holds at TT, where slews are lower.
+export TNR_MACRO_CLOCK_SLEW  ?= 60
 export TNR_PORT_BUFFER_CELL  ?= BUFx2_ASAP7_75t_L
 # Most registers on one clock gate before it is split; empty keeps every gate whole
 export TNR_GATE_SPLIT        ?=

@@ -82,6 +82,12 @@ set scene_name [[lindex [sta::scenes] 0] name]
 # u_win_odd in 1.0), so the buffer, with its gate, is tried at the pin and then at steps
 # towards the driver, and a net is taken only where the slew at the gate's and buffer's
 # pins and at the macro pin is within TNR_MACRO_CLOCK_SLEW.
+# A pin that comes early can be delayed with balance buffers at its gate, while one that comes
+# late costs hold buffers at the macro's inputs, so a late arrival counts ten times.
+proc tnr_lead_cost {arrival target} {
+  return [expr { $arrival > $target ? 10.0 * ($arrival - $target) : $target - $arrival }]
+}
+
 set candidates_per_macro 40
 set steps_to_driver {0.0 0.2 0.4 0.6}
 set means {}
@@ -99,6 +105,9 @@ foreach entry $::tnr_macro_clock_pins {
   # Tree nets with their drivers' place and arrival
   set nets {}
   foreach net [tnr_ungated_nets $root_name] {
+    if { [string match *_feed_clock [$net getName]] || [string match macro_clock* [$net getName]] } {
+      continue
+    }
     set driver [$net getFirstOutput]
     if { $driver eq "NULL" } {
       set port_box [[lindex [$net getBTerms] 0] getBBox]
@@ -163,36 +172,82 @@ foreach entry $::tnr_macro_clock_pins {
   }
   set ranked [concat [lrange $early 0 [expr { $candidates_per_macro - 1 }]] [lrange $nets 0 9]]
 
+  # A gate far from an early net may take that net through a feed buffer of its own, placed
+  # part of the way to the net's driver, while the gate and the macro's buffer stay at the
+  # pin: the gate's clock pin then sees a short wire.
+  set modes [list direct]
+  if { $gate_clock ne "" } {
+    set master [[ord::get_db] findMaster $::env(TNR_MACRO_CLOCK_CELL)]
+    set feed [odb::dbInst_create $block $master "[$gate getName]_feed"]
+    set feed_net [odb::dbNet_create $block "[$gate getName]_feed_clock"]
+    $feed_net setSigType [$nearest_net getSigType]
+    foreach feed_iterm [$feed getITerms] {
+      if { [$feed_iterm isInputSignal] } {
+        set feed_input $feed_iterm
+      } elseif { [$feed_iterm isOutputSignal] } {
+        $feed_iterm connect $feed_net
+      }
+    }
+    $feed setLocation $pin_x $pin_y
+    $feed setPlacementStatus PLACED
+    lappend modes feed
+  }
+
   set best ""
   set nearest ""
   foreach candidate $ranked {
     lassign $candidate distance net driver_x driver_y
-    $hung_input disconnect
-    $hung_input connect $net
-    foreach step $steps_to_driver {
-      set place [list [expr { round($pin_x + $step * ($driver_x - $pin_x)) }] \
-        [expr { round($pin_y + $step * ($driver_y - $pin_y)) }]]
-      foreach hung $hung_insts {
-        $hung setLocation {*}$place
-      }
-      estimate_parasitics -placement
-      set arrival [tnr_arrival [get_pins $pin_name] $scene_name $root_name]
-      if { $arrival eq "" } {
-        break
-      }
-      set slew [tcl::mathfunc::max {*}[lmap pin $slew_pins { get_property $pin slew_max }]]
-      if { $step == 0.0 && ($nearest eq "" || abs($arrival - $target) < abs([lindex $nearest 0] - $target)) } {
-        set nearest [list $arrival $net $distance $place $slew]
-      }
-      # A step towards the driver only makes the arrival later.
-      if { $best ne "" && $arrival - $target >= abs([lindex $best 0] - $target) } {
-        break
-      }
-      if { $slew <= $::env(TNR_MACRO_CLOCK_SLEW) } {
-        if { $best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target) } {
-          set best [list $arrival $net $distance $place $slew]
+    foreach mode $modes {
+      $hung_input disconnect
+      if { $mode eq "direct" } {
+        if { $gate_clock ne "" } {
+          $feed_input disconnect
         }
-        break
+        $hung_input connect $net
+        set moved $hung_insts
+        set steps $steps_to_driver
+        set pins $slew_pins
+      } else {
+        $hung_input connect $feed_net
+        $feed_input disconnect
+        $feed_input connect $net
+        foreach hung $hung_insts {
+          $hung setLocation $pin_x $pin_y
+        }
+        set moved [list $feed]
+        set steps {0.3 0.5 0.7}
+        set pins [concat $slew_pins [get_pins -of_objects [get_cells [$feed getName]]]]
+      }
+      foreach step $steps {
+        set place [list [expr { round($pin_x + $step * ($driver_x - $pin_x)) }] \
+          [expr { round($pin_y + $step * ($driver_y - $pin_y)) }]]
+        foreach hung $moved {
+          $hung setLocation {*}$place
+        }
+        estimate_parasitics -placement
+        set arrival [tnr_arrival [get_pins $pin_name] $scene_name $root_name]
+        if { $arrival eq "" } {
+          break
+        }
+        set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+        if { $mode eq "direct" && $step == 0.0 && ($nearest eq "" || [tnr_lead_cost $arrival $target] < [tnr_lead_cost [lindex $nearest 0] $target]) } {
+          set nearest [list $arrival $net $distance $place $slew $mode]
+        }
+        # A step towards the driver only makes the arrival later.
+        if { $best ne "" && $arrival > $target && [tnr_lead_cost $arrival $target] >= [tnr_lead_cost [lindex $best 0] $target] } {
+          break
+        }
+        if { $slew <= $::env(TNR_MACRO_CLOCK_SLEW) } {
+          if { $best eq "" || [tnr_lead_cost $arrival $target] < [tnr_lead_cost [lindex $best 0] $target] } {
+            set best [list $arrival $net $distance $place $slew $mode]
+          }
+          break
+        }
+      }
+      if { $mode eq "feed" } {
+        foreach hung $hung_insts {
+          $hung setLocation $pin_x $pin_y
+        }
       }
     }
   }
@@ -200,15 +255,47 @@ foreach entry $::tnr_macro_clock_pins {
     utl::warn FLW 1012 "$pin_name: no tree net keeps the clock slew within $::env(TNR_MACRO_CLOCK_SLEW) ps"
     set best $nearest
   }
-  lassign $best arrival net distance place slew
+  lassign $best arrival net distance place slew mode
   $hung_input disconnect
-  $hung_input connect $net
-  foreach hung $hung_insts {
-    $hung setLocation {*}$place
+  if { $mode eq "direct" } {
+    $hung_input connect $net
+    foreach hung $hung_insts {
+      $hung setLocation {*}$place
+    }
+    if { $gate_clock ne "" } {
+      $feed_input disconnect
+      odb::dbInst_destroy $feed
+      odb::dbNet_destroy $feed_net
+    }
+  } else {
+    $hung_input connect $feed_net
+    $feed_input disconnect
+    $feed_input connect $net
+    foreach hung $hung_insts {
+      $hung setLocation $pin_x $pin_y
+    }
+    $feed setLocation {*}$place
+  }
+
+  # Balance buffers ahead of the gate bring an early pin to its target
+  set delays 0
+  if { $gate_clock ne "" } {
+    estimate_parasitics -placement
+    set arrival [tnr_arrival [get_pins $pin_name] $scene_name $root_name]
+    set gate_pin [get_pins "[[$gate_clock getInst] getName]/[[$gate_clock getMTerm] getName]"]
+    lassign [[$gate_clock getInst] getLocation] gate_x gate_y
+    while { $arrival < $target - $::env(TNR_BALANCE_TOLERANCE) && $delays < 12 } {
+      insert_buffer -load_pins $gate_pin -buffer_cell $::env(TNR_BALANCE_CELL) \
+        -location [list [expr { $gate_x / 1000.0 }] [expr { $gate_y / 1000.0 }]] \
+        -buffer_name macro_clock_delay -net_name macro_clock_delay
+      incr delays
+      estimate_parasitics -placement
+      set arrival [tnr_arrival [get_pins $pin_name] $scene_name $root_name]
+    }
   }
   utl::info FLW 1004 "$pin_name clocked from [$net getName] ([format %.1f [expr { $distance / 1000.0 }]] um):\
-    arrival [format %.1f $arrival], target [format %.1f $target], slew [format %.1f $slew],\
-    [expr { $gate_clock eq "" ? "buffer" : "gate and buffer" }]\
+    arrival [format %.1f $arrival], target [format %.1f $target], slew [format %.1f $slew], $delays balance buffers,\
+    [expr { $mode eq "feed" ? "feed buffer" : ($gate_clock eq "" ? "buffer" : "gate and buffer") }]\
     [format %.1f [expr { (abs([lindex $place 0] - $pin_x) + abs([lindex $place 1] - $pin_y)) / 1000.0 }]] um from the pin,\
     [llength $early] nets early enough for [format %.1f $chain_delay] ps"
 }
