@@ -249,6 +249,17 @@ block, once the next block's window, current block and descriptor are
 complete. If they are not, the next block starts later and the pipeline
 runs empty for those cycles.
 
+Each macro's clock passes through a clock gate of its own in
+``tnr_sram_64x256``, enabled by the same request that drives its chip enable
+for the coming edge (a read or a write of that macro) and opened by
+``scan_en``. The fakeram's Liberty charges 1.345 pJ at every clock edge
+whatever the chip enable, and the chip enables are high in 45 to 51% of the
+workload's cycles, so the gate saves about half of that energy (run
+power-01). A gate that stays closed at an access loses the read or write
+without a trace, so the bench must fail when a macro's gate enable is held
+low or loses its read or write term (twelve planted faults in
+``signoff/tnr_r2.toml``).
+
 Bank release
 ------------
 
@@ -420,8 +431,11 @@ simulation expects that. ``scan_out`` is tied low in the RTL until stitching.
 
 Clock gates are instances of ``tnr_clock_gate``, the ICGx1_ASAP7_75t_L cell
 with its SE pin on ``scan_en``. They gate the row-register slots, groups of
-pipeline stages, the holding registers, the chroma store and the tables. In
-shift mode ``scan_en`` opens every gate.
+pipeline stages, the holding registers, the chroma store, the tables and,
+from revision 2, each macro's clock, each half of the select stage 1, each
+half of the current block's read register, the descriptor registers and the
+event counters. Synthesis infers no gate from an enable, so each is written
+out. In shift mode ``scan_en`` opens every gate.
 
 Floorplan
 =========
@@ -497,7 +511,9 @@ The macro inputs need 50 ps of hold (their Liberty gives 50 ps of setup and
 hold at every corner), while every path into or out of a macro has over
 400 ps of setup slack. The macro clock pins are therefore clocked 60 ps ahead
 of the registers' mean arrival, which meets that hold without buffers in
-front of the pin edges (run layout-band-01).
+front of the pin edges (run layout-band-01). From revision 2 the macro's
+clock gate stands ahead of the BUFx12 at its pin, and the gate is what hangs
+on the register tree, so the lead counts the gate's delay too.
 
 Placement guides (regions in ``flow/guides.tcl``) can keep the reference rows
 near the luma read ports, the current and chroma rows near the east read
