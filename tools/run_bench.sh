@@ -1,6 +1,6 @@
 #!/bin/bash
 # Build the testbench and run each of its runs from a design description.
-# Usage: tools/run_bench.sh [verilator|poppy] [build folder] [design.json or design_1250.json]
+# Usage: tools/run_bench.sh [verilator|poppy] [build folder] [design description]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
