@@ -33,6 +33,10 @@ eco1-1250-01    c808ca5     ECO 1, grade (OPEN)  +13.5     0        +34.6      0
 signoff-10      c808ca5     sign-off, 2 ECOs     +51.4     0        +22.1      0         0       7,967
 signoff-11      c007690     release, 4 levels    +51.4     0        +22.1      0         0       7,967
 power-01        2646867     sign-off (FAIL)      +51.2     0        +19.9      0         0       7,904
+records-02      c007690     release, 4 levels    +51.4     0        +22.1      0         0       7,967
+power-02        534b4da     power per change     +51.3     0        +29.1      0         0       7,954
+macro-clock-01  534b4da     macro clock lead     +51.3     0        +29.1      0         0       7,954
+signoff-12      534b4da     sign-off (PASS)      +51.3     0        +29.1      0         0       7,954
 ==============  ==========  ===================  ========  =======  =========  ========  ======  ========
 
 Records: ``synth-sad-n.rst``, ``place-01.rst``, ``layout_trial.rst``, ``scan-order-01.rst``,
@@ -40,7 +44,10 @@ Records: ``synth-sad-n.rst``, ``place-01.rst``, ``layout_trial.rst``, ``scan-ord
 ``ir-grid-01.rst``, ``signoff-04.rst``, ``mutants-01.rst``, ``signoff-05.rst``, ``grade-tree-01.rst``,
 ``signoff-06.rst``, ``signoff-07.rst``, ``spares-01.rst``, ``signoff-08.rst``, ``eco1-01.rst``, ``signoff-09.rst``,
 ``records-01.rst``, ``eco1-1250-01.rst``, ``signoff-10.rst``, ``signoff-11.rst``,
-``power-01.rst``.
+``power-01.rst``, ``records-02.rst``, ``power-02.rst``, ``macro-clock-01.rst``, ``signoff-12.rst``.
+From power-01 on the rows are revision 2, ``tnr_r2``, at 941 ps; records-02 is release 1.3
+rebuilt by its recipe, and its row gives its 1.0625 GHz base. signoff-12 reads +11.4 ps of
+hold at FF.
 The rows from spares-01 on give the 1.0625 GHz base of release 1.2; the grade's base reads
 +13.5 ps of setup and +13.3 ps of hold at FF, and ECO 1 +9.9 ps of hold at FF (signoff-08). Runs from grade-tree-01 on are of the 1.25 GHz grade at
 800 ps, and signoff-06 and signoff-07 also give 1.0 rebuilt beside it (signoff-07: 1.0 PASS with
@@ -58,7 +65,8 @@ rebuilt with the shared ECO scripts) and ``tnr_1250_eco1``.
 ``signoff run signoff/tnr.toml --record`` (rows ``tnr``) and
 ``signoff run signoff/tnr_1250.toml --record`` (rows ``tnr_1250``) and
 ``signoff run signoff/tnr_eco1.toml --record`` (rows ``tnr_eco1``) and
-``signoff run signoff/tnr_1250_eco1.toml --record`` (rows ``tnr_1250_eco1``), and its
+``signoff run signoff/tnr_1250_eco1.toml --record`` (rows ``tnr_1250_eco1``), the first four at
+commits up to c007690, and ``signoff run signoff/tnr_r2.toml --record`` (rows ``tnr_r2``), and its
 record check then holds later runs to it. The pictures in ``doc/images`` come from ``flow/picture.tcl``
 (``make picture`` for the routed one), and those of the spare cells from
 ``flow/mark_picture.py`` (``make spare-picture``).

@@ -55,3 +55,18 @@ tnr_eco1,setup_slack_ns,0.051394
 tnr_eco1,synth_cells,33350
 tnr_eco1,timed_endpoints,56125
 tnr_eco1,wire_length_um,363324
+tnr_r2,bench_cycles_per_block,64
+tnr_r2,cell_area_um2,7953.51
+tnr_r2,core_area_um2,26707.6
+tnr_r2,die_area_um2,27462.3
+tnr_r2,excepted_endpoints,2845
+tnr_r2,exceptions,9
+tnr_r2,hold_slack_ns,0.011448
+tnr_r2,logic_power_mw,16.2055
+tnr_r2,max_delays_ns,0.941
+tnr_r2,period_ns,0.941
+tnr_r2,power_mw,32.2553
+tnr_r2,setup_slack_ns,0.05134
+tnr_r2,synth_cells,33422
+tnr_r2,timed_endpoints,56156
+tnr_r2,wire_length_um,382288
