@@ -438,3 +438,81 @@ faults (H1 to H4). The runs named below are in ``runs/``.
      - signoff-10: the repair reports nothing changed on both ECOs, and
        ``tnr_eco1``'s final DEF matches ``eco/eco1.digest``;
        ``eco-repair-case`` shows the step acting on a stricter hold case.
+
+Revision 2: ECO 1 in the RTL and power recovery
+===============================================
+
+A review of the plan for revision 2 read it against the requirements, the
+limits, the SRAM and clock-gate RTL, the tree step, the fakeram Liberty, the
+run records of the tree, the SRAM pins and the mutants, and the sign-off
+command's rules on locks, goals, power and mutants, and found four faults
+(P1 to P4). The runs named below are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The tree step takes each macro clock pin off its net and hangs the
+       macro through its BUFx12 on an ungated tree net 60 ps ahead of the
+       registers' mean. With a gate in front, the pin's net is the gate's
+       output, so the step either stops, leaves the gate without load, or
+       hangs the gate as a plain sink, and the pin arrives after the
+       registers. The lead serves the macros' input hold at FF (50 ps in
+       their Liberty plus 8 ps); without it 209 hold buffers once filled the
+       pin bands.
+     - high
+     - The gate sits ahead of the macro's BUFx12. The tree step takes the
+       gate's clock pin off the clock, and afterwards hangs the gate, with the
+       buffer on its output, on the ungated net that brings the macro pin to
+       its target, through a feed buffer where the net is far and with
+       balance buffers where it is early.
+     - macro-clock-01: the first trial left ``u_win_odd`` 30 ps after the
+       registers at FF with 53 hold buffers at its pins, which ``make
+       macro-pins`` fails; with the fix every pin leads, hold at the macro
+       inputs is positive at FF with no hold buffer on a macro pin, and the
+       gates' enables have over 200 ps of setup at SS (signoff-12).
+   * - P2
+     - New enables bring mutants that the locked bench can't catch: an enable
+       held high loads data that nothing uses, and a proof of about a minute
+       leaves it undecided, so it counts as a survivor against a bar that
+       already has three.
+     - medium
+     - Twelve ``[[fault]]`` entries plant, for each macro, the gate enable
+       held low and the read term and the write term dropped, and the bench
+       must fail on each. Other registers are gated only where the stage that
+       reads them picks the same data with the same valid. The mutant group
+       ran on each change and again with seed 2.
+     - signoff-12: faults 12 of 12; mutants 30 of 30 and 18 of 20 (survivors
+       98 and 107, both older than revision 2, proven by ``make
+       mutant-proofs``); seed 2: 29 of 30 and 20 of 20 (survivor 25, which
+       also survives on release 1.3's RTL at that seed); the one enable held
+       high that was drawn (``g_cur_half[0]``) was set aside as an unused
+       read (power-02).
+   * - P3
+     - The fakeram Liberty charges 1.345 pJ at every clock edge, 11.45 of the
+       macros' 12.09 mW, with chip enables high in 45 to 51% of the cycles,
+       so gating the macro clocks alone saves about 6 mW and would meet a
+       34.5 mW goal. A compiler SRAM draws far less on an idle edge.
+     - medium
+     - A second goal on the power outside the macros (``power_mw`` less
+       ``macro_power_mw``, at most 17.5 mW against 18.59 mW), the total goal
+       at 34.0 mW, and a release note that gives the macro gates' saving
+       apart from the logic's and the total with and without the idle-edge
+       energy.
+     - power-01, power-02: the saving of each change on a full layout;
+       signoff-12: both goals met; doc/release-2.0.rst gives the split.
+   * - P4
+     - Tags do not reach the repository, so ``v1.3`` names nothing on a clean
+       clone, and once the lock holds revision 2's bench and limits, sign-off
+       at c007690 fails its lock group at all four levels.
+     - medium
+     - The README names commit c007690 and gives the recipe: a clean
+       checkout of it with release 1.3's locked files beside it as its lock.
+     - records-02: the recipe run once for the four levels; verdicts as in
+       signoff-11 and every final DEF equal to its record in ``eco/``.

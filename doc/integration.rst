@@ -9,6 +9,11 @@ top must provide and what it gets. Port behaviour is specified in
 *Daffodil-TNR interface*, and the floorplan in *Daffodil-TNR specification*,
 section Floorplan.
 
+Revision 2 (release 2.0, level ``tnr_r2``) is the 1.0625 GHz product's
+respin with ECO 1 in the RTL and less power, a drop-in for release 1.3's
+block at 941 ps. Section Revision 2 at the end gives what changes for the top.
+The sections before it describe release 1.2 and 1.3.
+
 Release 1.2 is the block's tape-out base. It is the design of releases 1.0
 and 1.1 with spare cells added for later changes in metal, laid out again in
 both speed grades. The base runs core_clk at 941 ps, and the sections up to
@@ -763,3 +768,66 @@ whose worst was 203.7 ps. Sign-off's own parasitics give that path +207.7 ps
 +207.0 ps, which is unchanged. Sign-off reads setup +13.5 ps at SS and hold
 +13.3 ps at FF, 48.15 mW at TT and a static drop of 0.53% VDD and 0.58% VSS
 at TT, all as on the grade's base (signoff-10).
+
+Revision 2
+==========
+
+Revision 2 keeps the die, every pin's name, layer, place and order, the
+layers, the clocks and modes, the port budgets, the 16 scan chains and the
+spare-cell plan of release 1.3's 941 ps block. ``make dropin-check`` compares
+its abstract with the pin table of release 1.3's rebuilt abstract
+(``eco/tnr_r13_pins.txt``) and found the outline and all 955 pins equal
+(signoff-12). The top swaps the views ``tnr.*`` for ``tnr_r2.*`` from
+``make views``, and retimes with them: the cell is still ``tnr``. The register
+map is revision 2, as with ECO 1. Figures below come from the views of
+signoff-12 (commit 534b4da) as ``make views-readback`` read them, against
+release 1.2's base.
+
+Power
+-----
+
+The block draws 32.26 mW on the workload at TT against 40.68 mW, with 2.5 mW
+for each SRAM as the limits give it (``power_mw``; estimate). The static drop
+is 0.32% on VDD and 0.37% on VSS against 0.45% and 0.49%, so the top's share
+of the 2% is unchanged or larger. Each SRAM's clock now passes a clock gate
+that opens only for an access, so the memory clocks switch in 45 to 51% of
+the cycles.
+
+Clocks and ports
+----------------
+
+=====================================  ======================  ======================
+Figure                                 Release 1.2             Revision 2
+=====================================  ======================  ======================
+core_clk insertion at SS, min to max   202.7 to 290.7 ps       175.4 to 279.9 ps
+core_clk insertion at FF, min to max   120.8 to 168.7 ps       102.5 to 166.4 ps
+cfg_clk insertion at SS, min to max    270.2 to 287.5 ps       238.8 to 273.5 ps
+``cur_data[0]`` setup, hold at SS      -137.9 / 216.9 ps       -90.0 / 181.4 ps
+``out_data[0]`` clock to output, SS    379.1 / 399.0 ps        404.2 / 433.0 ps
+``axi_rdata[0]`` clock to output, SS   383.4 / 404.3 ps        352.2 / 375.6 ps
+core_clk to cfg_clk hold at FF         18.6 ps                 27.4 ps
+cfg_clk to core_clk hold at FF         23.7 ps                 17.7 ps
+=====================================  ======================  ======================
+
+Each port still meets its budget (sign-off's port checks pass), but the
+Liberty figures move by up to 48 ps, so a top that was closed on release
+1.3's views must be timed again. The cross-clock window of section Clocks
+becomes, with the same 6 ps kept back:
+
+============================  ========================
+cfg_clk pin against core_clk  Allowed skew
+============================  ========================
+later                         at most 21 ps (27.4 - 6)
+earlier                       at most 11 ps (17.7 - 6)
+============================  ========================
+
+A top that delivers cfg_clk more than 11 ps ahead of core_clk, which release
+1.2 allowed up to 17 ps, must move it.
+
+Scan and spares
+---------------
+
+The chains keep their ports and clocks; their lengths and order come from
+``tnr_r2_scan_order.txt``, which the test program must take. The 57 spare
+islands of 14 cells keep their plan, with every cell within 13.7 um of one.
+

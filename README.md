@@ -6,83 +6,90 @@ block at a time, with the block's 8x8 CbCr pairs. For every 2x2 luma quad it
 compares the current block with the previous output frame at the zero vector
 and at the block's own vector, picks the better one by SAD, and blends the
 current pixels into it with a weight from a programmable noise curve and alpha
-table. It takes one quad per cycle, 64 cycles a block, at 1.0625 GHz, and in
-the 1.25 GHz speed grade at 1.25 GHz from the same RTL.
+table. It takes one quad per cycle, 64 cycles a block, at 1.0625 GHz.
 
-The block is one flat level, `tnr`, on ASAP7 with four 64x256 SRAM macros,
-three 256-bit valid/ready pixel ports to the tile DMA on the south edge, and a
-32-bit AXI4-Lite register port on the north edge.
+The block is one flat level on ASAP7 with four 64x256 SRAM macros, three
+256-bit valid/ready pixel ports to the tile DMA on the south edge, and a
+32-bit AXI4-Lite register port on the north edge. Main builds revision 2,
+level `tnr_r2`: register map revision 2 (ECO 1) in the RTL, with the power
+brought down at release 1.0's clock, outline and pins, so that the top takes
+it as a drop-in for release 1.3's 1.0625 GHz block. The 1.25 GHz product
+stays at release 1.3.
 
-![Routed layout](doc/images/tnr-routed.png)
+![Routed layout](doc/images/tnr_r2-routed.png)
 
-The picture is the routed layout of release 1.2's base from sign-off run
-signoff-08 (commit 63548bb), drawn by `make picture`. The luma window macros
-stand at the west edge, the current-block and chroma macros at the east edge,
-and the pixel pins along the south edge. The spare-cell islands are drawn in
-[doc/images/spare-islands.png](doc/images/spare-islands.png), and the spares
-that ECO 1 uses in [doc/images/tnr_eco1-spares.png](doc/images/tnr_eco1-spares.png)
-on the 1.0625 GHz base and in
-[doc/images/tnr_1250_eco1-spares.png](doc/images/tnr_1250_eco1-spares.png)
-on the grade's (run eco1-1250-01).
+The picture is the routed layout of revision 2 from sign-off run signoff-12
+(commit 534b4da), drawn by `make picture`. The luma window macros stand at
+the west edge, the current-block and chroma macros at the east edge, and the
+pixel pins along the south edge.
 
 ## Status
 
-This is release 1.3, commit c007690 (tag `v1.3`), described in the
-[release note](doc/release-1.3.rst). It puts ECO 1 on the 1.25 GHz grade's
-frozen base too, in metal only, from the same patches and the same ECO
-scripts, so both products read register map revision 2 (ID 0x544E5202 and
-the sticky STATUS bit `OUT_STALL`). Release 1.2 (commit 2581b68, tag `v1.2`)
-holds the two bases with 57 islands of spare cells and ECO 1 on the
-1.0625 GHz base. RTL is frozen with the outline 234.36 x 117.18 um (see
-[the specification](doc/spec.rst), section Floorplan).
+This is release 2.0, described in the [release note](doc/release-2.0.rst).
+`make signoff` builds `tnr_r2` from the sources and gives **SIGNOFF PASS**
+with both power goals, every group included (run signoff-12, commit 534b4da),
+and our own checks pass: scan shift through all 16 chains, the four-state
+reset check, the clock, cell and spare measures, the macro clock report and
+the drop-in check against release 1.3's abstract. RTL is frozen again for
+revision 2. Its tape-out record is `eco/tnr_r2.digest`. The release run from a
+clean checkout of this release follows in runs/signoff-13.rst.
 
-Both bases are frozen. The 1.0625 GHz base's record is `eco/base.digest`
-(base commit **63548bb**), and the grade's is `eco/base_1250.digest`, taken
-from release 1.2's signed-off database before any ECO script changed (run
-records-01). Each ECO refuses a base that does not match its record, and each
-ECO's final DEF has a record of its own, `eco/eco1.digest` and
-`eco/eco1_1250.digest`.
+Release 1.3 (commit c007690) stays the release of the 1.25 GHz product and
+the history of the 1.0625 GHz one; its tables follow below, and it rebuilds by
+the recipe in section Rebuilding release 1.3 (run records-02).
 
-- `make signoff` builds the 1.0625 GHz base and gives **SIGNOFF PASS** (run
-  signoff-08), and our own checks pass, scan shift through all 16 chains with
-  the spare flops among them.
-- `make GRADE=1250 signoff` builds the 1.25 GHz base and gives what releases
-  1.1 and 1.2 gave: every check that sign-off judges passes but one coverage
-  run, a `tool:` row (see Open items), so its verdict is **SIGNOFF OPEN** and
-  its `--release` run fails on that row alone.
-- `make ECO=1 signoff` starts from the base's final DEF and gives **SIGNOFF
-  PASS** with the frozen check and the ECO's goals (no cell added, removed,
-  moved or resized; only its own 30 nets rerouted). Rebuilt with the shared
-  ECO scripts, its repair step changes nothing, its final DEF matches
-  `eco/eco1.digest`, and `--record` finds every figure equal to release 1.2's
-  (run signoff-10).
-- `make GRADE=1250 ECO=1 signoff` starts from the grade's final DEF and gives
-  **SIGNOFF OPEN**: every group passes, frozen, the goals (only its own 29
-  nets rerouted) and mutants on the patched RTL at 800 ps included, but the
-  coverage build's reset run, which fails at 800 ps for the grade's reason and
-  has a `tool:` row of its own (runs eco1-1250-01 and signoff-10).
+Figures from paths through the SRAMs, and all power figures, rest on their
+typical-only timing view and the limits' 2.5 mW per SRAM, and are estimates.
 
-On a clean checkout of c007690 with the locked limits beside it (run
-signoff-11), the four `make ... signoff SIGNOFF_ARGS=--release` runs gave
-SIGNOFF PASS for the base and for ECO 1 with nothing open, and failed for the
-grade and ECO 1 on the grade on their coverage tool rows alone. Every record
-check passed against the committed figures, every rebuilt final DEF matched
-its record, both repair steps changed nothing, and our own checks passed at
-all four levels. `.ci/run` passed on a clean checkout in 15 minutes. Later
-commits change only documents and records.
+### Revision 2, 1.0625 GHz (`tnr_r2`)
 
-Releases 1.0, 1.1 and 1.2 rebuild from their own commits: `git checkout
-06c3c9e` (tag `v1.0`) and `make signoff` for 1.0, `git checkout 51c9049` (tag
-`v1.1`) and `make GRADE=1250 signoff` for the 1.1 grade, and `git checkout
-2581b68` (tag `v1.2`) for release 1.2's three levels. Their tables are in
-[doc/release-1.0.rst](doc/release-1.0.rst),
-[doc/release-1.1.rst](doc/release-1.1.rst) and
-[doc/release-1.2.rst](doc/release-1.2.rst).
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| core_clk period, SS 0.63 V 100 C with 5% OCV | 941 ps | setup slack +51.3 ps (release 1.2 +51.4) | signoff-12, 534b4da |
+| hold, FF | 0 ps | +11.4 ps (release 1.2 +10.4) | signoff-12, 534b4da |
+| cfg_clk | 1,882 ps, core_clk / 2 | met in both modes | signoff-12, 534b4da |
+| scan shift, 16 chains at 100 MHz | met | setup +295.2 ps at SS; shift simulation through all chains passes | signoff-12, 534b4da |
+| pixel and AXI4-Lite port budgets | 375 and 1,030 ps each way | met | signoff-12, 534b4da |
+| throughput | 64 cycles per block | 64 | signoff-12, 534b4da |
+| power, workload at TT | at most 34.0 mW | 32.26 mW (release 1.2 40.68) | signoff-12, 534b4da |
+| power outside the macros | at most 17.5 mW | 16.21 mW (release 1.2 18.59) | signoff-12, 534b4da |
+| SLVT share | at most 25% of cells | 1.66% | signoff-12, 534b4da |
+| outline | die 234.36 x 117.18 um | 27,462.3 um2 (goal met), 53.3% utilization | signoff-12, 534b4da |
+| drop-in | release 1.3's outline, pins, layers and order | 955 pins and the outline equal | signoff-12, 534b4da |
+| placed cells | at most 85,000 (planned about 42,500) | 42,869 with 798 spare cells | signoff-12, 534b4da |
+| spare cells | islands about 20 um apart | 57 islands of 14; every cell within 13.7 um of one | signoff-12, 534b4da |
+| SRAM clock lead | hold at every macro input, no hold buffer on a macro pin | leads 53 to 76 ps at SS; hold +17.7 ps or more at FF; no hold buffer | macro-clock-01, 534b4da |
+| static IR drop, macros at 2.5 mW | 2% per rail | 0.32% VDD, 0.37% VSS | signoff-12, 534b4da |
+| DRC, LVS, antennas | clean | clean; ASAP7 has no antenna rules | signoff-12, 534b4da |
+| coverage | 90% lines and branches | 99.8% lines, 99.7% branches | signoff-12, 534b4da |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20; seed 2: 29 of 30, 20 of 20 | signoff-12, power-02 |
+| macro gate faults | the bench fails each | 12 of 12 | signoff-12, 534b4da |
 
-Figures from paths through the SRAMs rest on their typical-only timing view
-and are estimates.
+The power saved, from power-01 and power-02: the macro clock gates save
+6.03 mW, all of it in the fakeram Liberty's charge for idle clock edges, and
+the logic's changes 2.21 mW outside the macros. Without the idle-edge energy,
+which a compiler SRAM would mostly not draw, revision 2 before the power work
+would read 34.46 mW instead of 40.50, and revision 2 the same 32.26 mW, since
+its macro clocks run only at accesses (doc/release-2.0.rst).
 
-### Base, 1.0625 GHz
+## Release 1.3 (history)
+
+Release 1.3 is commit c007690 (tag `v1.3` did not reach the repository). It
+puts ECO 1 on the 1.25 GHz grade's frozen base as well, so both products read
+register map revision 2 (ID 0x544E5202 and the sticky STATUS bit
+`OUT_STALL`) through metal ECOs; release 1.2 (commit 2581b68) holds the two
+bases. Its levels and their figures, with the runs that made them:
+
+- `tnr`, the 1.0625 GHz base: **SIGNOFF PASS** (signoff-08, signoff-11,
+  records-02).
+- `tnr_eco1`, ECO 1 on it: **SIGNOFF PASS** (signoff-10, signoff-11,
+  records-02).
+- `tnr_1250`, the 1.25 GHz base, and `tnr_1250_eco1`, ECO 1 on it:
+  **SIGNOFF OPEN** on one `tool:` row each, the coverage build's reset run at
+  800 ps; their `--release` runs fail on that row alone (signoff-11,
+  records-02).
+
+#### Base, 1.0625 GHz
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -102,7 +109,7 @@ and are estimates.
 | coverage | 90% lines and branches | 99.8% lines, 99.2% branches | signoff-08, 63548bb |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20; the 3 survivors proved equivalent | signoff-08, 63548bb; mutants-01 |
 
-### Base, 1.25 GHz grade
+#### Base, 1.25 GHz grade
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -121,7 +128,7 @@ and are estimates.
 | coverage | 90% lines and branches | open: the coverage build fails one run at 800 ps (tool row); 99.8% and 99.2% at 941 ps on the same RTL | signoff-08, 22cca31 |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 | signoff-08, 22cca31 |
 
-### ECO 1 on the 1.0625 GHz base
+#### ECO 1 on the 1.0625 GHz base
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -142,7 +149,7 @@ c6a273a committed unchanged (runs/signoff-08.rst). Rebuilt with release
 1.3's shared ECO scripts at commit c808ca5, every figure of this table came
 out equal (signoff-10).
 
-### ECO 1 on the 1.25 GHz base
+#### ECO 1 on the 1.25 GHz base
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -160,88 +167,74 @@ out equal (signoff-10).
 | coverage | 90% lines and branches | open: the coverage build fails the reset run at 800 ps as the grade's does (tool row); stand-in passes | signoff-10, c808ca5 |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 | signoff-10, c808ca5 |
 
+### Rebuilding release 1.3
+
+Main's lock now holds revision 2's bench and limits, so a release 1.3 level
+rebuilds from a clean checkout of c007690 with release 1.3's locked files
+(the lock as it stood at that release) beside it as its lock:
+
+```
+mkdir rel13 && cd rel13
+git clone <this repository> tnr && git -C tnr checkout c007690
+mkdir shared && cp -r <release 1.3's locked files> shared/lock
+cd tnr && rsync -rl --exclude pending ../shared/lock/ .
+make signoff SIGNOFF_ARGS=--release                  # tnr
+make ECO=1 signoff SIGNOFF_ARGS=--release            # tnr_eco1
+make GRADE=1250 signoff SIGNOFF_ARGS=--release       # tnr_1250
+make GRADE=1250 ECO=1 signoff SIGNOFF_ARGS=--release # tnr_1250_eco1
+```
+
+The recipe was run once for the four levels (runs/records-02.rst): the
+verdicts were those above, every record check passed, and each final DEF
+matched its record in `eco/`. Releases 1.0 (06c3c9e), 1.1 (51c9049) and
+1.2 (2581b68) rebuild from their own commits in the same way; their tables
+are in their release notes.
+
 ## Open items and known weaknesses
 
-- The 1.25 GHz grade and ECO 1 on it are SIGNOFF OPEN on one item each.
-  Sign-off's line-coverage build of the bench fails `test=reset_core` at
-  800 ps: with equal clock halves the bench asserts a reset exactly on a
-  falling clock edge, and that build then runs none of the processes waiting
-  on the edge, so the bench's output sampler keeps a stale `out_last`. The
-  plain bench build and the four-state simulator pass the run, and the
-  design's outputs match the 941 ps run at every rising edge
-  (runs/signoff-06.rst, section Coverage at 800 ps). The probe
-  `make GRADE=1250 ECO=1 coverage-probe` shows the same missed edge in the
-  patched build, and shows the build failing wherever the reset meets a
-  falling edge (0.85 to 1.25 ns), not only at 800 ps (runs/eco1-1250-01.rst).
-  The bench is locked, so each item is a `tool:` row, and both levels'
-  `--release` runs fail on them. The stand-ins are `make GRADE=1250
-  grade-bench` and `make GRADE=1250 ECO=1 grade-bench`.
-- The grade's setup margin fell from +38.1 ps in 1.1 to +13.5 ps in the 1.2
-  base. Its worst path, chroma stage 5 to 6, loses about 19 ps to the skew
-  between two clock-gate branches; trial layouts without the new SRAM clock
-  buffering or with two islands only lost about as much, so the loss follows
-  any change to the grade's placement, whose gate split was tuned on 1.1
-  (runs/spares-01.rst). The base is frozen with it.
-- The spare cells are 1.86% of the placed cells, not the 1.5% first planned:
-  the grid that keeps every cell within 14 um of an island needs 57 islands.
-- Each ECO's `files.synth` is its base's synthesis with the change, not the
-  patched RTL's own synthesis, whose equivalence with the base's layout
-  sign-off leaves undecided on unchanged logic (`u_alpha.index[0]`). The two
-  netlists are proved equal by the ECO's logic step, and sign-off's rtl check
-  compares the final layout with the patched RTL directly (runs/eco1-01.rst).
-- The ECO stage's repair step acted on neither ECO. It was seen to act only
-  on copies: hold with a 60 ps stricter hold uncertainty (`eco-repair-case`,
-  20 spares on the grade), and setup once with cfg_clk shortened on a copy of
-  ECO 1. Its hold estimate leaves out the wires of the nets it has just made,
-  so it uses more spares than needed, and its setup rules (split length,
-  reach of 40 um) are untuned. It times in OpenROAD rather than the router's
-  own timer (tools/README.rst).
+- Revision 2 has no open sign-off item. Release 1.3's grade and its ECO stay
+  SIGNOFF OPEN on their coverage `tool:` rows (sign-off's line-coverage
+  build misses a falling clock edge where the bench asserts a reset at
+  800 ps; runs/signoff-06.rst and runs/eco1-1250-01.rst), as recorded for
+  that release.
+- The macro gates' saving rests on the fakeram Liberty, which charges an
+  idle clock edge as much as an access. On a compiler SRAM most of the
+  6.03 mW would not be there to save; the logic's 2.21 mW would.
+- The SRAM clock lead is set by the tree step on the placement estimate.
+  `u_cur` got one balance buffer and ended with 53 ps of lead at SS against
+  the 60 ps aim, and the feed buffers of all four gates hang on one level-1
+  tree net with wires of 40 to 100 um (runs/macro-clock-01.rst).
+- Mutants: survivors 98 and 107 at the default seed are proven equivalent by
+  `make mutant-proofs`, but sign-off counts them. At seed 2 survivor 25
+  (`ref_beat_index` bit 4 inverted in `ref_open`) survives, on release 1.3's
+  RTL too; the bench is locked, and its cause was not traced. An enable held
+  high on a stage-1 half or on the output packer's inputs would most likely
+  stay undecided in sign-off's proof and count as a survivor; none was drawn
+  at either seed (runs/power-02.rst).
 - Sign-off's mutants group once failed to start a bench under heavy load
-  (`Text file busy` on the bench's script), a race in the sign-off command;
-  CI on the same commit passed when run again (runs/signoff-11.rst).
-- The logic step matches a split clock gate to its original by structure
-  (master, clock root and enables through buffers), not by proof, and refuses
-  a copy whose enable is rebuilt by other logic. On the grade its greedy
-  choice of base signals needed one exchange to find a small enough set;
-  the patch is then proved exactly.
-- The ECO's bench checks that `OUT_STALL` and `CNT_OUT_STALL` step at the same
-  cfg_clk edge, not that edge's absolute cycle, because Verilator and the
-  four-state simulator number the bench's cycles one apart in its access
-  tasks.
-- Hold at FF is +10.4 ps in the base and +9.9 ps in ECO 1, on the
-  `axi_araddr` inputs, and +13.3 ps in the grade's base and its ECO.
-- Both grades are limited by logic into the `u_sad` row sums fed from
-  `u_select`, with the capture clock ahead after the reconvergence credit,
-  since the two units' clock gates hang on different branches near the root
-  (runs/grade-tree-01.rst). No skew was added on purpose.
-- The design is smaller than first estimated: 33,337 cells after synthesis
-  and 42,873 placed at `SAD_N` = 4, the largest patch that the specification
-  allows (runs/synth-sad-n.rst). The planned size is corrected to the
-  measured one, about 42,500 placed cells. No logic was added.
-- Three control mutants survive sign-off's own proof of about a minute. Our
-  formal runs prove each of them equivalent to the RTL (runs/mutants-01.rst),
-  but sign-off still counts them as survivors.
-- The SRAM clock buffers (BUFx12) now keep their inputs at 42.7 to 47.4 ps of
-  slew at SS, within the flow's 60 ps aim; the SRAM clock pins arrive 44 to
-  62 ps ahead of the registers' mean at SS, on purpose.
-- The hand-off views' own extraction reads setup a few ps lower and hold 1 to
-  2 ps higher than sign-off's parasitics (the integration notes).
+  (`Text file busy` on the bench's script), a race in the sign-off command
+  (runs/signoff-11.rst).
+- Hold at FF is +11.4 ps, on scan-in paths inside `u_select`; the worst
+  setup path is `u_select` into the `u_sad` row sums, as in release 1.2.
+- The design is smaller than first estimated: 33,422 cells after synthesis
+  and 42,869 placed at `SAD_N` = 4 (runs/synth-sad-n.rst). No logic was
+  added.
+- The hand-off views' own extraction reads setup a few ps lower and hold a
+  few ps higher than sign-off's parasitics (the integration notes).
 - The static drop is computed with every M9 strap as an ideal source, so the
-  top's share of the 2% must cover how it reaches those straps. The base has
-  no metal fill, so an ECO has none to redo.
+  top's share of the 2% must cover how it reaches those straps. There is no
+  metal fill.
 - The four-state reset check's runs from a random start put the whole block
   in two states, so only its run from an unknown start tests for unknown
-  outputs; the random runs show that any start reaches idle and passes a block.
-- The bench's fill-time check allows 56 cycles for a reference window with
-  its holding stalls; the specification estimates about 53 and the RTL takes
-  53. The margin is our own choice.
+  outputs.
 - An event at A3 of a core reset is lost, and one at the edge before it counts
   only when A3 is a rising edge of cfg_clk (doc/interface.rst, section Resets).
-  The reset_cross run checks both outcomes. It checks the registers after each
-  crossing has settled, not during it.
 - The SRAM macros have a typical timing view only and no layout of their own,
   so their paths, the power and the IR drop are estimates, and the top's GDS
   merge must bring the memory layout.
+- The ECO scripts stay on main for revision 2's own metal ECOs, but their
+  make include for ECO 1 stays at c007690, so a revision 2 ECO will need one
+  of its own.
 
 ## Using it
 
@@ -252,35 +245,25 @@ which says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the bench through sign-off with coverage and mutants, the four-state reset check, the flow through placement with its constraint and supply checks, the floorplan and scan checker, the spare islands' reach, the scan shift simulation, the equivalence check of the placed netlist, and sign-off's early run; then for the 1.25 GHz grade its placement, constraint checks, spare islands, sign-off's early run and the bench's core reset run at 800 ps in the four-state simulator; then for ECO 1 on each grade the patches applied to a copy with the grade's design description, the period check and its failing case, the constraint checks on the patched netlist, and sign-off's lock, design and bench groups on its configuration |
-| `make signoff` | everything from a clean checkout to the routed GDS and the hand-off views, then the full sign-off and our own checks on the final layout |
-| `make views` | the hand-off views in `build/tnr/views`: filled GDS, LEF abstract, Liberty at SS and FF, final netlist, SPEF at SS and FF, the SDC of each mode at each corner, and the scan order of every chain |
-| `make views-readback` | reads every view back with OpenROAD, OpenSTA and KLayout, as the top would, into `build/tnr/views/readback.txt` |
+| `make ci` | the test command: the bench through sign-off with coverage and mutants, the four-state reset check, the flow through placement with its constraint and supply checks, the floorplan and scan checker, the spare islands' reach, the scan shift simulation, the equivalence check of the placed netlist, sign-off's early run, the checks' failing cases, the mutant proofs, and the drop-in check of the placed abstract with its failing case |
+| `make signoff` | everything from a clean checkout to the routed GDS and the hand-off views, then the full sign-off and our own checks on the final layout, the drop-in check included |
+| `make views` | the hand-off views in `build/tnr_r2/views`: filled GDS, LEF abstract, Liberty at SS and FF, final netlist, SPEF at SS and FF, the SDC of each mode at each corner, and the scan order of every chain |
+| `make views-readback` | reads every view back with OpenROAD, OpenSTA and KLayout, as the top would, into `build/tnr_r2/views/readback.txt` |
 | `make congestion` | the router's trial route on the tree database: the tightest area against easy capacity |
 | `make paths`, `make port-paths` | the five worst setup paths at SS and hold paths at FF, and the five worst from the inputs and to the outputs, with clock arrivals, after `make signoff` |
+| `make macro-pins` | each SRAM's clock lead, hold and setup at its inputs, hold buffers at its pins and its clock gate's enable, at SS and FF, after `make signoff` |
 | `make clock-gates` | every clock gate with its registers' arrivals and spread, and each unit's gated and ungated mean, after `make signoff` |
-| `make grade-bench` | the bench's core reset run at the design description's period in the four-state simulator |
+| `make dropin-check`, `dropin-check-placed` | the routed or placed abstract against release 1.3's pin table `eco/tnr_r13_pins.txt` |
 | `make ir-compare` | the static drop with the flow's and sign-off's settings, one factor at a time, after `make signoff` |
 | `make mutant-proofs` | formal equivalence runs for the mutants that sign-off leaves as survivors |
-| `make measure-spares` | the spare islands' count, mix, reach and scan chains on the placed design |
-| `make spare-picture` | the placement with the spare islands marked, and under `ECO=1` the spares that the ECO uses |
-| `make base-digest` | writes a frozen base's tape-out record (`eco/base.digest`, or `eco/base_1250.digest` with `GRADE=1250`) once from its final DEF |
-| `make ECO=1 eco-paths` | the worst setup and hold paths through the ECO's cells, after `make ECO=1 signoff` |
-| `make ECO=1 eco-periods`, `eco-record` | the ECO level's periods against its design description, limits and modes; its final DEF against its record |
-| `make GRADE=1250 coverage-probe` | the probe of sign-off's coverage build around the failing reset beat, after `make signoff` |
+| `make measure-spares`, `make spare-picture` | the spare islands' count, mix, reach and scan chains, and a picture with them marked |
+| `make freeze-record`, `freeze-check` | writes the tape-out record `eco/tnr_r2.digest` once, and checks a rebuilt final DEF against it |
+| `make picture` | the routed layout's picture for this README |
 
-Every target takes `GRADE=1250` for the 1.25 GHz grade, which builds in
-`build/tnr_1250` from `design_1250.json`, `flow/config_1250.mk` and
-`signoff/tnr_1250.toml`, and names its views `tnr_1250.*`, and `ECO=1` for
-ECO 1 on the selected grade's base. `make ECO=1` builds `tnr_eco1` in
-`build/tnr_eco1`, and `make GRADE=1250 ECO=1` builds `tnr_1250_eco1` in
-`build/tnr_1250_eco1`, each from a copy of the sources with `eco/*.patch`
-applied and the base's design description, and from
-`signoff/<level>.toml`. Without either the targets build the 1.0625 GHz
-base. An ECO starts from its base's final layout in `build/tnr` or
-`build/tnr_1250`, which it makes first if needed, and refuses to start unless
-that layout matches the base's record.
-`make signoff SIGNOFF_ARGS=--record` renews a level's figures in
+`python3 flow/power_breakdown.py --run build/signoff/tnr_r2 --def
+build/tnr_r2/flow/results/asap7/tnr/base/6_final.def --macro-mw 2.5` breaks
+the last sign-off run's power down by group, unit, cell class and register.
+`make signoff SIGNOFF_ARGS=--record` renews the level's figures in
 `runs/signoff.csv`.
 
 The views are for the SoC top: the GDS for its merge, the LEF for its
@@ -297,6 +280,7 @@ content changes.
 - [doc/spec.rst](doc/spec.rst): the specification, with floorplan and clocking
 - [doc/interface.rst](doc/interface.rst): ports, registers, and the outcome wherever requests meet
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [doc/release-2.0.rst](doc/release-2.0.rst): what release 2.0 (revision 2) changes, what is signed off and what stays open
 - [doc/release-1.3.rst](doc/release-1.3.rst): what release 1.3 adds, what is signed off and what stays open
 - [doc/release-1.2.rst](doc/release-1.2.rst): what release 1.2 adds, what is signed off and what stays open
 - [doc/release-1.1.rst](doc/release-1.1.rst): what release 1.1 adds, what is signed off and what stays open
