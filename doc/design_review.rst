@@ -493,7 +493,7 @@ command's rules on locks, goals, power and mutants, and found four faults
        mutant-proofs``); seed 2: 29 of 30 and 20 of 20 (survivor 25, which
        also survives on release 1.3's RTL at that seed); the one enable held
        high that was drawn (``g_cur_half[0]``) was set aside as an unused
-       read (power-02).
+       read, and no draw held a macro gate open (power-02).
    * - P3
      - The fakeram Liberty charges 1.345 pJ at every clock edge, 11.45 of the
        macros' 12.09 mW, with chip enables high in 45 to 51% of the cycles,

@@ -88,7 +88,13 @@ not traced. Of the new enables only
 set it aside as an unused read, without a proof. An enable held high on a
 stage-1 half or on the packer's inputs would most likely stay undecided and
 count as a survivor. The macro gates' mutants that close a gate are the
-twelve planted faults, and the bench fails on each (signoff-12).
+twelve planted faults, and the bench fails on each (signoff-12). Neither
+draw held a macro gate's enable high, the mutant that only clocks an idle
+macro, so sign-off's rule for such mutants was not exercised; at seed 2 the
+draw held ``u_win_even``'s gated clock at 1 at the macro pin (mutant 15), and
+the bench caught it. The default draw set aside two mutants outside the gates
+(12 in ``u_alpha.index_valid`` and 16 in ``u_buffers.vector_capture``) by its
+rule on idle RAM pins and unused reads, without proof.
 
 Breakdown of the final layout
 -----------------------------
