@@ -5,8 +5,10 @@ Daffodil-TNR release 2.0
 Release 2.0 is revision 2 of the 1.0625 GHz product, level ``tnr_r2``: a
 full respin with ECO 1 in the RTL and less power, at release 1.0's clock,
 outline and pins, so that the top takes it as a drop-in for release 1.3's
-1.0625 GHz block. Its sign-off run is signoff-12 (commit 534b4da) and its
-release run from a clean checkout signoff-13. The 1.25 GHz product stays at
+1.0625 GHz block. It is commit 9f5110d. Its sign-off run is signoff-12
+(commit 534b4da), and its release run from a clean checkout of 9f5110d,
+signoff-13, gave SIGNOFF PASS with every figure equal and the final DEF equal
+to the tape-out record. The 1.25 GHz product stays at
 release 1.3 (commit c007690), whose levels rebuild by the README's recipe
 (run records-02).
 

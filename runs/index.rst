@@ -37,6 +37,7 @@ records-02      c007690     release, 4 levels    +51.4     0        +22.1      0
 power-02        534b4da     power per change     +51.3     0        +29.1      0         0       7,954
 macro-clock-01  534b4da     macro clock lead     +51.3     0        +29.1      0         0       7,954
 signoff-12      534b4da     sign-off (PASS)      +51.3     0        +29.1      0         0       7,954
+signoff-13      9f5110d     release (PASS)       +51.3     0        +29.1      0         0       7,954
 ==============  ==========  ===================  ========  =======  =========  ========  ======  ========
 
 Records: ``synth-sad-n.rst``, ``place-01.rst``, ``layout_trial.rst``, ``scan-order-01.rst``,
@@ -44,7 +45,7 @@ Records: ``synth-sad-n.rst``, ``place-01.rst``, ``layout_trial.rst``, ``scan-ord
 ``ir-grid-01.rst``, ``signoff-04.rst``, ``mutants-01.rst``, ``signoff-05.rst``, ``grade-tree-01.rst``,
 ``signoff-06.rst``, ``signoff-07.rst``, ``spares-01.rst``, ``signoff-08.rst``, ``eco1-01.rst``, ``signoff-09.rst``,
 ``records-01.rst``, ``eco1-1250-01.rst``, ``signoff-10.rst``, ``signoff-11.rst``,
-``power-01.rst``, ``records-02.rst``, ``power-02.rst``, ``macro-clock-01.rst``, ``signoff-12.rst``.
+``power-01.rst``, ``records-02.rst``, ``power-02.rst``, ``macro-clock-01.rst``, ``signoff-12.rst``, ``signoff-13.rst``.
 From power-01 on the rows are revision 2, ``tnr_r2``, at 941 ps; records-02 is release 1.3
 rebuilt by its recipe, and its row gives its 1.0625 GHz base. signoff-12 reads +11.4 ps of
 hold at FF.

@@ -25,14 +25,18 @@ pixel pins along the south edge.
 
 ## Status
 
-This is release 2.0, described in the [release note](doc/release-2.0.rst).
+This is release 2.0, commit 9f5110d, described in the
+[release note](doc/release-2.0.rst).
 `make signoff` builds `tnr_r2` from the sources and gives **SIGNOFF PASS**
 with both power goals, every group included (run signoff-12, commit 534b4da),
 and our own checks pass: scan shift through all 16 chains, the four-state
 reset check, the clock, cell and spare measures, the macro clock report and
 the drop-in check against release 1.3's abstract. RTL is frozen again for
-revision 2. Its tape-out record is `eco/tnr_r2.digest`. The release run from a
-clean checkout of this release follows in runs/signoff-13.rst.
+revision 2. Its tape-out record is `eco/tnr_r2.digest`. On a clean checkout of
+9f5110d with the locked limits beside it, `make signoff SIGNOFF_ARGS=--release`
+gave SIGNOFF PASS with every record check passed, the rebuilt final DEF
+matched the tape-out record, and `.ci/run` passed in 8 minutes (run
+signoff-13). Later commits change only documents and records.
 
 Release 1.3 (commit c007690) stays the release of the 1.25 GHz product and
 the history of the 1.0625 GHz one; its tables follow below, and it rebuilds by
