@@ -3,19 +3,42 @@
 TOP := tnr
 THREADS ?= 4
 
-# Level: revision 2 of the 1.0625 GHz product. Register map revision 2 (ECO 1) is in the RTL,
-# at release 1.0's clocks, outline and pins. Release 1.3's levels (tnr, tnr_eco1, tnr_1250,
-# tnr_1250_eco1) rebuild from commit c007690 (README, section Rebuilding release 1.3).
+# Level. Both products build revision 2 from one RTL: an empty GRADE builds the 1.0625 GHz
+# product (tnr_r2, 941 ps), GRADE=1250 the 1.25 GHz one (tnr_1250_r2, 800 ps), with its own
+# build folder, design description, flow settings, periods and view names. Release 1.3's
+# levels rebuild from commit c007690 (README, section Rebuilding release 1.3).
+GRADE ?=
+ifeq ($(GRADE),)
 LEVEL := $(TOP)_r2
 DESIGN_JSON := design.json
 FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
 export TNR_CORE_PERIOD := 941
 export TNR_CFG_PERIOD := 1882
 export TNR_RESET_BOUND := 941
+else ifeq ($(GRADE),1250)
+LEVEL := $(TOP)_1250_r2
+DESIGN_JSON := design_1250.json
+FLOW_CONFIG ?= $(CURDIR)/flow/config_1250.mk
+export TNR_CORE_PERIOD := 800
+export TNR_CFG_PERIOD := 1600
+export TNR_RESET_BOUND := 800
+else
+$(error GRADE=$(GRADE) is no product: leave it empty for 941 ps or give 1250)
+endif
+
+# Frozen levels: make signoff checks their final DEF against the tape-out record
+FROZEN_LEVELS := $(TOP)_r2
 
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
-# Hand-off views carry the level's name: tnr_r2.gds, tnr_r2.lef and so on; the cell is tnr.
+# Hand-off views carry the level's name (tnr_r2.gds, tnr_1250_r2.lef); the cell is tnr.
 VIEW := $(LEVEL)
+
+# Each SRAM's power beside its Liberty, as the level's limits count it (2.5 mW at 941 ps,
+# 3.0 mW at 800 ps). The IR drop comparison and the power breakdown take it from there.
+LEVEL_MACRO_MW := $(shell python3 flow/level_figure.py $(SIGNOFF_CONFIG) power.macro_mw.fakeram7_64x256)
+ifeq ($(LEVEL_MACRO_MW),)
+$(error $(SIGNOFF_CONFIG) gives no SRAM power)
+endif
 PERIOD_SDC_VALUES = core $(TNR_CORE_PERIOD) cfg $(TNR_CFG_PERIOD) reset $(TNR_RESET_BOUND)
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -64,15 +87,19 @@ include tests/reset_xcheck/reset_xcheck.mk
 # Formal equivalence runs for the mutants that sign-off leaves as survivors
 include tests/mutant_proofs/mutant_proofs.mk
 
+# The bench's core reset run in the four-state simulator at the level's period
+include tests/grade_bench/grade_bench.mk
+
 # Content stamps
 # The checkout is new in every session while build/ stays, so file dates say nothing about
 # the sources. An expensive stage depends on a stamp that holds the hash of its inputs'
 # content and settings, and the stamp is written again only when that hash changes.
 STAMPS := $(BUILD)/stamps
 # Settings given on make's command line count too, but not the thread count, the
-# outputs of our own checks or where the checkout and the build folder lie.
+# outputs of our own checks or where the checkout and the build folder lie. GRADE selects a
+# build folder of its own, so it does not count either.
 FLOW_SETTINGS = $(subst $(CURDIR)/$(BUILD)/,,$(filter-out NUM_CORES=%,$(FLOW_ARGS))) \
-	$(sort $(filter-out THREADS=% BUILD=% SCAN_% RESET_XCHECK_% SIGNOFF_ARGS=% SPARES_%,$(MAKEOVERRIDES))) \
+	$(sort $(filter-out THREADS=% BUILD=% SCAN_% RESET_XCHECK_% SIGNOFF_ARGS=% SPARES_% GRADE=%,$(MAKEOVERRIDES))) \
 	$(PERIOD_SDC_VALUES)
 
 # $(call stamp,NAME,FILES,SETTINGS)
@@ -189,8 +216,6 @@ IR_COMPARE_DIR = $(BUILD)/ir_compare
 IR_ACTIVITY = build/signoff/$(LEVEL)/activity/activity.tcl
 IR_SUPPLY_SS = 0.63
 IR_SUPPLY_TT = 0.70
-# Each SRAM's power beside its Liberty, as the limits count it
-IR_MACRO_MW = 2.5
 
 ir-compare: ir-compare-SS ir-compare-TT
 
@@ -199,11 +224,21 @@ ir-compare-SS ir-compare-TT: ir-compare-%: $(VIEWS)/$(VIEW).gds
 	mkdir -p $(IR_COMPARE_DIR)
 	IR_LEFS="$(CELL_LEFS)" IR_LAYOUT=$(FINAL_DEF) IR_CORNER=$* IR_LIBS="$(call corner_libs,$*)" \
 		IR_SUPPLY=$(IR_SUPPLY_$*) IR_SDC=$(FUNC_SDC) IR_SPEF=$(RESULTS)/6_final.spef \
-		IR_RC_SCRIPTS="$(PLATFORM_DIR)/setRC.tcl flow/layer_rc.tcl" IR_TOP_SHEET=0.401 IR_MACRO_MW=$(IR_MACRO_MW) \
+		IR_RC_SCRIPTS="$(PLATFORM_DIR)/setRC.tcl flow/layer_rc.tcl" IR_TOP_SHEET=0.401 IR_MACRO_MW=$(LEVEL_MACRO_MW) \
 		IR_ACTIVITY=$(IR_ACTIVITY) IR_OUT=$(IR_COMPARE_DIR)/$* \
 		openroad -exit -no_splash -threads 2 flow/ir_compare.tcl > $(IR_COMPARE_DIR)/$*.log 2>&1 \
 		|| { tail -5 $(IR_COMPARE_DIR)/$*.log; exit 1; }
 	sed -n '/^Static drop/,$$p' $(IR_COMPARE_DIR)/$*.log
+
+# Power by group, unit, cell class and register group from the last sign-off run, each SRAM at
+# the level's figure. Its totals must equal sign-off's power_mw and macro_power_mw, or it fails.
+# POWER_BASE (a sign-off output folder) and POWER_BASE_DEF put another layout beside it.
+.PHONY: power-breakdown
+
+power-breakdown:
+	@test -f build/signoff/$(LEVEL)/report.json || { echo "no sign-off run of $(LEVEL), run make signoff first"; exit 1; }
+	python3 flow/power_breakdown.py --run build/signoff/$(LEVEL) --def $(FINAL_DEF) --macro-mw $(LEVEL_MACRO_MW) \
+		$(if $(POWER_BASE),--base $(POWER_BASE) --base-def $(POWER_BASE_DEF))
 
 # Placed design as DEF and Verilog, for sign-off's early run and the equivalence check
 $(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_FUNCTIONAL_NETLIST) &: $(RESULTS)/3_place.odb flow/write_place_views.tcl
@@ -308,7 +343,8 @@ signoff: views
 # under them, even if a source changed meanwhile.
 FINAL_HELD = -o $(VIEWS)/$(VIEW).gds -o $(VIEWS)/$(VIEW).v -o $(FINAL_DEF)
 
-final-checks: scan-shift-final reset-xcheck-final measure measure-spares-final dropin-check
+final-checks: scan-shift-final reset-xcheck-final measure measure-spares-final dropin-check \
+	$(if $(filter $(LEVEL),$(FROZEN_LEVELS)),freeze-check) $(if $(GRADE),grade-bench)
 
 # The spare islands' reach and chains on the final layout
 measure-spares-final: $(FINAL_DEF)
@@ -321,6 +357,14 @@ scan-shift-final: $(VIEWS)/$(VIEW).v
 reset-xcheck-final: $(VIEWS)/$(VIEW).v
 	$(MAKE) --no-print-directory reset-xcheck-netlist RESET_XCHECK_NETLIST=$(VIEWS)/$(VIEW).v \
 		RESET_XCHECK_DIR=$(BUILD)/reset_xcheck_final
+
+# Probe of sign-off's coverage build (after make signoff): every core_clk edge and reset change
+# around the beat where the reset run fails at the grade's period, in a copy of that build
+.PHONY: coverage-probe
+
+coverage-probe:
+	JOBS=$(THREADS) tests/coverage_probe/run_probe.sh build/signoff/$(LEVEL)/coverage/line0 \
+		$(GRADE_BENCH_PERIOD) $(BUILD)/coverage_probe
 
 # Tape-out record of a frozen level: a digest of its final DEF, which a metal-only ECO checks
 # before it starts. It is written once, when the level is frozen, and committed.

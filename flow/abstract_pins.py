@@ -238,8 +238,10 @@ def check(lef_path, table_path):
     lef_edges = edges(lef_outline, lef_pins)
     for edge in sorted(table_edges.keys() | lef_edges.keys()):
         differences.extend(order_differences(f"{edge} edge", table_edges.get(edge, []), lef_edges.get(edge, [])))
-    table_names = [pin["name"] for pin in table_pins]
-    differences.extend(order_differences("listed", table_names, [pin["name"] for pin in lef_pins]))
+    # Supply pins are left out of the listed order: release 1.3's ECO abstracts list them first.
+    table_names = [pin["name"] for pin in table_pins if pin["use"] not in SUPPLY_USES]
+    lef_names = [pin["name"] for pin in lef_pins if pin["use"] not in SUPPLY_USES]
+    differences.extend(order_differences("listed", table_names, lef_names))
     return differences, len(lef_pins)
 
 

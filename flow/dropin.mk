@@ -1,6 +1,7 @@
 # Drop-in check: the abstract keeps release 1.3's outline and pins
 
-DROPIN_TABLE := eco/tnr_r13_pins.txt
+# Release 1.3's abstract of the same product: tnr for the 1.0625 GHz one, tnr_1250_eco1 for the grade
+DROPIN_TABLE := eco/$(if $(GRADE),tnr_1250_eco1,tnr)_r13_pins.txt
 DROPIN_DIR := $(BUILD)/dropin
 DROPIN_FAULT_PIN := core_clk
 DROPIN_PLACED_LEF := $(DROPIN_DIR)/$(VIEW)_place.lef
@@ -32,7 +33,7 @@ dropin-check-broken: $(DROPIN_PLACED_LEF)
 	@grep -q -F "pin $(DROPIN_FAULT_PIN): rectangle" $(DROPIN_DIR)/moved_pin.log \
 		|| { echo "drop-in check failed, but not on $(DROPIN_FAULT_PIN)"; exit 1; }
 
-# Release 1.3's pin table, written once from its rebuilt abstract (DROPIN_LEF=.../tnr.lef)
+# Release 1.3's pin table, written once from its rebuilt abstract (DROPIN_LEF=.../tnr.lef or tnr_1250_eco1.lef)
 dropin-table:
 	@test -n "$(DROPIN_LEF)" || { echo "give release 1.3's abstract as DROPIN_LEF=path/tnr.lef"; exit 1; }
 	python3 flow/abstract_pins.py table $(DROPIN_LEF) $(DROPIN_TABLE)
