@@ -173,6 +173,7 @@ proc tree_figures {sinks x y} {
 set rows {}
 set groups {}
 set gate_count 0
+set gate_names {}
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   foreach source [get_property $clock sources] {
@@ -206,6 +207,7 @@ foreach clock [all_clocks] {
         lassign $gate inst level
         incr gate_count
         set gate_name [get_full_name $inst]
+        lappend gate_names $gate_name
         set box [[sta::sta_to_db_inst $inst] getBBox]
         set gate_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
         set gate_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
@@ -281,6 +283,40 @@ foreach key $keys {
     [llength $ungated] $ungated_mean $difference {*}$widest]
 }
 puts $report ""
+
+# Gating check at each gate's enable: setup at the slow corner, hold at the fast one
+set check_kind [expr { $corner eq "slow" ? "setup" : "hold" }]
+set path_delay [expr { $corner eq "slow" ? "max" : "min" }]
+set format "%-52s %-10s %8s"
+puts $report "Gating checks ($check_kind, ps)"
+puts $report [format $format gate unit slack]
+set worst ""
+set failing 0
+foreach gate_name [lsort $gate_names] {
+  set enables [get_pins -quiet $gate_name/ENA]
+  if { [llength $enables] == 0 } {
+    utl::error FLW 1106 "Clock gate $gate_name has no enable pin ENA"
+  }
+  set paths [find_timing_paths -to $enables -path_delay $path_delay -group_path_count 1]
+  if { [llength $paths] == 0 } {
+    utl::error FLW 1107 "No timed path reaches $gate_name/ENA"
+  }
+  set path [lindex $paths 0]
+  set slack [expr { [get_property $path slack] }]
+  if { $slack < 0 } {
+    incr failing
+  }
+  if { $worst eq "" || $slack < [lindex $worst 0] } {
+    set worst [list $slack $gate_name]
+  }
+  puts $report [format $format $gate_name [unit_of $gate_name] [format %.1f $slack]]
+}
+puts $report ""
+puts $report [format "gating checks: %d gates, worst %s slack %.1f ps at %s, %d below zero" \
+  [llength $gate_names] $check_kind {*}$worst $failing]
 puts $report "clock gates: $gate_count"
 close $report
 puts "clock gates: $gate_count, report $::env(GATES_REPORT)"
+if { $failing } {
+  utl::error FLW 1108 "$failing clock gates fail their $check_kind check"
+}

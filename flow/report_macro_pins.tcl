@@ -51,8 +51,71 @@ set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
 puts [format "core_clk registers: %d, mean %.1f ps, min %.1f, max %.1f" [llength $arrivals] $mean \
   [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
-# Each macro
+# South port registers: the registers that capture the pixel inputs. Their clock against the
+# registers' mean sets the hold margin at those inputs, since the port budgets count from the mean.
 set failed 0
+set port_arrivals {}
+# They are found by walking forward from the ports through the combinational cells to a D pin.
+set frontier {}
+foreach bterm [$block getBTerms] {
+  if { [string match ref_* [$bterm getName]] || [string match cur_* [$bterm getName]] || [$bterm getName] eq "out_ready" } {
+    lappend frontier [$bterm getNet]
+  }
+}
+set visited [dict create]
+set port_registers [dict create]
+while { [llength $frontier] > 0 } {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match *DF* $master] } {
+        if { [[$iterm getMTerm] getName] eq "D" } {
+          dict set port_registers [$inst getName] 1
+        }
+        continue
+      }
+      if { [[$inst getMaster] isBlock] || [string match ICG* $master] || [dict exists $visited [$inst getName]] } {
+        continue
+      }
+      dict set visited [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+foreach name [dict keys $port_registers] {
+  set value [arrival [get_pins $name/CLK]]
+  if { $value ne "" } {
+    lappend port_arrivals $value
+  }
+}
+if { [llength $port_arrivals] == 0 } {
+  puts "FAIL no register captures a pixel input"
+  exit 1
+}
+set port_mean [expr { [tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals] }]
+set offset [expr { $port_mean - $mean }]
+set bound_text ""
+if { [info exists ::env(PATHS_PORT_OFFSET_MAX)] && $::env(PATHS_PORT_OFFSET_MAX) ne "" } {
+  set verdict [expr { $offset <= $::env(PATHS_PORT_OFFSET_MAX) ? "PASS" : "FAIL" }]
+  if { $verdict eq "FAIL" } {
+    set failed 1
+  }
+  set bound_text [format "%s, bound %.1f ps" $verdict $::env(PATHS_PORT_OFFSET_MAX)]
+}
+puts [format "core_clk port registers: %d, mean %.1f ps, %.1f ps after the registers' mean%s" \
+  [llength $port_arrivals] $port_mean $offset [expr { $bound_text eq "" ? "" : "; $bound_text" }]]
+
+# Each macro
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue

@@ -20,7 +20,8 @@ clock-gates-slow clock-gates-fast: clock-gates-%:
 		> $(CLOCK_GATES_DIR)/$*.log 2>&1 || { tail -5 $(CLOCK_GATES_DIR)/$*.log; exit 1; }
 	@grep -q '^clock gates: [1-9]' $(CLOCK_GATES_DIR)/$*.rpt 2>/dev/null \
 		|| { echo "$(CLOCK_GATES_DIR)/$*.rpt holds no clock gate"; exit 1; }
-	@sed -n '/^Units/,$$p' $(CLOCK_GATES_DIR)/$*.rpt
+	@sed -n '/^Units/,/^$$/p' $(CLOCK_GATES_DIR)/$*.rpt
+	@grep -E '^(gating checks|clock gates):' $(CLOCK_GATES_DIR)/$*.rpt
 
 # Five worst paths from the data inputs and to the outputs: setup at the slow corner, hold at the fast one
 port-paths: port-paths-slow port-paths-fast
@@ -53,10 +54,15 @@ spare-picture: $(FINAL_DEF)
 
 macro-pins: macro-pins-slow macro-pins-fast
 
+# The pixel inputs' port registers may lag the registers' mean at FF by at most release 1.3's
+# grade's 2.7 ps plus 5 ps, since their hold margin shrinks by what the lag grows.
+MACRO_PINS_PORT_OFFSET_MAX = $(if $(GRADE),7.7)
+
 macro-pins-slow macro-pins-fast: macro-pins-%: $(FINAL_DEF)
 	@test -f $(call paths_spef,$*) || { echo "no sign-off parasitics, run make signoff first"; exit 1; }
 	mkdir -p $(PATHS_DIR)
 	PATHS_LEFS="$(CELL_LEFS)" PATHS_LAYOUT=$(FINAL_DEF) PATHS_LIBS="$(call corner_libs,$(call corner_kind,$*))" \
 		PATHS_SPEF=$(call paths_spef,$*) PATHS_SDC=$(FUNC_SDC) \
+		PATHS_PORT_OFFSET_MAX=$(if $(filter fast,$*),$(MACRO_PINS_PORT_OFFSET_MAX)) \
 		openroad -exit -no_splash -threads $(THREADS) flow/report_macro_pins.tcl > $(PATHS_DIR)/macros-$*.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|core_clk|Error)' $(PATHS_DIR)/macros-$*.log; test $$status -eq 0
