@@ -27,7 +27,7 @@ $(error GRADE=$(GRADE) is no product: leave it empty for 941 ps or give 1250)
 endif
 
 # Frozen levels: make signoff checks their final DEF against the tape-out record
-FROZEN_LEVELS := $(TOP)_r2
+FROZEN_LEVELS := $(TOP)_r2 $(TOP)_1250_r2
 
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 # Hand-off views carry the level's name (tnr_r2.gds, tnr_1250_r2.lef); the cell is tnr.

@@ -41,6 +41,21 @@ tnr_1250_eco1,setup_slack_ns,0.013498
 tnr_1250_eco1,synth_cells,33541
 tnr_1250_eco1,timed_endpoints,56189
 tnr_1250_eco1,wire_length_um,366947
+tnr_1250_r2,bench_cycles_per_block,64
+tnr_1250_r2,cell_area_um2,7969.05
+tnr_1250_r2,core_area_um2,26707.6
+tnr_1250_r2,die_area_um2,27462.3
+tnr_1250_r2,excepted_endpoints,2857
+tnr_1250_r2,exceptions,9
+tnr_1250_r2,hold_slack_ns,0.013232
+tnr_1250_r2,logic_power_mw,19.1202
+tnr_1250_r2,max_delays_ns,0.8
+tnr_1250_r2,period_ns,0.8
+tnr_1250_r2,power_mw,38.1406
+tnr_1250_r2,setup_slack_ns,0.033457
+tnr_1250_r2,synth_cells,33729
+tnr_1250_r2,timed_endpoints,56216
+tnr_1250_r2,wire_length_um,385265
 tnr_eco1,bench_cycles_per_block,64
 tnr_eco1,cell_area_um2,7967.08
 tnr_eco1,core_area_um2,26707.6
