@@ -99,7 +99,7 @@ STAMPS := $(BUILD)/stamps
 # outputs of our own checks or where the checkout and the build folder lie. GRADE selects a
 # build folder of its own, so it does not count either.
 FLOW_SETTINGS = $(subst $(CURDIR)/$(BUILD)/,,$(filter-out NUM_CORES=%,$(FLOW_ARGS))) \
-	$(sort $(filter-out THREADS=% BUILD=% SCAN_% RESET_XCHECK_% SIGNOFF_ARGS=% SPARES_% GRADE=%,$(MAKEOVERRIDES))) \
+	$(sort $(filter-out THREADS=% BUILD=% SCAN_% RESET_XCHECK_% SIGNOFF_ARGS=% SPARES_% GRADE=% MACRO_PINS_% CLOCK_GATES_% POWER_BASE%,$(MAKEOVERRIDES))) \
 	$(PERIOD_SDC_VALUES)
 
 # $(call stamp,NAME,FILES,SETTINGS)
