@@ -516,3 +516,83 @@ command's rules on locks, goals, power and mutants, and found four faults
        checkout of it with release 1.3's locked files beside it as its lock.
      - records-02: the recipe run once for the four levels; verdicts as in
        signoff-11 and every final DEF equal to its record in ``eco/``.
+
+Revision 2 of the 1.25 GHz product
+==================================
+
+A review of the plan for the grade's revision 2 read it against the
+requirements, the draft limits, the power and macro clock records, the
+grade's tree and sign-off records, and the Makefile, and found five faults
+(Q1 to Q5). The runs named below are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Q1
+     - Only the macro gates were to be judged at 800 ps, but revision 2 added
+       eleven logic gates, among them one for each half of ``u_select``'s 960
+       stage-1 flops, each above the grade's split size of 192, and their
+       enables are captured at gate clock pins that lead their launching
+       flops.
+     - high
+     - Every gate is judged on the grade's first layout before any RTL stage:
+       ``make clock-gates`` now gives each gate's gating check (setup at SS,
+       hold at FF, failing on a negative one) beside the gated means of the
+       units, compared with release 1.3's grade read by the same script.
+     - grade-gates-01: 206 gates, worst gating setup +68.1 ps at SS and hold
+       +59.7 ps at FF; each stage-1 half split into three gates; the check
+       fails at a 700 ps period. No RTL stage was needed.
+   * - Q2
+     - Nothing automatic protected revision 2's freeze: the Makefile, the
+       split and the macro step serve both levels, and the digest of
+       ``tnr_r2`` was checked only by a target outside ``make signoff``.
+     - high
+     - Grade-only settings sit in ``flow/config_1250.mk`` and behind
+       ``GRADE`` with revision 2's values as defaults; no layout script
+       changed. ``make signoff`` checks the final DEF of every frozen level
+       (``tnr_r2``, and ``tnr_1250_r2`` once frozen) against its record.
+     - signoff-15: ``make signoff`` for ``tnr_r2`` on a clean checkout after
+       the grade's last script change; the digest check fails on a DEF with
+       one filler moved (signoff-14).
+   * - Q3
+     - The plan froze the grade only once signed off, which cannot happen,
+       since the locked bench fails ``reset_core`` in the coverage build at
+       800 ps.
+     - medium
+     - The grade is frozen with ``eco/tnr_1250_r2.digest`` once every other
+       item passes, with a ``tool:`` row in ``signoff/pending`` and the
+       four-state bench at 800 ps as its stand-in; the README and release
+       note say it is not signed off.
+     - signoff-14: OPEN on that row alone, the coverage probe shows the
+       missed falling edges; signoff-15: the ``--release`` run fails on the
+       row alone.
+   * - Q4
+     - The hold margin was placed on the wrong paths: the grade's worst hold
+       paths are pixel inputs into ``u_port_in``, captured after the
+       registers' mean, and a mean 10 to 15 ps earlier against the port
+       registers would fail hold at hundreds of inputs.
+     - medium
+     - ``make macro-pins`` gives the pixel inputs' port registers' lag
+       behind the registers' mean and fails at FF above release 1.3's
+       grade's 2.7 ps plus 5 ps; the record compares port paths at FF with
+       release 1.3's grade.
+     - grade-gates-01: lag 2.1 ps at FF (bound 7.7 ps), the check fails with
+       a 1.0 ps bound; signoff-14: worst pixel input hold +13.3 ps against
+       +20.7 ps, at the hold repair's margin, cause given.
+   * - Q5
+     - The project's IR drop comparison and power breakdown counted 2.5 mW a
+       macro, which would read the grade's power outside the macros 2.0 mW
+       low, more than the goal's margin.
+     - medium
+     - Both take the level's SRAM power from its limits
+       (``flow/level_figure.py``), and the breakdown stops unless its totals
+       equal sign-off's ``power_mw`` and ``macro_power_mw``.
+     - power-03: release 1.3's grade at 3.0 mW matches sign-off, and at
+       2.5 mW the script stops; signoff-14: the grade's totals equal
+       sign-off's.

@@ -11,8 +11,10 @@ section Floorplan.
 
 Revision 2 (release 2.0, level ``tnr_r2``) is the 1.0625 GHz product's
 respin with ECO 1 in the RTL and less power, a drop-in for release 1.3's
-block at 941 ps. Section Revision 2 at the end gives what changes for the top.
-The sections before it describe release 1.2 and 1.3.
+block at 941 ps. Section Revision 2 gives what changes for the top. Release
+2.1 adds the same revision for the 1.25 GHz product (``tnr_1250_r2``), a
+drop-in for release 1.3's grade, in section Revision 2 of the 1.25 GHz
+product at the end. The sections before them describe release 1.2 and 1.3.
 
 Release 1.2 is the block's tape-out base. It is the design of releases 1.0
 and 1.1 with spare cells added for later changes in metal, laid out again in
@@ -830,4 +832,75 @@ Scan and spares
 The chains keep their ports and clocks; their lengths and order come from
 ``tnr_r2_scan_order.txt``, which the test program must take. The 57 spare
 islands of 14 cells keep their plan, with every cell within 13.7 um of one.
+
+Revision 2 of the 1.25 GHz product
+==================================
+
+``tnr_1250_r2`` is revision 2's RTL closed at 800 ps (core_clk) and 1,600 ps
+(cfg_clk), in the same die, pins, layers, modes, port budgets, 16 scan
+chains and spare-cell plan. ``make GRADE=1250 dropin-check`` compares its
+abstract with the pin table of release 1.3's grade (``tnr_1250_eco1``,
+rebuilt by the recipe, ``eco/tnr_1250_eco1_r13_pins.txt``) and found the
+outline and all 955 pins equal (signoff-14). The top swaps
+``tnr_1250_eco1.*`` for ``tnr_1250_r2.*`` from ``make GRADE=1250 views``;
+the cell is still ``tnr`` and the register map revision 2. Figures below
+come from the views of signoff-14 as ``make GRADE=1250 views-readback``
+read them and from that run's report, against release 1.3's grade as
+rebuilt in records-02 and read the same way.
+
+Power and drop
+--------------
+
+With each SRAM at 3.0 mW beside its Liberty power, as the grade's limits
+count it, the block draws 38.14 mW on the workload at TT against 48.15 mW
+(``power_mw``; estimate), 19.02 mW of it in the macros. The static drop is
+0.38% on VDD and 0.44% on VSS against 0.53% and 0.58%, so the top keeps at
+least 1.56% of the 2% for its own grid. The SRAM clocks switch only at
+accesses, in 45 to 51% of the cycles.
+
+Clocks and ports
+----------------
+
+=====================================  ======================  ======================
+Figure                                 Release 1.3's grade     Revision 2
+=====================================  ======================  ======================
+core_clk mean at registers, SS/TT/FF   254.3/186.1/147.2 ps    260.8/191.0/151.5 ps
+cfg_clk mean at registers, SS/TT/FF    259.9/188.9/147.5 ps    254.7/184.5/144.0 ps
+core_clk insertion at SS, min to max   164.1 to 274.6 ps       175.0 to 277.0 ps
+core_clk insertion at FF, min to max   96.4 to 158.9 ps        100.5 to 161.6 ps
+cfg_clk insertion at SS, min to max    250.3 to 268.6 ps       245.8 to 262.8 ps
+``cur_data[0]`` setup, hold at SS      -94.7 / 187.2 ps        -70.6 / 166.7 ps
+``out_data[0]`` clock to output, SS    369.6 / 390.2 ps        389.3 / 416.1 ps
+``axi_rdata[0]`` clock to output, SS   356.6 / 375.8 ps        348.7 / 367.7 ps
+core_clk to cfg_clk hold at FF         21.7 ps                 25.0 ps
+cfg_clk to core_clk hold at FF         18.6 ps                 18.4 ps
+=====================================  ======================  ======================
+
+Every port meets its budget (sign-off's port checks pass), but the Liberty
+figures move by up to 26 ps, so a top closed on release 1.3's grade views
+must be timed again. The core_clk registers are clocked 4.3 to 6.5 ps later and
+the cfg_clk registers 3.5 to 5.2 ps earlier. The cross-clock window of section
+Speed grade 1.25 GHz becomes, with the same 6 ps kept back:
+
+============================  ========================
+cfg_clk pin against core_clk  Allowed skew
+============================  ========================
+later                         at most 19 ps (25.0 - 6)
+earlier                       at most 12 ps (18.4 - 6)
+============================  ========================
+
+It is 4 ps wider than release 1.3's grade window on the late side and the
+same on the early side. The views' own parasitics read setup +27.9 ps and
+hold +14.0 ps at 800 ps, so the grade's views pass as the top reads them.
+
+Scan, spares and clock gates
+----------------------------
+
+The chains keep their ports and clocks; their order comes from
+``tnr_1250_r2_scan_order.txt``. The 57 spare islands of 14 cells keep their
+plan, with every cell within 13.8 um of one. The grade splits every clock
+gate of more than 192 registers into copies by place, so
+``tnr_1250_r2.v`` holds 206 clock gates (release 1.3's grade: 193), among
+them one for each SRAM clock, which a top's scan or power-intent tooling
+may notice. Every gate opens in shift.
 
