@@ -330,12 +330,12 @@ ci: tools bench reset-xcheck check floorplan-check measure-spares scan-shift equ
 
 # The 1.25 GHz product: its flow through placement with the constraint and supply checks, the
 # floorplan and spare checks, sign-off's early run, the drop-in check against release 1.3's
-# grade, and the four-state reset bench at 800 ps with its failing case
+# grade with its failing case, and the four-state reset bench at 800 ps with its failing case
 .PHONY: ci-grade
 
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=1250 check floorplan-check measure-spares early dropin-check-placed \
-		grade-bench grade-bench-broken
+		dropin-check-broken grade-bench grade-bench-broken
 
 # Everything from the sources: the layout and its views, the sign-off command, then our own
 # checks on the final layout. SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.
