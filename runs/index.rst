@@ -38,6 +38,10 @@ power-02        534b4da     power per change     +51.3     0        +29.1      0
 macro-clock-01  534b4da     macro clock lead     +51.3     0        +29.1      0         0       7,954
 signoff-12      534b4da     sign-off (PASS)      +51.3     0        +29.1      0         0       7,954
 signoff-13      9f5110d     release (PASS)       +51.3     0        +29.1      0         0       7,954
+power-03        c007690     power breakdown      n/a       n/a      n/a        n/a       n/a     n/a
+grade-gates-01  b1200d7     clock gates, 800 ps  +33.5     0        +23.8      0         0       7,969
+signoff-14      090b9d0     sign-off (OPEN)      +33.5     0        +23.8      0         0       7,969
+signoff-15      b9b51a4     release, both        +33.5     0        +23.8      0         0       7,969
 ==============  ==========  ===================  ========  =======  =========  ========  ======  ========
 
 Records: ``synth-sad-n.rst``, ``place-01.rst``, ``layout_trial.rst``, ``scan-order-01.rst``,
@@ -45,7 +49,11 @@ Records: ``synth-sad-n.rst``, ``place-01.rst``, ``layout_trial.rst``, ``scan-ord
 ``ir-grid-01.rst``, ``signoff-04.rst``, ``mutants-01.rst``, ``signoff-05.rst``, ``grade-tree-01.rst``,
 ``signoff-06.rst``, ``signoff-07.rst``, ``spares-01.rst``, ``signoff-08.rst``, ``eco1-01.rst``, ``signoff-09.rst``,
 ``records-01.rst``, ``eco1-1250-01.rst``, ``signoff-10.rst``, ``signoff-11.rst``,
-``power-01.rst``, ``records-02.rst``, ``power-02.rst``, ``macro-clock-01.rst``, ``signoff-12.rst``, ``signoff-13.rst``.
+``power-01.rst``, ``records-02.rst``, ``power-02.rst``, ``macro-clock-01.rst``, ``signoff-12.rst``, ``signoff-13.rst``,
+``power-03.rst``, ``grade-gates-01.rst``, ``signoff-14.rst``, ``signoff-15.rst``.
+From power-03 on the rows are revision 2 of the 1.25 GHz product, ``tnr_1250_r2``, at 800 ps;
+power-03 reads release 1.3's grade from the records-02 rebuild, and signoff-14 reads +13.2 ps
+of hold at FF. signoff-15 also rebuilt ``tnr_r2`` (PASS, +51.3 ps, as signoff-12).
 From power-01 on the rows are revision 2, ``tnr_r2``, at 941 ps; records-02 is release 1.3
 rebuilt by its recipe, and its row gives its 1.0625 GHz base. signoff-12 reads +11.4 ps of
 hold at FF.

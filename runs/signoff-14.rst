@@ -98,6 +98,11 @@ macros the flops draw 8.93 mW against 10.71 mW (``u_select`` 2.37 against
 0.15 mW), the clock buffers 3.25 against 3.68 mW, and hold buffers 0.83
 against 0.95 mW (5,022 against 5,405).
 
+``make GRADE=1250 ir-compare-TT`` now takes the same 3.0 mW a macro from the
+limits (12.0 mW over the four, against the Liberty-only row). With
+sign-off's settings it reads 38.2 mW and a drop of 0.38% on VDD and 0.43% on
+VSS, against sign-off's 0.38% and 0.44%.
+
 Against release 1.3's grade
 ---------------------------
 

@@ -6,44 +6,62 @@ block at a time, with the block's 8x8 CbCr pairs. For every 2x2 luma quad it
 compares the current block with the previous output frame at the zero vector
 and at the block's own vector, picks the better one by SAD, and blends the
 current pixels into it with a weight from a programmable noise curve and alpha
-table. It takes one quad per cycle, 64 cycles a block, at 1.0625 GHz.
+table. It takes one quad per cycle, 64 cycles a block, at 1.0625 GHz or, in
+the second product, at 1.25 GHz.
 
 The block is one flat level on ASAP7 with four 64x256 SRAM macros, three
 256-bit valid/ready pixel ports to the tile DMA on the south edge, and a
-32-bit AXI4-Lite register port on the north edge. Main builds revision 2,
-level `tnr_r2`: register map revision 2 (ECO 1) in the RTL, with the power
-brought down at release 1.0's clock, outline and pins, so that the top takes
-it as a drop-in for release 1.3's 1.0625 GHz block. The 1.25 GHz product
-stays at release 1.3.
+32-bit AXI4-Lite register port on the north edge. Main builds revision 2
+of both products from one RTL: register map revision 2 (ECO 1) in the RTL,
+with the power brought down at release 1.3's clocks, outline and pins. Level
+`tnr_r2` runs core_clk at 941 ps (1.0625 GHz) and `tnr_1250_r2`, built with
+`make GRADE=1250`, at 800 ps (1.25 GHz, 5.0 Gpix/s of luma), each a drop-in
+for release 1.3's block of its product.
 
 ![Routed layout](doc/images/tnr_r2-routed.png)
 
-The picture is the routed layout of revision 2 from sign-off run signoff-12
+The picture is the routed layout of `tnr_r2` from sign-off run signoff-12
 (commit 534b4da), drawn by `make picture`. The luma window macros stand at
 the west edge, the current-block and chroma macros at the east edge, and the
-pixel pins along the south edge.
+pixel pins along the south edge. The 1.25 GHz product's layout from
+signoff-14 (commit 090b9d0) is
+[doc/images/tnr_1250_r2-routed.png](doc/images/tnr_1250_r2-routed.png).
 
 ## Status
 
-This is release 2.0, commit 9f5110d, described in the
-[release note](doc/release-2.0.rst).
-`make signoff` builds `tnr_r2` from the sources and gives **SIGNOFF PASS**
-with both power goals, every group included (run signoff-12, commit 534b4da),
-and our own checks pass: scan shift through all 16 chains, the four-state
-reset check, the clock, cell and spare measures, the macro clock report and
-the drop-in check against release 1.3's abstract. RTL is frozen again for
-revision 2. Its tape-out record is `eco/tnr_r2.digest`. On a clean checkout of
-9f5110d with the locked limits beside it, `make signoff SIGNOFF_ARGS=--release`
-gave SIGNOFF PASS with every record check passed, the rebuilt final DEF
-matched the tape-out record, and `.ci/run` passed in 8 minutes (run
-signoff-13). Later commits change only documents and records.
+This is release 2.1, described in the [release note](doc/release-2.1.rst).
+It adds revision 2 of the 1.25 GHz product to release 2.0 (commit 9f5110d),
+whose `tnr_r2` it keeps unchanged.
 
-Release 1.3 (commit c007690) stays the release of the 1.25 GHz product and
-the history of the 1.0625 GHz one; its tables follow below, and it rebuilds by
-the recipe in section Rebuilding release 1.3 (run records-02).
+- `tnr_r2`: `make signoff` gives **SIGNOFF PASS** with both power goals,
+  every group included (signoff-12, commit 534b4da), and our own checks
+  pass. It is frozen with the tape-out record `eco/tnr_r2.digest`, which
+  `make signoff` now checks. After the grade's last change to a layout or
+  sign-off input, a clean checkout (b9b51a4) with the locked limits beside it
+  rebuilt it: SIGNOFF PASS with every record check passed, and the final DEF
+  matched the tape-out record (signoff-15).
+- `tnr_1250_r2`: `make GRADE=1250 signoff` gives **SIGNOFF OPEN**, not
+  signed off. Every group passes, both power goals included, but coverage,
+  whose run of `reset_core` fails in sign-off's coverage build at 800 ps for
+  the simulator's reason: that build misses the falling clock edge at the
+  instant where the bench asserts the core reset, as it did for release
+  1.3's grade. The row stands in `signoff/pending` with its stand-in, the
+  same run at 800 ps in the four-state simulator (`make GRADE=1250
+  grade-bench`), which passes, as does sign-off's own bench group. Our own
+  checks pass (signoff-14, commit 090b9d0). The level is frozen with
+  `eco/tnr_1250_r2.digest`. On a clean checkout (b9b51a4),
+  `make GRADE=1250 signoff SIGNOFF_ARGS=--release` failed on the coverage
+  row alone, since the release bars excuse no pending row, with every other
+  check passed, every record check equal and the final DEF equal to the
+  record (signoff-15). `.ci/run` passed on a clean checkout in 10 minutes.
+
+Release 1.3 (commit c007690) is history for both products; its tables follow
+below, and it rebuilds by the recipe in section Rebuilding release 1.3 (run
+records-02).
 
 Figures from paths through the SRAMs, and all power figures, rest on their
-typical-only timing view and the limits' 2.5 mW per SRAM, and are estimates.
+typical-only timing view and the limits' 2.5 mW (941 ps) or 3.0 mW (800 ps)
+per SRAM, and are estimates.
 
 ### Revision 2, 1.0625 GHz (`tnr_r2`)
 
@@ -75,6 +93,36 @@ the logic's changes 2.21 mW outside the macros. Without the idle-edge energy,
 which a compiler SRAM would mostly not draw, revision 2 before the power work
 would read 34.46 mW instead of 40.50, and revision 2 the same 32.26 mW, since
 its macro clocks run only at accesses (doc/release-2.0.rst).
+
+### Revision 2, 1.25 GHz (`tnr_1250_r2`)
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| core_clk period, SS 0.63 V 100 C with 5% OCV | 800 ps | setup slack +33.5 ps (release 1.3's grade +13.5) | signoff-14, 090b9d0 |
+| hold, FF | 0 ps | +13.2 ps (release 1.3's grade +13.3) | signoff-14, 090b9d0 |
+| cfg_clk | 1,600 ps, core_clk / 2 | met in both modes | signoff-14, 090b9d0 |
+| scan shift, 16 chains at 100 MHz | met | setup +84.2 ps at SS; shift simulation through all chains passes | signoff-14, 090b9d0 |
+| pixel and AXI4-Lite port budgets | 375 and 1,030 ps each way | met | signoff-14, 090b9d0 |
+| throughput | 64 cycles per block | 64 | signoff-14, 090b9d0 |
+| power, workload at TT | at most 40.0 mW | 38.14 mW (release 1.3's grade 48.15) | signoff-14, 090b9d0 |
+| power outside the macros | at most 20.5 mW | 19.12 mW (release 1.3's grade 22.03) | signoff-14, power-03 |
+| SLVT share | at most 25% of cells | 5.73% | signoff-14, 090b9d0 |
+| outline | die 234.36 x 117.18 um | 27,462.3 um2 (goal met), 53.4% utilization | signoff-14, 090b9d0 |
+| drop-in | release 1.3's grade's outline, pins, layers and order | 955 pins and the outline equal | signoff-14, 090b9d0 |
+| placed cells | at most 85,000 | 42,981 with 798 spare cells | signoff-14, 090b9d0 |
+| spare cells | islands about 20 um apart | 57 islands of 14; every cell within 13.8 um of one | signoff-14, 090b9d0 |
+| SRAM clock lead | hold at every macro input, no hold buffer on a macro pin | leads 72 to 77 ps at SS; hold +20.7 ps or more at FF; no hold buffer | grade-gates-01, b1200d7 |
+| clock gates | gating check at every gate | 206 gates, setup +68.1 ps or more at SS, hold +59.7 ps or more at FF | grade-gates-01, b1200d7 |
+| static IR drop, macros at 3.0 mW | 2% per rail | 0.38% VDD, 0.44% VSS | signoff-14, 090b9d0 |
+| DRC, LVS, antennas | clean | clean; ASAP7 has no antenna rules | signoff-14, 090b9d0 |
+| coverage | 90% lines and branches | open, `tool:` row: the coverage build fails the reset run at 800 ps; stand-in passes | signoff-14, 090b9d0 |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | signoff-14, 090b9d0 |
+| macro gate faults | the bench fails each | 12 of 12 | signoff-14, 090b9d0 |
+
+Against release 1.3's grade, the macro clock gates save 7.10 mW, all of it
+the fakeram Liberty's charge for idle clock edges, and the logic 2.91 mW
+outside the macros. Without the idle-edge energy release 1.3's grade would
+read 41.05 mW and revision 2 the same 38.14 mW (doc/release-2.1.rst).
 
 ## Release 1.3 (history)
 
@@ -196,11 +244,24 @@ are in their release notes.
 
 ## Open items and known weaknesses
 
-- Revision 2 has no open sign-off item. Release 1.3's grade and its ECO stay
-  SIGNOFF OPEN on their coverage `tool:` rows (sign-off's line-coverage
-  build misses a falling clock edge where the bench asserts a reset at
-  800 ps; runs/signoff-06.rst and runs/eco1-1250-01.rst), as recorded for
-  that release.
+- `tnr_r2` has no open sign-off item. `tnr_1250_r2` is SIGNOFF OPEN on its
+  coverage `tool:` row alone, and its `--release` run fails on it: sign-off's
+  line-coverage build misses the falling core_clk edges where the bench
+  asserts and releases the core reset at 800 ps (`make GRADE=1250
+  coverage-probe`, runs/signoff-14.rst). The stand-in passes, but the
+  coverage percentages at 800 ps are not judged. Release 1.3's grade and its
+  ECO stay SIGNOFF OPEN on the same kind of row, as recorded for that
+  release.
+- The grade's power goals hold with 1.86 mW (total) and 1.38 mW (outside the
+  macros) to spare. Its worst pixel inputs have +13.3 ps of hold at FF,
+  at the hold repair's margin, where release 1.3's grade had +20.7 ps
+  (runs/signoff-14.rst). `make GRADE=1250 macro-pins` bounds the lag of the
+  pixel inputs' port registers behind the registers' mean at 7.7 ps (release
+  1.3's grade's 2.7 ps plus 5 ps, a margin we chose); it is 2.1 ps.
+- In the grade `u_win_odd`'s gate hangs from the clock root through three
+  balance buffers and the other three gates share one level-1 net
+  (runs/grade-gates-01.rst). Why revision 2's worst `u_select` to `u_sad`
+  path shares more of the tree than release 1.3's grade was not traced.
 - The macro gates' saving rests on the fakeram Liberty, which charges an
   idle clock edge as much as an access. On a compiler SRAM most of the
   6.03 mW would not be there to save; the logic's 2.21 mW would.
@@ -208,8 +269,8 @@ are in their release notes.
   `u_cur` got one balance buffer and ended with 53 ps of lead at SS against
   the 60 ps aim, and the feed buffers of all four gates hang on one level-1
   tree net with wires of 40 to 100 um (runs/macro-clock-01.rst).
-- Mutants: survivors 98 and 107 at the default seed are proven equivalent by
-  `make mutant-proofs`, but sign-off counts them. At seed 2 survivor 25
+- Mutants: survivors 98 and 107 at the default seed, in both products, are
+  proven equivalent by `make mutant-proofs`, but sign-off counts them. At seed 2 survivor 25
   (`ref_beat_index` bit 4 inverted in `ref_open`) survives, on release 1.3's
   RTL too; the bench is locked, and its cause was not traced. An enable held
   high on a stage-1 half or on the output packer's inputs would most likely
@@ -218,8 +279,9 @@ are in their release notes.
 - Sign-off's mutants group once failed to start a bench under heavy load
   (`Text file busy` on the bench's script), a race in the sign-off command
   (runs/signoff-11.rst).
-- Hold at FF is +11.4 ps, on scan-in paths inside `u_select`; the worst
-  setup path is `u_select` into the `u_sad` row sums, as in release 1.2.
+- Hold at FF is +11.4 ps in `tnr_r2`, on scan-in paths inside `u_select`;
+  the worst setup path is `u_select` into the `u_sad` row sums in both
+  products.
 - The design is smaller than first estimated: 33,422 cells after synthesis
   and 42,869 placed at `SAD_N` = 4 (runs/synth-sad-n.rst). No logic was
   added.
@@ -249,24 +311,25 @@ which says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the bench through sign-off with coverage and mutants, the four-state reset check, the flow through placement with its constraint and supply checks, the floorplan and scan checker, the spare islands' reach, the scan shift simulation, the equivalence check of the placed netlist, sign-off's early run, the checks' failing cases, the mutant proofs, and the drop-in check of the placed abstract with its failing case |
-| `make signoff` | everything from a clean checkout to the routed GDS and the hand-off views, then the full sign-off and our own checks on the final layout, the drop-in check included |
-| `make views` | the hand-off views in `build/tnr_r2/views`: filled GDS, LEF abstract, Liberty at SS and FF, final netlist, SPEF at SS and FF, the SDC of each mode at each corner, and the scan order of every chain |
+| `make ci` | the test command: the bench through sign-off with coverage and mutants, the four-state reset check, the flow through placement with its constraint and supply checks, the floorplan and scan checker, the spare islands' reach, the scan shift simulation, the equivalence check of the placed netlist, sign-off's early run, the checks' failing cases, the mutant proofs, and the drop-in check of the placed abstract with its failing case; then for the 1.25 GHz product its flow through placement with the constraint, supply, floorplan, spare and drop-in checks, sign-off's early run, and the four-state reset run at 800 ps with its failing case |
+| `make signoff` | everything from a clean checkout to the routed GDS and the hand-off views, then the full sign-off and our own checks on the final layout, the drop-in check and the tape-out record check included |
+| `make GRADE=1250 ...` | any target for the 1.25 GHz product, `tnr_1250_r2`: its own build folder `build/tnr_1250_r2`, design description `design_1250.json`, flow settings `flow/config_1250.mk` and views `tnr_1250_r2.*` |
+| `make GRADE=1250 grade-bench`, `grade-bench-broken` | the bench's `reset_core` run at 800 ps in the four-state simulator, the stand-in for the coverage row, and its failing copy |
+| `make GRADE=1250 coverage-probe` | after `make GRADE=1250 signoff`: a copy of sign-off's coverage build with a probe of every clock edge and reset change around the failing beat |
+| `make views` | the hand-off views in `build/tnr_r2/views` (`build/tnr_1250_r2/views` with `GRADE=1250`): filled GDS, LEF abstract, Liberty at SS and FF, final netlist, SPEF at SS and FF, the SDC of each mode at each corner, and the scan order of every chain |
 | `make views-readback` | reads every view back with OpenROAD, OpenSTA and KLayout, as the top would, into `build/tnr_r2/views/readback.txt` |
 | `make congestion` | the router's trial route on the tree database: the tightest area against easy capacity |
 | `make paths`, `make port-paths` | the five worst setup paths at SS and hold paths at FF, and the five worst from the inputs and to the outputs, with clock arrivals, after `make signoff` |
-| `make macro-pins` | each SRAM's clock lead, hold and setup at its inputs, hold buffers at its pins and its clock gate's enable, at SS and FF, after `make signoff` |
-| `make clock-gates` | every clock gate with its registers' arrivals and spread, and each unit's gated and ungated mean, after `make signoff` |
-| `make dropin-check`, `dropin-check-placed` | the routed or placed abstract against release 1.3's pin table `eco/tnr_r13_pins.txt` |
+| `make macro-pins` | each SRAM's clock lead, hold and setup at its inputs, hold buffers at its pins and its clock gate's enable, and the pixel port registers' lag behind the registers' mean, at SS and FF, after `make signoff` |
+| `make clock-gates` | every clock gate with its registers' arrivals and spread, each unit's gated and ungated mean, and every gate's gating check, after `make signoff` |
+| `make power-breakdown` | the last sign-off run's power by group, unit, cell class and register, with each SRAM at the level's figure; `POWER_BASE` and `POWER_BASE_DEF` put another run beside it |
+| `make dropin-check`, `dropin-check-placed` | the routed or placed abstract against release 1.3's pin table of the same product, `eco/tnr_r13_pins.txt` or `eco/tnr_1250_eco1_r13_pins.txt` |
 | `make ir-compare` | the static drop with the flow's and sign-off's settings, one factor at a time, after `make signoff` |
 | `make mutant-proofs` | formal equivalence runs for the mutants that sign-off leaves as survivors |
 | `make measure-spares`, `make spare-picture` | the spare islands' count, mix, reach and scan chains, and a picture with them marked |
-| `make freeze-record`, `freeze-check` | writes the tape-out record `eco/tnr_r2.digest` once, and checks a rebuilt final DEF against it |
+| `make freeze-record`, `freeze-check` | writes the level's tape-out record (`eco/tnr_r2.digest`, `eco/tnr_1250_r2.digest`) once, and checks a rebuilt final DEF against it |
 | `make picture` | the routed layout's picture for this README |
 
-`python3 flow/power_breakdown.py --run build/signoff/tnr_r2 --def
-build/tnr_r2/flow/results/asap7/tnr/base/6_final.def --macro-mw 2.5` breaks
-the last sign-off run's power down by group, unit, cell class and register.
 `make signoff SIGNOFF_ARGS=--record` renews the level's figures in
 `runs/signoff.csv`.
 
@@ -284,6 +347,7 @@ content changes.
 - [doc/spec.rst](doc/spec.rst): the specification, with floorplan and clocking
 - [doc/interface.rst](doc/interface.rst): ports, registers, and the outcome wherever requests meet
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [doc/release-2.1.rst](doc/release-2.1.rst): what release 2.1 (revision 2 of the 1.25 GHz product) changes, what is signed off and what stays open
 - [doc/release-2.0.rst](doc/release-2.0.rst): what release 2.0 (revision 2) changes, what is signed off and what stays open
 - [doc/release-1.3.rst](doc/release-1.3.rst): what release 1.3 adds, what is signed off and what stays open
 - [doc/release-1.2.rst](doc/release-1.2.rst): what release 1.2 adds, what is signed off and what stays open
