@@ -2,7 +2,8 @@
 Daffodil-TNR release 2.1
 ==========================
 
-Release 2.1 gives the 1.25 GHz product revision 2, level ``tnr_1250_r2``:
+Release 2.1 is commit 2f46de8. It gives the 1.25 GHz product revision 2,
+level ``tnr_1250_r2``:
 the RTL of release 2.0's ``tnr_r2``, register map revision 2 with the power
 changes, closed at 800 ps in the same outline and pins, so that the top takes
 it as a drop-in for release 1.3's 1.25 GHz block (``tnr_1250_eco1``). Main
@@ -107,7 +108,9 @@ From clean checkouts of b9b51a4 with the locked limits beside them
 record check passed and the final DEF equal to its tape-out record, so the
 grade's work left it as taped out. ``make GRADE=1250 signoff
 SIGNOFF_ARGS=--release`` failed on the coverage row alone, with every record
-check passed and the final DEF equal to ``eco/tnr_1250_r2.digest``.
+check passed and the final DEF equal to ``eco/tnr_1250_r2.digest``. On a
+clean checkout of 2f46de8 ``tnr_r2`` passed again with its record matched,
+and ``.ci/run`` passed in 10 minutes.
 
 Open items:
 

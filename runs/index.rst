@@ -53,7 +53,7 @@ Records: ``synth-sad-n.rst``, ``place-01.rst``, ``layout_trial.rst``, ``scan-ord
 ``power-03.rst``, ``grade-gates-01.rst``, ``signoff-14.rst``, ``signoff-15.rst``.
 From power-03 on the rows are revision 2 of the 1.25 GHz product, ``tnr_1250_r2``, at 800 ps;
 power-03 reads release 1.3's grade from the records-02 rebuild, and signoff-14 reads +13.2 ps
-of hold at FF. signoff-15 also rebuilt ``tnr_r2`` (PASS, +51.3 ps, as signoff-12).
+of hold at FF. signoff-15 also rebuilt ``tnr_r2`` at b9b51a4 and at 2f46de8 (PASS, +51.3 ps, as signoff-12).
 From power-01 on the rows are revision 2, ``tnr_r2``, at 941 ps; records-02 is release 1.3
 rebuilt by its recipe, and its row gives its 1.0625 GHz base. signoff-12 reads +11.4 ps of
 hold at FF.

@@ -57,3 +57,18 @@ CI
 through placement, its constraint, supply, floorplan and spare checks,
 sign-off's early run, the drop-in check against release 1.3's grade and the
 four-state reset run at 800 ps with its failing case.
+
+Release commit
+--------------
+
+After the Makefile's last changes we ran again on clean clones of 2f46de8,
+the commit that states release 2.1. ``make THREADS=4 signoff`` rebuilt
+``tnr_r2`` with SIGNOFF PASS, 30 groups, record 17 of 17 and DIGEST PASS
+against ``eco/tnr_r2.digest`` in 39 minutes, and ``.ci/run`` passed in
+10 minutes, the grade's drop-in failing case included::
+
+    ABSTRACT FAIL build/tnr_1250_r2/dropin/moved_pin.lef against eco/tnr_1250_eco1_r13_pins.txt: 1 difference(s)
+
+The grade's ``--release`` run was not repeated at 2f46de8. Between the two
+commits nothing changed that its build or its sign-off reads.
+

@@ -29,9 +29,10 @@ signoff-14 (commit 090b9d0) is
 
 ## Status
 
-This is release 2.1, described in the [release note](doc/release-2.1.rst).
-It adds revision 2 of the 1.25 GHz product to release 2.0 (commit 9f5110d),
-whose `tnr_r2` it keeps unchanged.
+This is release 2.1, commit 2f46de8, described in the
+[release note](doc/release-2.1.rst). It adds revision 2 of the 1.25 GHz
+product to release 2.0 (commit 9f5110d), whose `tnr_r2` it keeps unchanged.
+Later commits change only documents and records.
 
 - `tnr_r2`: `make signoff` gives **SIGNOFF PASS** with both power goals,
   every group included (signoff-12, commit 534b4da), and our own checks
@@ -39,7 +40,8 @@ whose `tnr_r2` it keeps unchanged.
   `make signoff` now checks. After the grade's last change to a layout or
   sign-off input, a clean checkout (b9b51a4) with the locked limits beside it
   rebuilt it: SIGNOFF PASS with every record check passed, and the final DEF
-  matched the tape-out record (signoff-15).
+  matched the tape-out record. A clean checkout of 2f46de8 gave the same
+  (signoff-15).
 - `tnr_1250_r2`: `make GRADE=1250 signoff` gives **SIGNOFF OPEN**, not
   signed off. Every group passes, both power goals included, but coverage,
   whose run of `reset_core` fails in sign-off's coverage build at 800 ps for
@@ -53,7 +55,8 @@ whose `tnr_r2` it keeps unchanged.
   `make GRADE=1250 signoff SIGNOFF_ARGS=--release` failed on the coverage
   row alone, since the release bars excuse no pending row, with every other
   check passed, every record check equal and the final DEF equal to the
-  record (signoff-15). `.ci/run` passed on a clean checkout in 10 minutes.
+  record (signoff-15). `.ci/run` passed on a clean checkout of 2f46de8 in
+  10 minutes.
 
 Release 1.3 (commit c007690) is history for both products; its tables follow
 below, and it rebuilds by the recipe in section Rebuilding release 1.3 (run
