@@ -4,26 +4,35 @@ TOP := tnr
 THREADS ?= 4
 
 # Level. Both products build revision 2 from one RTL: an empty GRADE builds the 1.0625 GHz
-# product (tnr_r2, 941 ps), GRADE=1250 the 1.25 GHz one (tnr_1250_r2, 800 ps), with its own
-# build folder, design description, flow settings, periods and view names. Release 1.3's
-# levels rebuild from commit c007690 (README, section Rebuilding release 1.3).
+# product (tnr_r2, 941 ps), GRADE=1250 the 1.25 GHz one (tnr_1250_r2, 800 ps), and OUTLINE=small
+# the 1.0625 GHz product in the derivative's smaller outline (tnr_r2s, 941 ps). Each level has
+# its own build folder, design description, flow settings, periods and view names. Release
+# 1.3's levels rebuild from commit c007690 (README, section Rebuilding release 1.3).
 GRADE ?=
-ifeq ($(GRADE),)
+OUTLINE ?=
+ifeq ($(GRADE)/$(OUTLINE),/)
 LEVEL := $(TOP)_r2
 DESIGN_JSON := design.json
 FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
 export TNR_CORE_PERIOD := 941
 export TNR_CFG_PERIOD := 1882
 export TNR_RESET_BOUND := 941
-else ifeq ($(GRADE),1250)
+else ifeq ($(GRADE)/$(OUTLINE),1250/)
 LEVEL := $(TOP)_1250_r2
 DESIGN_JSON := design_1250.json
 FLOW_CONFIG ?= $(CURDIR)/flow/config_1250.mk
 export TNR_CORE_PERIOD := 800
 export TNR_CFG_PERIOD := 1600
 export TNR_RESET_BOUND := 800
+else ifeq ($(GRADE)/$(OUTLINE),/small)
+LEVEL := $(TOP)_r2s
+DESIGN_JSON := design_r2s.json
+FLOW_CONFIG ?= $(CURDIR)/flow/config_r2s.mk
+export TNR_CORE_PERIOD := 941
+export TNR_CFG_PERIOD := 1882
+export TNR_RESET_BOUND := 941
 else
-$(error GRADE=$(GRADE) is no product: leave it empty for 941 ps or give 1250)
+$(error GRADE=$(GRADE) OUTLINE=$(OUTLINE) is no level: give neither, GRADE=1250 or OUTLINE=small)
 endif
 
 # Frozen levels: make signoff checks their final DEF against the tape-out record
@@ -39,6 +48,16 @@ LEVEL_MACRO_MW := $(shell python3 flow/level_figure.py $(SIGNOFF_CONFIG) power.m
 ifeq ($(LEVEL_MACRO_MW),)
 $(error $(SIGNOFF_CONFIG) gives no SRAM power)
 endif
+# Figures of the project's own checks that follow the outline: the level's flow settings may
+# give its own, and revision 2's outline takes these defaults.
+level_setting = $(shell python3 flow/flow_setting.py $(FLOW_CONFIG) $(1) --default '$(2)')
+CHECK_MAX_PLACED := $(call level_setting,TNR_CHECK_MAX_PLACED,60)
+VIEW_OUTLINE := $(call level_setting,TNR_CHECK_VIEW_OUTLINE,234.36 117.18)
+CHECK_PORT_LAG_MAX := $(call level_setting,TNR_CHECK_PORT_LAG_MAX,)
+ifeq ($(CHECK_MAX_PLACED),)
+$(error $(FLOW_CONFIG) cannot be read)
+endif
+
 PERIOD_SDC_VALUES = core $(TNR_CORE_PERIOD) cfg $(TNR_CFG_PERIOD) reset $(TNR_RESET_BOUND)
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -97,9 +116,9 @@ include tests/grade_bench/grade_bench.mk
 STAMPS := $(BUILD)/stamps
 # Settings given on make's command line count too, but not the thread count, the
 # outputs of our own checks or where the checkout and the build folder lie. GRADE selects a
-# build folder of its own, so it does not count either.
+# build folder of its own, and so does OUTLINE, so neither counts.
 FLOW_SETTINGS = $(subst $(CURDIR)/$(BUILD)/,,$(filter-out NUM_CORES=%,$(FLOW_ARGS))) \
-	$(sort $(filter-out THREADS=% BUILD=% SCAN_% RESET_XCHECK_% SIGNOFF_ARGS=% SPARES_% GRADE=% MACRO_PINS_% CLOCK_GATES_% POWER_BASE%,$(MAKEOVERRIDES))) \
+	$(sort $(filter-out THREADS=% BUILD=% SCAN_% RESET_XCHECK_% SIGNOFF_ARGS=% SPARES_% GRADE=% OUTLINE=% MACRO_PINS_% CLOCK_GATES_% POWER_BASE%,$(MAKEOVERRIDES))) \
 	$(PERIOD_SDC_VALUES)
 
 # $(call stamp,NAME,FILES,SETTINGS)
@@ -259,7 +278,7 @@ check-%: $(RESULTS)/3_place.odb
 
 # Floorplan and scan targets on the placed design
 floorplan-check: $(PLACED_DEF) $(SYNTH_NETLIST)
-	python3 flow/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST)
+	python3 flow/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) --config $(FLOW_CONFIG)
 
 # The checker must reject each of four faulty copies of the placed design
 FLOORPLAN_FAULTS := flip pin keepout chain
@@ -269,6 +288,7 @@ floorplan-check-faults: $(PLACED_DEF) $(SYNTH_NETLIST)
 	@for fault in $(FLOORPLAN_FAULTS); do \
 		python3 tests/cases/floorplan_fault.py $$fault $(PLACED_DEF) $(BUILD)/floorplan_faults/$$fault.def || exit 1; \
 		if python3 flow/check_floorplan.py --def $(BUILD)/floorplan_faults/$$fault.def --netlist $(SYNTH_NETLIST) \
+			--config $(FLOW_CONFIG) \
 			> $(BUILD)/floorplan_faults/$$fault.log 2>&1; then \
 			echo "floorplan check passed the faulty layout $$fault"; exit 1; \
 		fi; \
@@ -352,7 +372,7 @@ signoff: views
 # under them, even if a source changed meanwhile.
 FINAL_HELD = -o $(VIEWS)/$(VIEW).gds -o $(VIEWS)/$(VIEW).v -o $(FINAL_DEF)
 
-final-checks: scan-shift-final reset-xcheck-final measure measure-spares-final dropin-check \
+final-checks: scan-shift-final reset-xcheck-final measure measure-spares-final $(if $(OUTLINE),abstract-check,dropin-check) \
 	$(if $(filter $(LEVEL),$(FROZEN_LEVELS)),freeze-check) $(if $(GRADE),grade-bench)
 
 # The spare islands' reach and chains on the final layout

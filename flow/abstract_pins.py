@@ -219,10 +219,21 @@ def order_differences(label, expected, found):
             return
 
 
-def check(lef_path, table_path):
+def edge_differences(table_edges, lef_edges):
+    table_side = {name: edge for edge, names in table_edges.items() for name in names}
+    lef_side = {name: edge for edge, names in lef_edges.items() for name in names}
+    for name in table_side.keys() & lef_side.keys():
+        if table_side[name] != lef_side[name]:
+            yield f"pin {name}: {lef_side[name]} edge, table has {table_side[name]}"
+
+
+def check(lef_path, table_path, positions=True):
     table_outline, table_pins = read_table(table_path)
     lef_outline, lef_pins = read_lef(lef_path)
-    differences = list(outline_differences(table_outline, lef_outline))
+    # With positions aside the outline and the pins' rectangles may differ
+    differences = list(outline_differences(table_outline, lef_outline)) if positions else []
+    if not positions and lef_outline.get("MACRO") != table_outline.get("MACRO"):
+        differences.append(f"outline MACRO: '{lef_outline.get('MACRO')}', table has '{table_outline.get('MACRO')}'")
 
     table_by_name = {pin["name"]: pin for pin in table_pins}
     lef_by_name = {pin["name"]: pin for pin in lef_pins}
@@ -232,10 +243,16 @@ def check(lef_path, table_path):
         differences.append(f"pin {name}: not in the table")
     for pin in table_pins:
         if pin["name"] in lef_by_name:
-            differences.extend(pin_differences(pin, lef_by_name[pin["name"]]))
+            found = lef_by_name[pin["name"]]
+            if positions:
+                differences.extend(pin_differences(pin, found))
+            else:
+                differences.extend(line for line in pin_differences(pin, found) if ": rectangle" not in line
+                                   and "rectangles, table has" not in line)
 
     table_edges = edges(table_outline, table_pins)
     lef_edges = edges(lef_outline, lef_pins)
+    differences.extend(edge_differences(table_edges, lef_edges))
     for edge in sorted(table_edges.keys() | lef_edges.keys()):
         differences.extend(order_differences(f"{edge} edge", table_edges.get(edge, []), lef_edges.get(edge, [])))
     # Supply pins are left out of the listed order: release 1.3's ECO abstracts list them first.
@@ -249,6 +266,8 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("mode", choices=["table", "check"])
 parser.add_argument("lef")
 parser.add_argument("table")
+parser.add_argument("--positions-aside", action="store_true",
+                    help="compare names, directions, layers, edges and order, not the outline or the rectangles")
 args = parser.parse_args()
 
 if args.mode == "table":
@@ -259,7 +278,7 @@ if args.mode == "table":
     sys.exit(0)
 
 try:
-    differences, count = check(args.lef, args.table)
+    differences, count = check(args.lef, args.table, positions=not args.positions_aside)
 except (OSError, LefError, ValueError, KeyError) as error:
     print(f"ABSTRACT FAIL {args.lef} against {args.table}: {error}")
     sys.exit(1)
@@ -268,4 +287,8 @@ for line in differences:
 if differences:
     print(f"ABSTRACT FAIL {args.lef} against {args.table}: {len(differences)} difference(s)")
     sys.exit(1)
-print(f"ABSTRACT PASS {args.lef} against {args.table}: outline and {count} pins match")
+if args.positions_aside:
+    print(f"ABSTRACT PASS {args.lef} against {args.table}: {count} pins match by name, direction, layer, "
+          f"edge and order, positions aside")
+else:
+    print(f"ABSTRACT PASS {args.lef} against {args.table}: outline and {count} pins match")

@@ -9,6 +9,8 @@ import os
 import re
 import sys
 
+from flow_setting import read_settings
+
 FLOW_DIR = os.path.dirname(os.path.abspath(__file__))
 
 # Layers and grids of the kit
@@ -59,17 +61,6 @@ def check(condition, name, detail):
 
 
 # Readers
-
-def read_config(path):
-    settings = {}
-    pattern = re.compile(r"^\s*(?:export\s+)?(\w+)\s*[:?+]?=\s*(.*?)\s*$")
-    with open(path) as handle:
-        for line in handle:
-            match = pattern.match(line.split("#", 1)[0])
-            if match:
-                settings[match.group(1)] = match.group(2)
-    return settings
-
 
 def read_lefs(paths):
     masters = {}
@@ -186,7 +177,7 @@ def dma_order(pin_names):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="DEF after global placement")
-    parser.add_argument("--config", default=os.path.join(FLOW_DIR, "config.mk"))
+    parser.add_argument("--config", default=os.path.join(FLOW_DIR, "config.mk"), help="the level's flow settings")
     parser.add_argument("--lef", action="append", help="LEF files (default: the platform's)")
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
     parser.add_argument("--require-scan", action="store_true", help="fail unless 16 chains are stitched")
@@ -194,7 +185,7 @@ def main():
                         help="a flow setting given on make's command line")
     args = parser.parse_args()
 
-    settings = read_config(args.config)
+    settings = read_settings(args.config)
     settings.update(item.split("=", 1) for item in args.set)
     lefs = args.lef
     if not lefs:
@@ -233,10 +224,14 @@ def main():
     cell_area = sum(math.prod(masters[c["master"]]["size"]) for c in components.values()
                     if c["master"] in masters and not any(p in masters[c["master"]]["class"] for p in physical))
     placed = cell_area / core_area
-    check(target - PLACED_UTILIZATION_BELOW <= placed <= target + PLACED_UTILIZATION_ABOVE,
+    # A smaller core takes the same growth in more points, so a level may set its own ceiling
+    ceiling = target + PLACED_UTILIZATION_ABOVE
+    if settings.get("TNR_CHECK_MAX_PLACED"):
+        ceiling = float(settings["TNR_CHECK_MAX_PLACED"]) / 100
+    check(target - PLACED_UTILIZATION_BELOW <= placed <= ceiling,
           "placed utilization",
           f"{100 * placed:.2f} % of the core (cells and macros, no taps), "
-          f"{100 * (target - PLACED_UTILIZATION_BELOW):.1f} to {100 * (target + PLACED_UTILIZATION_ABOVE):.1f} % allowed")
+          f"{100 * (target - PLACED_UTILIZATION_BELOW):.1f} to {100 * ceiling:.1f} % allowed")
     if args.netlist:
         with open(args.netlist) as handle:
             instances = re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(", handle.read(), re.M)

@@ -1,6 +1,7 @@
 # Drop-in check: the abstract keeps release 1.3's outline and pins
 
-# Release 1.3's abstract of the same product: tnr for the 1.0625 GHz one, tnr_1250_eco1 for the grade
+# Release 1.3's abstract of the same product: tnr for the 1.0625 GHz one and the derivative,
+# tnr_1250_eco1 for the grade
 DROPIN_TABLE := eco/$(if $(GRADE),tnr_1250_eco1,tnr)_r13_pins.txt
 DROPIN_DIR := $(BUILD)/dropin
 DROPIN_FAULT_PIN := core_clk
@@ -37,3 +38,26 @@ dropin-check-broken: $(DROPIN_PLACED_LEF)
 dropin-table:
 	@test -n "$(DROPIN_LEF)" || { echo "give release 1.3's abstract as DROPIN_LEF=path/tnr.lef"; exit 1; }
 	python3 flow/abstract_pins.py table $(DROPIN_LEF) $(DROPIN_TABLE)
+
+# The derivative's abstract against the same table by name, direction, layer, edge and order,
+# positions aside, since only the pins' places move in the smaller outline
+ABSTRACT_SWAP := ref_data[0] ref_data[2]
+
+.PHONY: abstract-check abstract-check-placed abstract-check-broken
+
+abstract-check: $(VIEWS)/$(VIEW).gds
+	python3 flow/abstract_pins.py check --positions-aside $(VIEWS)/$(VIEW).lef $(DROPIN_TABLE)
+
+abstract-check-placed: $(DROPIN_PLACED_LEF)
+	python3 flow/abstract_pins.py check --positions-aside $(DROPIN_PLACED_LEF) $(DROPIN_TABLE)
+
+# Two pins of one layer that exchange places must fail on the order along their edge
+abstract-check-broken: $(DROPIN_PLACED_LEF)
+	python3 tests/cases/abstract_fault.py $(DROPIN_PLACED_LEF) $(DROPIN_DIR)/swapped_pins.lef \
+		--pin '$(word 1,$(ABSTRACT_SWAP))' --swap '$(word 2,$(ABSTRACT_SWAP))'
+	@if python3 flow/abstract_pins.py check --positions-aside $(DROPIN_DIR)/swapped_pins.lef $(DROPIN_TABLE) \
+		> $(DROPIN_DIR)/swapped_pins.log 2>&1; then \
+		cat $(DROPIN_DIR)/swapped_pins.log; echo "abstract check passed the abstract with two pins exchanged"; exit 1; fi
+	@cat $(DROPIN_DIR)/swapped_pins.log
+	@grep -q -F "edge order: position" $(DROPIN_DIR)/swapped_pins.log \
+		|| { echo "abstract check failed, but not on the order"; exit 1; }

@@ -71,7 +71,6 @@ $(RESULTS)/6_final.gds $(FINAL_DEF) &: $(RESULTS)/5_2_eco.done $(STAMPS)/finish.
 # Hand-off views, each written with one corner loaded: SPEF, Liberty and the LEF first,
 # then the SDC of each mode from that corner's parasitics, and the scan order
 VIEW_MODES := func shift
-VIEW_OUTLINE := 234.36 117.18
 VIEW_FILES = $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW)_scan_order.txt $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).lib \
 	$(VIEW)_$(corner).spef $(foreach mode,$(VIEW_MODES),$(VIEW)_$(mode)_$(corner).sdc))
 
@@ -149,7 +148,7 @@ measure_clocks = TNR_MEASURE_DEF=$(1) TNR_MEASURE_LEFS="$(CELL_LEFS)" \
 	openroad -exit -no_splash -threads $(THREADS) flow/measure_clocks.tcl > $(4) 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|  skew|read|clocks)' $(4); test $$status -eq 0
 measure_cells = python3 flow/measure_cells.py --def $(1) $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
-	--max-utilization 60 --max-slvt 25
+	--max-utilization $(CHECK_MAX_PLACED) --max-slvt 25
 
 measure: measure-cells $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(VIEW_CORNERS),measure-clocks-$(mode)-$(corner)))
 

@@ -51,14 +51,23 @@ foreach name {ref_valid ref_last ref_ready cur_valid cur_last cur_ready out_vali
 }
 
 # Neighbouring pins alternate between M5 and M3, so each layer sees twice the
-# pitch. The pitch is a whole number of M5 tracks that fits the core's width.
+# pitch. The pitch is a whole number of M5 tracks that fits the core's width,
+# or TNR_SOUTH_TRACKS where a smaller outline must end the row short of a stack.
 set m5_pitch [expr { double([[[$block getTech] findLayer M5] getPitch]) / $dbu }]
-set south_pitch [expr { $m5_pitch * floor(($core_right - $core_left) / [llength $south] / $m5_pitch) }]
+set south_tracks [expr { floor(($core_right - $core_left) / [llength $south] / $m5_pitch) }]
+if { [info exists ::env(TNR_SOUTH_TRACKS)] && $::env(TNR_SOUTH_TRACKS) ne "" } {
+  set south_tracks $::env(TNR_SOUTH_TRACKS)
+}
+set south_pitch [expr { $m5_pitch * $south_tracks }]
 place_row $south {M5 M3} $core_left $south_pitch 0.0
 
 # North edge: scan and resets west of the middle, core_clk in the middle, then
 # cfg_clk and the AXI port
-set north_pitch [expr { 12 * $m5_pitch }]
+set north_tracks 12
+if { [info exists ::env(TNR_NORTH_TRACKS)] && $::env(TNR_NORTH_TRACKS) ne "" } {
+  set north_tracks $::env(TNR_NORTH_TRACKS)
+}
+set north_pitch [expr { $north_tracks * $m5_pitch }]
 set middle [expr { $die_width / 2.0 }]
 set west {}
 lappend west {*}[bus_bits {scan_in[*]}]

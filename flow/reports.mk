@@ -55,8 +55,9 @@ spare-picture: $(FINAL_DEF)
 macro-pins: macro-pins-slow macro-pins-fast
 
 # The pixel inputs' port registers may lag the registers' mean at FF by at most release 1.3's
-# grade's 2.7 ps plus 5 ps, since their hold margin shrinks by what the lag grows.
-MACRO_PINS_PORT_OFFSET_MAX = $(if $(GRADE),7.7)
+# grade's 2.7 ps plus 5 ps, since their hold margin shrinks by what the lag grows. The
+# derivative's bound is in its flow settings.
+MACRO_PINS_PORT_OFFSET_MAX = $(if $(GRADE),7.7,$(CHECK_PORT_LAG_MAX))
 
 macro-pins-slow macro-pins-fast: macro-pins-%: $(FINAL_DEF)
 	@test -f $(call paths_spef,$*) || { echo "no sign-off parasitics, run make signoff first"; exit 1; }

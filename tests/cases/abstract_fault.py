@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes a copy of a LEF abstract with one signal pin moved along its edge, for the drop-in check to reject."""
+"""Writes a copy of a LEF abstract with one signal pin moved along its edge, or two pins' places
+exchanged, for the abstract checks to reject."""
 
 import argparse
 import re
@@ -9,6 +10,7 @@ parser.add_argument("source")
 parser.add_argument("target")
 parser.add_argument("--pin", required=True)
 parser.add_argument("--shift", type=float, default=0.096, help="microns, two M5 tracks by default")
+parser.add_argument("--swap", help="a second pin on the same layer, which takes the first pin's place")
 args = parser.parse_args()
 
 with open(args.source) as handle:
@@ -17,6 +19,36 @@ height = float(re.search(r"^\s*SIZE \S+ BY (\S+) ;", text, re.M).group(1))
 block = re.search(rf"^  PIN {re.escape(args.pin)}\n.*?^  END {re.escape(args.pin)}\n", text, re.M | re.S)
 if not block or "USE SIGNAL" not in block.group(0):
     raise SystemExit(f"no signal pin {args.pin} in {args.source}")
+
+
+def pin_block(name):
+    found = re.search(rf"^  PIN {re.escape(name)}\n.*?^  END {re.escape(name)}\n", text, re.M | re.S)
+    if not found or "USE SIGNAL" not in found.group(0):
+        raise SystemExit(f"no signal pin {name} in {args.source}")
+    return found
+
+
+if args.swap:
+    # Each pin keeps its name, direction and layer and takes the other's rectangles
+    first, second = pin_block(args.pin), pin_block(args.swap)
+    ports = [re.search(r"^    PORT\n.*?^    END\n", b.group(0), re.M | re.S) for b in (first, second)]
+    if not all(ports):
+        raise SystemExit("a pin without a PORT")
+    layers = [re.findall(r"LAYER (\S+)", p.group(0)) for p in ports]
+    if layers[0] != layers[1]:
+        raise SystemExit(f"{args.pin} and {args.swap} lie on different layers")
+    blocks = {first.start(): (first, ports[1].group(0)), second.start(): (second, ports[0].group(0))}
+    pieces, position = [], 0
+    for start in sorted(blocks):
+        block, port = blocks[start]
+        pieces.append(text[position:block.start()])
+        pieces.append(block.group(0).replace(re.search(r"^    PORT\n.*?^    END\n", block.group(0), re.M | re.S).group(0), port))
+        position = block.end()
+    pieces.append(text[position:])
+    with open(args.target, "w") as handle:
+        handle.write("".join(pieces))
+    print(f"{args.pin} and {args.swap} exchanged in {args.target}")
+    raise SystemExit(0)
 
 
 def move(match):
