@@ -280,8 +280,9 @@ check-%: $(RESULTS)/3_place.odb
 floorplan-check: $(PLACED_DEF) $(SYNTH_NETLIST)
 	python3 flow/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) --config $(FLOW_CONFIG)
 
-# The checker must reject each of four faulty copies of the placed design
-FLOORPLAN_FAULTS := flip pin keepout chain
+# The checker must reject each of four faulty copies of the placed design, and the
+# derivative's copy with the west stack lowered into its strip on the strip line
+FLOORPLAN_FAULTS := flip pin keepout chain $(if $(OUTLINE),strip)
 
 floorplan-check-faults: $(PLACED_DEF) $(SYNTH_NETLIST)
 	mkdir -p $(BUILD)/floorplan_faults
@@ -293,6 +294,9 @@ floorplan-check-faults: $(PLACED_DEF) $(SYNTH_NETLIST)
 			echo "floorplan check passed the faulty layout $$fault"; exit 1; \
 		fi; \
 		echo "floorplan check rejected $$fault:"; grep '^FAIL' $(BUILD)/floorplan_faults/$$fault.log; \
+		if [ $$fault = strip ] && ! grep -q '^FAIL west strip:' $(BUILD)/floorplan_faults/$$fault.log; then \
+			echo "floorplan check rejected strip, but not on the west strip"; exit 1; \
+		fi; \
 	done
 
 # Spare cell islands: count, reach from every cell and the spare flops' chains. The
@@ -345,8 +349,8 @@ early: $(PLACED_DEF)
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(LEVEL).bench
 
-ci: tools bench reset-xcheck check floorplan-check measure-spares scan-shift equiv early check-faults mutant-proofs \
-	dropin-check-placed dropin-check-broken ci-grade
+ci: tools check-figures bench reset-xcheck check floorplan-check measure-spares scan-shift equiv early check-faults \
+	mutant-proofs dropin-check-placed dropin-check-broken ci-grade ci-outline
 
 # The 1.25 GHz product: its flow through placement with the constraint and supply checks, the
 # floorplan and spare checks, sign-off's early run, the drop-in check against release 1.3's
@@ -356,6 +360,44 @@ ci: tools bench reset-xcheck check floorplan-check measure-spares scan-shift equ
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=1250 check floorplan-check measure-spares early dropin-check-placed \
 		dropin-check-broken grade-bench grade-bench-broken
+
+# The derivative in the smaller outline: its flow through placement with the constraint and
+# supply checks, the floorplan and spare checks, sign-off's early run, the abstract check with its
+# failing case, and the failing cases of the floorplan check and the cell check at its figures
+.PHONY: ci-outline outline-faults
+
+ci-outline:
+	$(MAKE) --no-print-directory OUTLINE=small check floorplan-check measure-spares early abstract-check-placed \
+		abstract-check-broken floorplan-check-faults measure-cells-fault-placed
+
+# Every check that takes the derivative's own figures, each on a bad input at those figures.
+# All but the first two need the routed layout and the last one sign-off's parasitics.
+outline-faults:
+	$(MAKE) --no-print-directory OUTLINE=small floorplan-check-faults measure-cells-fault-placed measure-cells-fault \
+		views-readback-fault macro-pins-fault
+
+# Figures of our own checks at each level, read from the level's settings as the checks read
+# them. The frozen levels must keep those they were signed off with.
+.PHONY: check-figures level-figures
+
+FROZEN_FIGURES_$(TOP)_r2 := starting utilization 46.0 %, placed at most 51.5 %, strip 18.0 um; \
+	cells at most 60 %; view outline 234.36 x 117.18 um; port lag at most none
+FROZEN_FIGURES_$(TOP)_1250_r2 := starting utilization 46.0 %, placed at most 51.5 %, strip 18.0 um; \
+	cells at most 60 %; view outline 234.36 x 117.18 um; port lag at most 7.7 ps
+
+check-figures:
+	@for level in GRADE= GRADE=1250 OUTLINE=small; do \
+		$(MAKE) --no-print-directory GRADE= OUTLINE= $$level level-figures || exit 1; \
+	done
+
+level-figures:
+	@floorplan=$$(python3 flow/check_floorplan.py --config $(FLOW_CONFIG) --figures) || exit 1; \
+	lag="$(if $(MACRO_PINS_PORT_OFFSET_MAX),$(MACRO_PINS_PORT_OFFSET_MAX) ps,none)"; \
+	figures="$$floorplan; cells at most $(CHECK_MAX_PLACED) %; view outline $(subst $(space), x ,$(VIEW_OUTLINE)) um; port lag at most $$lag"; \
+	echo "$(LEVEL): $$figures"; \
+	$(if $(filter $(LEVEL),$(FROZEN_LEVELS)), \
+		if [ "$$figures" != "$(FROZEN_FIGURES_$(LEVEL))" ]; then \
+			echo "FAIL $(LEVEL) is frozen with: $(FROZEN_FIGURES_$(LEVEL))"; exit 1; fi)
 
 # Everything from the sources: the layout and its views, the sign-off command, then our own
 # checks on the final layout. SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.

@@ -160,6 +160,17 @@ def read_nets(section):
 
 # Checks
 
+def level_figures(settings):
+    """Starting utilization, placed ceiling and strip under the stacks that a level is held to."""
+    target = float(settings.get("TNR_UTILIZATION", "0.46"))
+    # A smaller core takes the same growth in more points, so a level may set its own ceiling
+    ceiling = target + PLACED_UTILIZATION_ABOVE
+    if settings.get("TNR_CHECK_MAX_PLACED"):
+        ceiling = float(settings["TNR_CHECK_MAX_PLACED"]) / 100
+    strip = float(settings.get("TNR_STRIP", "26"))
+    return target, ceiling, strip
+
+
 def dma_order(pin_names):
     def bits(prefix):
         found = [n for n in pin_names if re.fullmatch(rf"{prefix}\[\d+\]", n)]
@@ -176,17 +187,26 @@ def dma_order(pin_names):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True, help="DEF after global placement")
+    parser.add_argument("--def", dest="def_file", help="DEF after global placement")
     parser.add_argument("--config", default=os.path.join(FLOW_DIR, "config.mk"), help="the level's flow settings")
     parser.add_argument("--lef", action="append", help="LEF files (default: the platform's)")
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
     parser.add_argument("--require-scan", action="store_true", help="fail unless 16 chains are stitched")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="a flow setting given on make's command line")
+    parser.add_argument("--figures", action="store_true",
+                        help="print the level's utilization and strip figures and read no DEF")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
     settings.update(item.split("=", 1) for item in args.set)
+    target, ceiling, strip_wanted = level_figures(settings)
+    if args.figures:
+        print(f"starting utilization {100 * target:.1f} %, placed at most {100 * ceiling:.1f} %, "
+              f"strip {strip_wanted:.1f} um")
+        return 0
+    if not args.def_file:
+        parser.error("--def is required")
     lefs = args.lef
     if not lefs:
         lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
@@ -216,7 +236,6 @@ def main():
           f"{core_height / ROW_HEIGHT:.2f} rows of {core_width / SITE_WIDTH:.2f} sites")
 
     # Utilization
-    target = float(settings.get("TNR_UTILIZATION", "0.46"))
     unknown = sorted({c["master"] for c in components.values() if c["master"] not in masters})
     if unknown:
         report("FAIL", "masters", f"no LEF for {', '.join(unknown[:5])}")
@@ -224,10 +243,6 @@ def main():
     cell_area = sum(math.prod(masters[c["master"]]["size"]) for c in components.values()
                     if c["master"] in masters and not any(p in masters[c["master"]]["class"] for p in physical))
     placed = cell_area / core_area
-    # A smaller core takes the same growth in more points, so a level may set its own ceiling
-    ceiling = target + PLACED_UTILIZATION_ABOVE
-    if settings.get("TNR_CHECK_MAX_PLACED"):
-        ceiling = float(settings["TNR_CHECK_MAX_PLACED"]) / 100
     check(target - PLACED_UTILIZATION_BELOW <= placed <= ceiling,
           "placed utilization",
           f"{100 * placed:.2f} % of the core (cells and macros, no taps), "
@@ -274,7 +289,6 @@ def main():
         check(STACK_GAP_MIN - MANUFACTURING_GRID <= gap <= STACK_GAP_MAX, f"{west_or_east} stack",
               f"{gap:.3f} um between the macros, {STACK_GAP_MIN:.3f} to {STACK_GAP_MAX:.3f} wanted")
         strip = boxes[lower][1] - core_y1
-        strip_wanted = float(settings.get("TNR_STRIP", "26"))
         check(strip >= strip_wanted, f"{west_or_east} strip",
               f"{strip:.2f} um free under the stack, {strip_wanted} wanted")
 

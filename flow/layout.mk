@@ -14,7 +14,7 @@ corner_libs = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_21
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(MACRO_LIBS)
 corner_kind = $(if $(filter slow,$(1)),SS,FF)
 
-.PHONY: cts grt route eco finish views measure measure-cells measure-faults
+.PHONY: cts grt route eco finish views measure measure-cells measure-faults measure-cells-fault measure-cells-fault-placed
 
 LAYOUT_INPUTS := $(FLOW_CONFIG_FILES) $(FUNC_SDC)
 
@@ -108,7 +108,7 @@ readback_run = TNR_VIEWS_DIR=$(VIEWS) TNR_VIEW_NAME=$(VIEW) TNR_READBACK_WRAPPER
 	TNR_READBACK_OUT=$(READBACK)/$(1).txt $(2) flow/read_views.tcl > $(READBACK)/$(1).log 2>&1 \
 	|| { tail -5 $(READBACK)/$(1).log; exit 1; }
 
-.PHONY: views-readback
+.PHONY: views-readback views-readback-fault
 
 views-readback: $(VIEWS)/readback.txt
 
@@ -124,6 +124,16 @@ $(READBACK)/lef.txt:
 
 $(READBACK)/gds.txt:
 	python3 flow/read_views.py $(VIEWS)/$(VIEW).gds --outline $(VIEW_OUTLINE) --out $@
+
+# The outline read-back must fail on a copy of the GDS one row taller
+views-readback-fault: $(VIEWS)/$(VIEW).gds
+	mkdir -p $(BUILD)/outline_fault
+	python3 tests/cases/outline_fault.py $(VIEWS)/$(VIEW).gds $(BUILD)/outline_fault/$(VIEW).gds
+	@if python3 flow/read_views.py $(BUILD)/outline_fault/$(VIEW).gds --outline $(VIEW_OUTLINE) \
+		--out $(BUILD)/outline_fault/gds.txt > $(BUILD)/outline_fault/read.log 2>&1; then \
+		echo "read-back passed a GDS one row taller than $(VIEW_OUTLINE)"; exit 1; fi
+	@cat $(BUILD)/outline_fault/read.log
+	@grep -q '^FAIL outline' $(BUILD)/outline_fault/read.log || { echo "read-back failed, but not on the outline"; exit 1; }
 
 # The Liberty is read beside the corner's buffers only, which drive the ports.
 $(READBACK)/liberty_%.txt: $(READBACK)/lef.txt
@@ -157,6 +167,21 @@ measure-clocks-%: $(VIEWS)/$(VIEW).gds
 
 measure-cells: $(FINAL_DEF)
 	@$(call measure_cells,$(FINAL_DEF))
+
+# The cell check must fail on a copy with every logic cell placed twice, and on the
+# utilization. The placed DEF serves where nothing is routed.
+cells_fault = mkdir -p $(BUILD)/cells_fault; \
+	python3 tests/cases/utilization_fault.py $(1) $(BUILD)/cells_fault/$(2).def || exit 1; \
+	if $(call measure_cells,$(BUILD)/cells_fault/$(2).def) > $(BUILD)/cells_fault/$(2).log 2>&1; then \
+		echo "measure-cells passed a layout with every logic cell twice"; exit 1; fi; \
+	grep -E '^(read|FAIL)' $(BUILD)/cells_fault/$(2).log; \
+	grep -q '^FAIL utilization' $(BUILD)/cells_fault/$(2).log || { echo "measure-cells failed, but not on the utilization"; exit 1; }
+
+measure-cells-fault: $(FINAL_DEF)
+	@$(call cells_fault,$(FINAL_DEF),final)
+
+measure-cells-fault-placed: $(PLACED_DEF)
+	@$(call cells_fault,$(PLACED_DEF),placed)
 
 # Each measurement must fail on a layout with a known fault: a port register clocked off
 # the tree, and a third of the LVT cells swapped to SLVT.

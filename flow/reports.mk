@@ -50,7 +50,7 @@ spare-picture: $(FINAL_DEF)
 
 # Macro clocks: each macro's lead on the registers, hold and setup at its inputs, hold buffers
 # at its pins and its clock gate's enable, with sign-off's parasitics (after make signoff)
-.PHONY: macro-pins macro-pins-slow macro-pins-fast
+.PHONY: macro-pins macro-pins-slow macro-pins-fast macro-pins-fault
 
 macro-pins: macro-pins-slow macro-pins-fast
 
@@ -59,11 +59,26 @@ macro-pins: macro-pins-slow macro-pins-fast
 # derivative's bound is in its flow settings.
 MACRO_PINS_PORT_OFFSET_MAX = $(if $(GRADE),7.7,$(CHECK_PORT_LAG_MAX))
 
+# macro_pins corner, SPEF, log
+macro_pins = PATHS_LEFS="$(CELL_LEFS)" PATHS_LAYOUT=$(FINAL_DEF) PATHS_LIBS="$(call corner_libs,$(call corner_kind,$(1)))" \
+	PATHS_SPEF=$(2) PATHS_SDC=$(FUNC_SDC) PATHS_PORT_OFFSET_MAX=$(if $(filter fast,$(1)),$(MACRO_PINS_PORT_OFFSET_MAX)) \
+	openroad -exit -no_splash -threads $(THREADS) flow/report_macro_pins.tcl > $(3) 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|core_clk|Error)' $(3); test $$status -eq 0
+
 macro-pins-slow macro-pins-fast: macro-pins-%: $(FINAL_DEF)
 	@test -f $(call paths_spef,$*) || { echo "no sign-off parasitics, run make signoff first"; exit 1; }
 	mkdir -p $(PATHS_DIR)
-	PATHS_LEFS="$(CELL_LEFS)" PATHS_LAYOUT=$(FINAL_DEF) PATHS_LIBS="$(call corner_libs,$(call corner_kind,$*))" \
-		PATHS_SPEF=$(call paths_spef,$*) PATHS_SDC=$(FUNC_SDC) \
-		PATHS_PORT_OFFSET_MAX=$(if $(filter fast,$*),$(MACRO_PINS_PORT_OFFSET_MAX)) \
-		openroad -exit -no_splash -threads $(THREADS) flow/report_macro_pins.tcl > $(PATHS_DIR)/macros-$*.log 2>&1; \
-		status=$$?; grep -E '^(PASS|FAIL|core_clk|Error)' $(PATHS_DIR)/macros-$*.log; test $$status -eq 0
+	$(call macro_pins,$*,$(call paths_spef,$*),$(PATHS_DIR)/macros-$*.log)
+
+# The lag bound must fail on a copy of the FF parasitics in which the port registers' clock
+# nets carry twenty times their capacitance, and on the lag line
+macro-pins-fault: $(FINAL_DEF)
+	@test -n "$(MACRO_PINS_PORT_OFFSET_MAX)" || { echo "$(LEVEL) has no bound on the port registers' lag"; exit 1; }
+	@test -f $(call paths_spef,fast) || { echo "no sign-off parasitics, run make signoff first"; exit 1; }
+	mkdir -p $(PATHS_DIR)
+	python3 tests/cases/port_lag_fault.py --def $(FINAL_DEF) $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+		$(call paths_spef,fast) $(PATHS_DIR)/port_lag_fault.spef
+	@if $(call macro_pins,fast,$(PATHS_DIR)/port_lag_fault.spef,$(PATHS_DIR)/macros-fault.log); then \
+		echo "macro-pins passed the port registers' clock nets at twenty times their capacitance"; exit 1; fi
+	@grep -q "^core_clk port registers: .*; FAIL, bound" $(PATHS_DIR)/macros-fault.log \
+		|| { echo "macro-pins failed, but not on the port registers' lag"; exit 1; }

@@ -26,7 +26,27 @@ def break_chain(text):
     return re.sub(r" \( \S+ SI \)", "", text, count=1)
 
 
-FAULTS = {"flip": flip_macro, "pin": pin_north, "keepout": drop_keepout, "chain": break_chain}
+def lower_stack(text):
+    # The west stack moved down to half its strip with its keep-outs, so that its gap and
+    # bands stay as they were and only its place in the core changes
+    core_bottom = min(int(y) for y in re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) ", text, re.M))
+    die_middle = sum(int(x) for x in re.search(r"DIEAREA \( (-?\d+) -?\d+ \) \( (-?\d+)", text).groups()) // 2
+    macro = r"(- \S*u_win_(?:odd|even)\S* fakeram7_64x256 \+ \w+ \( -?\d+ )(-?\d+)( \) )"
+    bottoms = {int(match.group(2)) for match in re.finditer(macro, text)}
+    if len(bottoms) != 2:
+        return text
+    drop = (min(bottoms) - core_bottom) // 2
+    text = re.sub(macro, lambda m: f"{m.group(1)}{int(m.group(2)) - drop}{m.group(3)}", text)
+
+    def move_keepout(match):
+        x1, y1, x2, y2 = (int(v) for v in match.groups()[1:])
+        if x2 > die_middle or y1 not in bottoms:
+            return match.group(0)
+        return f"{match.group(1)}( {x1} {y1 - drop} ) ( {x2} {y2 - drop} )"
+    return re.sub(r"(- PLACEMENT [^;]*?RECT )\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", move_keepout, text)
+
+
+FAULTS = {"flip": flip_macro, "pin": pin_north, "keepout": drop_keepout, "chain": break_chain, "strip": lower_stack}
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("fault", choices=sorted(FAULTS))

@@ -314,7 +314,9 @@ which says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the bench through sign-off with coverage and mutants, the four-state reset check, the flow through placement with its constraint and supply checks, the floorplan and scan checker, the spare islands' reach, the scan shift simulation, the equivalence check of the placed netlist, sign-off's early run, the checks' failing cases, the mutant proofs, and the drop-in check of the placed abstract with its failing case; then for the 1.25 GHz product its flow through placement with the constraint, supply, floorplan, spare and drop-in checks, sign-off's early run, and the four-state reset run at 800 ps with its failing case |
+| `make ci` | the test command: the bench through sign-off with coverage and mutants, the four-state reset check, the flow through placement with its constraint and supply checks, the floorplan and scan checker, the spare islands' reach, the scan shift simulation, the equivalence check of the placed netlist, sign-off's early run, the checks' failing cases, the mutant proofs, and the drop-in check of the placed abstract with its failing case; then for the 1.25 GHz product its flow through placement with the constraint, supply, floorplan, spare and drop-in checks, sign-off's early run, and the four-state reset run at 800 ps with its failing case; then for the derivative in the smaller outline (`make ci-outline`) its flow through placement with the constraint, supply, floorplan and spare checks, sign-off's early run, the abstract check with its failing case, and the failing cases of the floorplan check and the cell check at its figures; and every level's figures (`make check-figures`) |
+| `make check-figures` | prints the figures that our floorplan, cell, read-back and macro clock checks take at each level, read from the level's settings as those checks read them, and fails if `tnr_r2` or `tnr_1250_r2` no longer has its own |
+| `make outline-faults` | each of our checks at the figures of the derivative, `tnr_r2s`, on a bad input: the west stack lowered into its strip, every logic cell placed twice (placed and routed), a GDS one row taller than its outline, and the FF parasitics with twenty times the capacitance on the port registers' clock nets, which needs sign-off's parasitics |
 | `make signoff` | everything from a clean checkout to the routed GDS and the hand-off views, then the full sign-off and our own checks on the final layout, the drop-in check and the tape-out record check included |
 | `make GRADE=1250 ...` | any target for the 1.25 GHz product, `tnr_1250_r2`: its own build folder `build/tnr_1250_r2`, design description `design_1250.json`, flow settings `flow/config_1250.mk` and views `tnr_1250_r2.*` |
 | `make GRADE=1250 grade-bench`, `grade-bench-broken` | the bench's `reset_core` run at 800 ps in the four-state simulator, the stand-in for the coverage row, and its failing copy |
