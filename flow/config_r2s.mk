@@ -18,6 +18,12 @@ export TNR_STRIP       ?= 8.8
 export TNR_SOUTH_TRACKS ?= 4
 export TNR_NORTH_TRACKS ?= 10
 
+# Clock tree
+# At a 60 ps advance u_win_odd's clock led the registers' mean by only 36.9 ps at FF, and four
+# of its write data inputs took hold buffers at the pins. 65 ps leaves every macro at least
+# 38 ps ahead at FF with no hold buffer at a macro pin (runs/outline-01.rst).
+export TNR_MACRO_CLOCK_ADVANCE ?= 65
+
 # Figures of the project's own checks on this level
 export TNR_CHECK_MAX_PLACED   ?= 70
 export TNR_CHECK_VIEW_OUTLINE ?= 209.52 104.76
