@@ -36,7 +36,7 @@ $(error GRADE=$(GRADE) OUTLINE=$(OUTLINE) is no level: give neither, GRADE=1250 
 endif
 
 # Frozen levels: make signoff checks their final DEF against the tape-out record
-FROZEN_LEVELS := $(TOP)_r2 $(TOP)_1250_r2
+FROZEN_LEVELS := $(TOP)_r2 $(TOP)_1250_r2 $(TOP)_r2s
 
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 # Hand-off views carry the level's name (tnr_r2.gds, tnr_1250_r2.lef); the cell is tnr.
@@ -384,6 +384,8 @@ FROZEN_FIGURES_$(TOP)_r2 := starting utilization 46.0 %, placed at most 51.5 %, 
 	cells at most 60 %; view outline 234.36 x 117.18 um; port lag at most none
 FROZEN_FIGURES_$(TOP)_1250_r2 := starting utilization 46.0 %, placed at most 51.5 %, strip 18.0 um; \
 	cells at most 60 %; view outline 234.36 x 117.18 um; port lag at most 7.7 ps
+FROZEN_FIGURES_$(TOP)_r2s := starting utilization 57.7 %, placed at most 70.0 %, strip 8.8 um; \
+	cells at most 70 %; view outline 209.52 x 104.76 um; port lag at most 6.2 ps
 
 check-figures:
 	@for level in GRADE= GRADE=1250 OUTLINE=small; do \

@@ -61,3 +61,9 @@ abstract-check-broken: $(DROPIN_PLACED_LEF)
 	@cat $(DROPIN_DIR)/swapped_pins.log
 	@grep -q -F "edge order: position" $(DROPIN_DIR)/swapped_pins.log \
 		|| { echo "abstract check failed, but not on the order"; exit 1; }
+
+# The derivative's own pin table for the top, written once from its frozen abstract and committed
+.PHONY: pin-table
+
+pin-table: $(VIEWS)/$(VIEW).gds
+	python3 flow/abstract_pins.py table $(VIEWS)/$(VIEW).lef eco/$(VIEW)_pins.txt

@@ -85,3 +85,19 @@ tnr_r2,setup_slack_ns,0.05134
 tnr_r2,synth_cells,33422
 tnr_r2,timed_endpoints,56156
 tnr_r2,wire_length_um,382288
+tnr_r2s,bench_cycles_per_block,64
+tnr_r2s,cell_area_um2,7892.08
+tnr_r2s,core_area_um2,21275.1
+tnr_r2s,die_area_um2,21949.3
+tnr_r2s,die_aspect,2
+tnr_r2s,excepted_endpoints,2845
+tnr_r2s,exceptions,9
+tnr_r2s,hold_slack_ns,0.010739
+tnr_r2s,logic_power_mw,15.9375
+tnr_r2s,max_delays_ns,0.941
+tnr_r2s,period_ns,0.941
+tnr_r2s,power_mw,31.9836
+tnr_r2s,setup_slack_ns,0.049077
+tnr_r2s,synth_cells,33422
+tnr_r2s,timed_endpoints,56112
+tnr_r2s,wire_length_um,359437
