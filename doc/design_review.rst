@@ -596,3 +596,81 @@ grade's tree and sign-off records, and the Makefile, and found five faults
      - power-03: release 1.3's grade at 3.0 mW matches sign-off, and at
        2.5 mW the script stops; signoff-14: the grade's totals equal
        sign-off's.
+
+Revision 2 in a smaller outline
+===============================
+
+A review of the plan for the derivative ``tnr_r2s`` read it against the
+requirements, the draft limits, the floorplan, pin, grid and spare scripts,
+and the congestion, macro clock and drop records, and found four faults. This
+review numbers them S1 to S4 of its own; they are not the S rows of the
+second review above. The runs named below are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The draft goal bounded the die's area but not its shape, so a wider,
+       flatter die of 224 x 98 um (21,952 um2) would pass it while fitting no
+       2:1 slot. Also 80% of 27,462.3 um2 is 21,969.8 um2, not 21,970.
+     - high
+     - The limits hold ``die_area_um2`` at most 21,969.8 um2 and a goal
+       ``die_aspect`` (``die_width_um / die_height_um``) between 1.999 and
+       2.001. The outline script keeps the die 2:1 by construction, and the
+       floorplan check holds the placed die to 2:1 as well.
+     - signoff-16: die 209.52 x 104.76 um (21,949.3 um2, aspect 2.000), both
+       goals pass.
+   * - S2
+     - The block could take more of the static drop than it leaves to the
+       top: the same power in 80% of the area with fewer M9 straps for the
+       top to feed, so a block drop of 0.8% would pass sign-off's 2% and leave
+       the top 1.2%.
+     - medium
+     - Sign-off judges the drop against the requirements' 2%, and the
+       integration notes give the share that the derivative leaves to the
+       top. The 0.5% block share is the project's own split, so it was not
+       locked.
+     - signoff-16: 0.40% on each rail, fed by 19 M9 straps a rail against
+       ``tnr_r2``'s 21; the integration notes, section Revision 2 in a
+       smaller outline, leave the top 1.5% and name the 19 straps it must
+       feed.
+   * - S3
+     - ``tnr_r2``'s south row (five M5 tracks to x = 195 um) would put 83
+       pins under ``u_win_chroma``, among them every ``cur_desc`` bit and
+       every handshake, and 42 in its pin band, while the strips under the
+       stacks shrink to 8.86 um. The north row would end inside ``u_cur``'s
+       band.
+     - high
+     - The south row keeps the DMA's order from the west corner at four M5
+       tracks (0.192 um) and ends at x = 156.2 um, clear of the east band at
+       165.2 um. The north row takes ten tracks a pin and ends at
+       156.1 um. The choice was judged at global route against three tracks
+       between the bands.
+     - outline-01: trials 1 and 2 at global route; ``make OUTLINE=small
+       abstract-check`` compares every pin with ``tnr_r2``'s table by name,
+       direction, layer, edge and order, and fails with two pins exchanged
+       (CI).
+   * - S4
+     - The project's floorplan, cell and view checks were fixed to
+       ``tnr_r2``'s outline (46% starting, 51.5% placed, 60% at most routed,
+       an 18 um strip, a 234.36 x 117.18 um view), and the port-lag bound of
+       ``make macro-pins`` existed only for the grade. Changing the shared
+       defaults would loosen the frozen levels' guards.
+     - medium
+     - The derivative's figures sit in ``flow/config_r2s.mk`` (380 rows,
+       57.7% starting, at most 70% placed and routed, a strip of 8.8 um, a
+       209.52 x 104.76 um view, a lag bound of 6.2 ps, ``tnr_r2``'s 1.2 ps
+       plus 5), and the checks read the level's settings. ``tnr_r2`` and
+       ``tnr_1250_r2`` keep their own.
+     - ``make check-figures`` (CI) prints every level's figures and fails
+       if a frozen level's figures change; ``make OUTLINE=small outline-faults``
+       shows each check failing at the derivative's figures: the west stack
+       lowered into its strip, every logic cell placed twice, a GDS one row
+       taller, the port registers' clock nets at twenty times their
+       capacitance.

@@ -14,7 +14,10 @@ respin with ECO 1 in the RTL and less power, a drop-in for release 1.3's
 block at 941 ps. Section Revision 2 gives what changes for the top. Release
 2.1 adds the same revision for the 1.25 GHz product (``tnr_1250_r2``), a
 drop-in for release 1.3's grade, in section Revision 2 of the 1.25 GHz
-product at the end. The sections before them describe release 1.2 and 1.3.
+product. Release 2.2 adds ``tnr_r2s``, revision 2 of the 1.0625 GHz product
+in a smaller outline for the SoC's next derivative, which is not a drop-in,
+in section Revision 2 in a smaller outline at the end. The sections before
+them describe release 1.2 and 1.3.
 
 Release 1.2 is the block's tape-out base. It is the design of releases 1.0
 and 1.1 with spare cells added for later changes in metal, laid out again in
@@ -904,3 +907,118 @@ gate of more than 192 registers into copies by place, so
 them one for each SRAM clock, which a top's scan or power-intent tooling
 may notice. Every gate opens in shift.
 
+Revision 2 in a smaller outline
+===============================
+
+``tnr_r2s`` is revision 2 of the 1.0625 GHz product, the RTL and bench of
+``tnr_r2`` unchanged, in a die of 209.52 x 104.76 um (21,949.3 um2, 80% of
+``tnr_r2``'s 27,462.3 um2) for the next derivative's 2:1 slot. It keeps the
+clocks and modes, the port budgets, the 16 scan chains, the spare-cell plan,
+and every pin's name, direction, layer, edge and order. Only the pins'
+places move, so the derivative's top takes a new abstract and a new pin
+table, ``eco/tnr_r2s_pins.txt``, written from the abstract by ``make
+OUTLINE=small pin-table``. The views are ``tnr_r2s.*`` from ``make
+OUTLINE=small views``; the cell is still ``tnr`` and the register map
+revision 2. ``make OUTLINE=small abstract-check`` compares the abstract with
+``tnr_r2``'s pin table (``eco/tnr_r13_pins.txt``) by name, direction,
+layer, edge and order, positions aside, and found all 955 pins equal
+(signoff-16). Figures below come from the views of signoff-16 (commit
+c4c65c8) as ``make OUTLINE=small views-readback`` read them, against
+``tnr_r2``.
+
+Outline and pins
+----------------
+
+The core is 207.36 x 102.60 um, 380 rows, 1.08 um inside the die on every
+side. The LEF size and the GDS extent equal the outline.
+
+===========  ====  =========================================================
+Edge         Pins  Layers and pitch
+===========  ====  =========================================================
+south        809   405 on M5 at 0.384 um from x = 1.068 um, 404 on M3 between
+                   them at 0.360 to 0.396 um, up to x = 156.204 um
+north        144   M5 at 0.48 um, x = 87.468 to 156.108 um, with
+                   ``core_clk`` at x = 104.748 um and ``cfg_clk`` at 105.228 um
+east, west   0
+===========  ====  =========================================================
+
+The south row keeps the DMA's order from the west corner, four M5 tracks a
+pin against five, so that it ends 9 um short of the band in front of the
+chroma and current-block macros. The DMA's pins must be pitched to match. The
+north row keeps the scan and reset pins west of ``core_clk`` and the AXI4-Lite
+port east of ``cfg_clk``, at ten M5 tracks a pin against twelve. The
+abstract obstructs the whole outline as in ``tnr_r2``, and the same halo and
+open band in front of the north pins apply.
+
+Power and drop
+--------------
+
+The supply pins keep their width and pitch, so the smaller die has fewer of
+them:
+
+======  =========================================  ====================================
+Rail    M9, north-south, 103.2 um long             M8, east-west, 207.36 um long
+======  =========================================  ====================================
+VDD     19 straps, the first at x = 9.48 um        10 straps, the first at y = 5.48 um
+VSS     19 straps, the first at x = 6.28 um        10 straps, the first at y = 2.28 um
+======  =========================================  ====================================
+
+=======================================  ====================  ========================
+Figure                                   Value                 Report key
+=======================================  ====================  ========================
+workload power at TT, func mode          31.98 mW              ``power_mw``
+SRAMs in it (Liberty plus 2.5 mW each)   16.05 mW              ``macro_power_mw``
+static drop inside the block, VDD        0.40% (2.81 mV)       ir item drop/VDD
+static drop inside the block, VSS        0.40% (2.82 mV)       ``ir_drop_pct``
+share of the 2% limit left to the top    1.5% (10.5 mV) each
+=======================================  ====================  ========================
+
+The block draws 0.27 mW less than ``tnr_r2`` (32.26 mW) and drops 0.40%
+on each rail against 0.32% and 0.37%, with 19 straps a rail to enter by
+instead of 21. That is still within the 0.5% that the block claims of
+the 2%, so the top keeps its share of 1.5% (10.5 mV), and the measured drop
+leaves it 1.60%. The drop is computed with an ideal supply on all 19 straps
+of each rail, so the top must feed every one of them, and how it reaches them
+belongs to its share.
+
+Clocks and ports
+----------------
+
+=====================================  ======================  ======================
+Figure                                 ``tnr_r2``              ``tnr_r2s``
+=====================================  ======================  ======================
+core_clk insertion at SS, min to max   175.4 to 279.9 ps       178.2 to 279.9 ps
+core_clk insertion at FF, min to max   102.5 to 166.4 ps       101.3 to 162.1 ps
+cfg_clk insertion at SS, min to max    238.8 to 273.5 ps       257.8 to 275.8 ps
+``cur_data[0]`` setup, hold at SS      -90.0 / 181.4 ps        -27.1 / 135.8 ps
+``out_data[0]`` clock to output, SS    404.2 / 433.0 ps        378.7 / 401.8 ps
+``axi_rdata[0]`` clock to output, SS   352.2 / 375.6 ps        371.0 / 391.4 ps
+core_clk to cfg_clk hold at FF         27.4 ps                 21.0 ps
+cfg_clk to core_clk hold at FF         17.7 ps                 18.6 ps
+=====================================  ======================  ======================
+
+Every port meets its budget (sign-off's port checks pass). The mean arrival
+at the registers is 266.5 ps at SS and 154.7 ps at FF for core_clk, and
+267.5 ps and 152.7 ps for cfg_clk. The cross-clock window of section Clocks
+becomes, with the same 6 ps kept back:
+
+============================  ========================
+cfg_clk pin against core_clk  Allowed skew
+============================  ========================
+later                         at most 15 ps (21.0 - 6)
+earlier                       at most 12 ps (18.6 - 6)
+============================  ========================
+
+The views' own parasitics read setup +41.1 ps at SS and hold +11.0 ps at FF
+in functional mode, and shift setup +243.8 ps, so the views pass as the top
+reads them.
+
+Scan, spares and clock gates
+----------------------------
+
+The chains keep their ports and clocks; their order comes from
+``tnr_r2s_scan_order.txt``. The spare islands keep their 20 um grid, so the
+smaller die holds 46 islands of 14 cells (644 spare cells and 92 spare
+flops, 77 on core_clk and 15 on cfg_clk), with every cell within 13.7 um of
+one. ``tnr_r2s.v`` holds 176 clock gates, as ``tnr_r2`` does, every one
+open in shift.

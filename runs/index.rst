@@ -42,6 +42,9 @@ power-03        c007690     power breakdown      n/a       n/a      n/a        n
 grade-gates-01  b1200d7     clock gates, 800 ps  +33.5     0        +23.8      0         0       7,969
 signoff-14      090b9d0     sign-off (OPEN)      +33.5     0        +23.8      0         0       7,969
 signoff-15      b9b51a4     release, both        +33.5     0        +23.8      0         0       7,969
+outline-01      b3ae5e1     global route, 3      +44.7     0        +7.4       0         n/a     n/a
+signoff-16      c4c65c8     sign-off (PASS)      +49.1     0        +28.1      0         0       7,892
+signoff-17      8cbeaab     release, 3 levels    +49.1     0        +28.1      0         0       7,892
 ==============  ==========  ===================  ========  =======  =========  ========  ======  ========
 
 Records: ``synth-sad-n.rst``, ``place-01.rst``, ``layout_trial.rst``, ``scan-order-01.rst``,
@@ -50,7 +53,13 @@ Records: ``synth-sad-n.rst``, ``place-01.rst``, ``layout_trial.rst``, ``scan-ord
 ``signoff-06.rst``, ``signoff-07.rst``, ``spares-01.rst``, ``signoff-08.rst``, ``eco1-01.rst``, ``signoff-09.rst``,
 ``records-01.rst``, ``eco1-1250-01.rst``, ``signoff-10.rst``, ``signoff-11.rst``,
 ``power-01.rst``, ``records-02.rst``, ``power-02.rst``, ``macro-clock-01.rst``, ``signoff-12.rst``, ``signoff-13.rst``,
-``power-03.rst``, ``grade-gates-01.rst``, ``signoff-14.rst``, ``signoff-15.rst``.
+``power-03.rst``, ``grade-gates-01.rst``, ``signoff-14.rst``, ``signoff-15.rst``,
+``outline-01.rst``, ``signoff-16.rst``, ``signoff-17.rst``.
+From outline-01 on the rows are the derivative ``tnr_r2s``, revision 2 in the 380-row outline,
+at 941 ps. outline-01's row is its first trial at global route with the flow's own slacks
+(trials 2 and 3 are in the record), and signoff-16 reads +10.7 ps of hold at FF. signoff-17
+also rebuilt ``tnr_r2`` (PASS, +51.3 ps, as signoff-12) and ``tnr_1250_r2`` (OPEN, +33.5 ps,
+as signoff-14) from clean checkouts.
 From power-03 on the rows are revision 2 of the 1.25 GHz product, ``tnr_1250_r2``, at 800 ps;
 power-03 reads release 1.3's grade from the records-02 rebuild, and signoff-14 reads +13.2 ps
 of hold at FF. signoff-15 also rebuilt ``tnr_r2`` at b9b51a4 and at 2f46de8 (PASS, +51.3 ps, as signoff-12).

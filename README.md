@@ -16,7 +16,10 @@ of both products from one RTL: register map revision 2 (ECO 1) in the RTL,
 with the power brought down at release 1.3's clocks, outline and pins. Level
 `tnr_r2` runs core_clk at 941 ps (1.0625 GHz) and `tnr_1250_r2`, built with
 `make GRADE=1250`, at 800 ps (1.25 GHz, 5.0 Gpix/s of luma), each a drop-in
-for release 1.3's block of its product.
+for release 1.3's block of its product. Level `tnr_r2s`, built with
+`make OUTLINE=small`, is `tnr_r2` in a smaller outline for the SoC's next
+derivative: a die of 209.52 x 104.76 um, 80% of the area, with the same
+pins in the same order on the same edges at new places.
 
 ![Routed layout](doc/images/tnr_r2-routed.png)
 
@@ -26,22 +29,31 @@ the west edge, the current-block and chroma macros at the east edge, and the
 pixel pins along the south edge. The 1.25 GHz product's layout from
 signoff-14 (commit 090b9d0) is
 [doc/images/tnr_1250_r2-routed.png](doc/images/tnr_1250_r2-routed.png).
+The derivative's layout from signoff-16 (commit c4c65c8), drawn the same way
+at the same width, is below; its pin row ends at x = 156 um, short of the east
+stack.
+
+![Routed layout of the derivative](doc/images/tnr_r2s-routed.png)
 
 ## Status
 
-This is release 2.1, commit 2f46de8, described in the
-[release note](doc/release-2.1.rst). It adds revision 2 of the 1.25 GHz
-product to release 2.0 (commit 9f5110d), whose `tnr_r2` it keeps unchanged.
-Later commits change only documents and records.
+This is release 2.2, described in the [release note](doc/release-2.2.rst).
+It adds the derivative `tnr_r2s` to release 2.1 (commit 2f46de8), whose
+`tnr_r2` and `tnr_1250_r2` it keeps unchanged. Every layout and sign-off
+input of the release is at commit 8cbeaab; later commits change only
+documents and records.
 
-- `tnr_r2`: `make signoff` gives **SIGNOFF PASS** with both power goals,
-  every group included (signoff-12, commit 534b4da), and our own checks
-  pass. It is frozen with the tape-out record `eco/tnr_r2.digest`, which
-  `make signoff` now checks. After the grade's last change to a layout or
-  sign-off input, a clean checkout (b9b51a4) with the locked limits beside it
-  rebuilt it: SIGNOFF PASS with every record check passed, and the final DEF
-  matched the tape-out record. A clean checkout of 2f46de8 gave the same
-  (signoff-15).
+- `tnr_r2s`: `make OUTLINE=small signoff` gives **SIGNOFF PASS** with the
+  area, aspect and power goals, every group included (signoff-16, working
+  tree of c4c65c8), and our own checks pass. It is frozen with the tape-out
+  record `eco/tnr_r2s.digest`. On a clean checkout of 8cbeaab with the locked
+  limits beside it, `make OUTLINE=small signoff SIGNOFF_ARGS=--release`
+  gave SIGNOFF PASS with every release bar and record check passed, and the
+  final DEF matched the tape-out record (signoff-17).
+- `tnr_r2`: **SIGNOFF PASS**, frozen with `eco/tnr_r2.digest` (signoff-12,
+  commit 534b4da). After the derivative's last change to a layout input, a
+  clean checkout (b20eca5) with the locked limits beside it rebuilt it: SIGNOFF PASS with every record check passed, and the final DEF matched
+  the tape-out record (signoff-17).
 - `tnr_1250_r2`: `make GRADE=1250 signoff` gives **SIGNOFF OPEN**, not
   signed off. Every group passes, both power goals included, but coverage,
   whose run of `reset_core` fails in sign-off's coverage build at 800 ps for
@@ -51,12 +63,11 @@ Later commits change only documents and records.
   same run at 800 ps in the four-state simulator (`make GRADE=1250
   grade-bench`), which passes, as does sign-off's own bench group. Our own
   checks pass (signoff-14, commit 090b9d0). The level is frozen with
-  `eco/tnr_1250_r2.digest`. On a clean checkout (b9b51a4),
-  `make GRADE=1250 signoff SIGNOFF_ARGS=--release` failed on the coverage
-  row alone, since the release bars excuse no pending row, with every other
-  check passed, every record check equal and the final DEF equal to the
-  record (signoff-15). `.ci/run` passed on a clean checkout of 2f46de8 in
-  10 minutes.
+  `eco/tnr_1250_r2.digest`. On a clean checkout of 8cbeaab, `make
+  GRADE=1250 signoff` gave SIGNOFF OPEN on the coverage row alone, with every
+  other group and record check passed and the final DEF equal to the record
+  (signoff-17). Its `--release` run fails on that row, since the release
+  bars excuse no pending row (signoff-15).
 
 Release 1.3 (commit c007690) is history for both products; its tables follow
 below, and it rebuilds by the recipe in section Rebuilding release 1.3 (run
@@ -65,6 +76,37 @@ records-02).
 Figures from paths through the SRAMs, and all power figures, rest on their
 typical-only timing view and the limits' 2.5 mW (941 ps) or 3.0 mW (800 ps)
 per SRAM, and are estimates.
+
+### Revision 2 in the smaller outline, 1.0625 GHz (`tnr_r2s`)
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| core_clk period, SS 0.63 V 100 C with 5% OCV | 941 ps | setup slack +49.1 ps (`tnr_r2` +51.3) | signoff-16, c4c65c8 |
+| hold, FF | 0 ps | +10.7 ps (`tnr_r2` +11.4) | signoff-16, c4c65c8 |
+| cfg_clk | 1,882 ps, core_clk / 2 | met in both modes | signoff-16, c4c65c8 |
+| scan shift, 16 chains at 100 MHz | met | setup +251.5 ps at SS; shift simulation through all chains passes | signoff-16, c4c65c8 |
+| pixel and AXI4-Lite port budgets | 375 and 1,030 ps each way | met; port registers within 8.4 ps of the mean (window 47 ps) | signoff-16, c4c65c8 |
+| throughput | 64 cycles per block | 64 | signoff-16, c4c65c8 |
+| power, workload at TT | at most 34.0 mW | 31.98 mW (`tnr_r2` 32.26) | signoff-16, c4c65c8 |
+| power outside the macros | at most 17.5 mW | 15.94 mW (`tnr_r2` 16.21) | signoff-16, c4c65c8 |
+| SLVT share | at most 25% of cells | 1.64% | signoff-16, c4c65c8 |
+| outline | die at most 21,969.8 um2, width twice the height | 209.52 x 104.76 um, 21,949.3 um2, aspect 2.000; 66.6% utilization | signoff-16, c4c65c8 |
+| pins | `tnr_r2`'s names, directions, layers, edges and order | 955 pins equal, positions aside | signoff-16, c4c65c8 |
+| placed cells | at most 85,000 | 42,194 with 644 spare cells | signoff-16, c4c65c8 |
+| spare cells | islands about 20 um apart | 46 islands of 14; every cell within 13.7 um of one | signoff-16, c4c65c8 |
+| SRAM clock lead | hold at every macro input, no hold buffer on a macro pin | leads 68.6 to 81.0 ps at SS; hold +15.4 ps or more at FF; no hold buffer | signoff-16, c4c65c8 |
+| clock gates | gating check at every gate | 176 gates, setup +141.1 ps or more at SS, hold +60.2 ps or more at FF | signoff-16, c4c65c8 |
+| static IR drop, macros at 2.5 mW | 2% per rail | 0.40% VDD, 0.40% VSS | signoff-16, c4c65c8 |
+| DRC, LVS, antennas | clean | clean; ASAP7 has no antenna rules | signoff-16, c4c65c8 |
+| coverage | 90% lines and branches | 99.8% lines, 99.7% branches | signoff-16, c4c65c8 |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | signoff-16, c4c65c8 |
+| macro gate faults | the bench fails each | 12 of 12 | signoff-16, c4c65c8 |
+
+The derivative saves 20.1% of the die and 20.3% of the core. Its floorplan
+keeps the macro stacks at the two ends; the south pin row runs at four M5
+tracks a pin from the west corner and ends short of the east stack, and the
+macro clocks lead by 65 ps instead of 60 (runs/outline-01,
+doc/release-2.2.rst).
 
 ### Revision 2, 1.0625 GHz (`tnr_r2`)
 
@@ -247,6 +289,15 @@ are in their release notes.
 
 ## Open items and known weaknesses
 
+- `tnr_r2s` has no open sign-off item. Its setup is 2.2 ps below `tnr_r2`'s
+  on the same `u_select` to `u_sad` paths, and its clock tree holds 123 more
+  buffers (0.10 mW); neither was traced to a single cause
+  (runs/signoff-16.rst). Its static drop, 0.40% a rail, is computed with an
+  ideal supply on each of the 19 M9 straps a rail, so the new top must feed
+  them all. Its pins move, so its top takes the new abstract and pin table.
+- The derivative's macro clock lead of 65 ps was set after its first layout
+  put four hold buffers on `u_win_odd`'s pins at 60 ps; that first layout
+  had 10.5 ps more setup (runs/outline-01.rst).
 - `tnr_r2` has no open sign-off item. `tnr_1250_r2` is SIGNOFF OPEN on its
   coverage `tool:` row alone, and its `--release` run fails on it: sign-off's
   line-coverage build misses the falling core_clk edges where the bench
@@ -315,13 +366,16 @@ which says which tool runs each step.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the bench through sign-off with coverage and mutants, the four-state reset check, the flow through placement with its constraint and supply checks, the floorplan and scan checker, the spare islands' reach, the scan shift simulation, the equivalence check of the placed netlist, sign-off's early run, the checks' failing cases, the mutant proofs, and the drop-in check of the placed abstract with its failing case; then for the 1.25 GHz product its flow through placement with the constraint, supply, floorplan, spare and drop-in checks, sign-off's early run, and the four-state reset run at 800 ps with its failing case; then for the derivative in the smaller outline (`make ci-outline`) its flow through placement with the constraint, supply, floorplan and spare checks, sign-off's early run, the abstract check with its failing case, and the failing cases of the floorplan check and the cell check at its figures; and every level's figures (`make check-figures`) |
-| `make check-figures` | prints the figures that our floorplan, cell, read-back and macro clock checks take at each level, read from the level's settings as those checks read them, and fails if `tnr_r2` or `tnr_1250_r2` no longer has its own |
+| `make check-figures` | prints the figures that our floorplan, cell, read-back and macro clock checks take at each level, read from the level's settings as those checks read them, and fails if a frozen level (`tnr_r2`, `tnr_1250_r2`, `tnr_r2s`) no longer has its own |
 | `make outline-faults` | each of our checks at the figures of the derivative, `tnr_r2s`, on a bad input: the west stack lowered into its strip, every logic cell placed twice (placed and routed), a GDS one row taller than its outline, and the FF parasitics with twenty times the capacitance on the port registers' clock nets, which needs sign-off's parasitics |
 | `make signoff` | everything from a clean checkout to the routed GDS and the hand-off views, then the full sign-off and our own checks on the final layout, the drop-in check and the tape-out record check included |
 | `make GRADE=1250 ...` | any target for the 1.25 GHz product, `tnr_1250_r2`: its own build folder `build/tnr_1250_r2`, design description `design_1250.json`, flow settings `flow/config_1250.mk` and views `tnr_1250_r2.*` |
+| `make OUTLINE=small ...` | any target for the derivative in the smaller outline, `tnr_r2s`: its own build folder `build/tnr_r2s`, design description `design_r2s.json`, flow settings `flow/config_r2s.mk` and views `tnr_r2s.*` |
+| `make OUTLINE=small abstract-check`, `abstract-check-placed`, `abstract-check-broken` | the derivative's routed or placed abstract against `tnr_r2`'s pin table by name, direction, layer, edge and order, positions aside, and its failing case with two pins exchanged |
+| `make OUTLINE=small pin-table` | writes the derivative's own pin table for the top, `eco/tnr_r2s_pins.txt`, from its abstract |
 | `make GRADE=1250 grade-bench`, `grade-bench-broken` | the bench's `reset_core` run at 800 ps in the four-state simulator, the stand-in for the coverage row, and its failing copy |
 | `make GRADE=1250 coverage-probe` | after `make GRADE=1250 signoff`: a copy of sign-off's coverage build with a probe of every clock edge and reset change around the failing beat |
-| `make views` | the hand-off views in `build/tnr_r2/views` (`build/tnr_1250_r2/views` with `GRADE=1250`): filled GDS, LEF abstract, Liberty at SS and FF, final netlist, SPEF at SS and FF, the SDC of each mode at each corner, and the scan order of every chain |
+| `make views` | the hand-off views in `build/tnr_r2/views` (`build/tnr_1250_r2/views` with `GRADE=1250`, `build/tnr_r2s/views` with `OUTLINE=small`): filled GDS, LEF abstract, Liberty at SS and FF, final netlist, SPEF at SS and FF, the SDC of each mode at each corner, and the scan order of every chain |
 | `make views-readback` | reads every view back with OpenROAD, OpenSTA and KLayout, as the top would, into `build/tnr_r2/views/readback.txt` |
 | `make congestion` | the router's trial route on the tree database: the tightest area against easy capacity |
 | `make paths`, `make port-paths` | the five worst setup paths at SS and hold paths at FF, and the five worst from the inputs and to the outputs, with clock arrivals, after `make signoff` |
@@ -332,7 +386,7 @@ which says which tool runs each step.
 | `make ir-compare` | the static drop with the flow's and sign-off's settings, one factor at a time, after `make signoff` |
 | `make mutant-proofs` | formal equivalence runs for the mutants that sign-off leaves as survivors |
 | `make measure-spares`, `make spare-picture` | the spare islands' count, mix, reach and scan chains, and a picture with them marked |
-| `make freeze-record`, `freeze-check` | writes the level's tape-out record (`eco/tnr_r2.digest`, `eco/tnr_1250_r2.digest`) once, and checks a rebuilt final DEF against it |
+| `make freeze-record`, `freeze-check` | writes the level's tape-out record (`eco/tnr_r2.digest`, `eco/tnr_1250_r2.digest`, `eco/tnr_r2s.digest`) once, and checks a rebuilt final DEF against it |
 | `make picture` | the routed layout's picture for this README |
 
 `make signoff SIGNOFF_ARGS=--record` renews the level's figures in
