@@ -554,6 +554,25 @@ The north edge takes the scan and reset pins west of the middle, the two
 clock pins at the middle and the 106 AXI pins east of it, at a pitch of
 0.576 um, all between the macro stacks.
 
+Smaller outline
+---------------
+
+The derivative ``tnr_r2s`` takes the same netlist into the SoC's next slot,
+a 2:1 die of at most 80% of the area above. With the same margin, 380 rows
+give the largest such die::
+
+   core 207.36 x 102.60 um (21,275 um2), die 209.52 x 104.76 um (21,949 um2)
+   starting utilization (6,063 + 6,224) / 21,275 = 57.7%
+
+The stacks keep their places and orientations at the two ends, ``u_win_odd``
+and ``u_cur`` at y = 56.832 um, ``u_win_even`` and ``u_win_chroma`` at
+y = 9.960 um, with the east stack at x = 175.19 um. The strip under each stack
+shrinks to 8.88 um. The south pins keep their order at four M5 tracks a pin
+(0.192 um) from the west corner, so the row ends at x = 156.2 um, short of the
+east stack's band, which starts at 165.2 um. The north row takes ten tracks a
+pin. The macro clocks lead by 65 ps, which leaves no hold buffer at a macro
+pin (run outline-01).
+
 Timing budgets
 ==============
 

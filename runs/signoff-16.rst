@@ -136,17 +136,23 @@ Hold at FF, start to end                                            r2s       r2
 ``u_select...g_stage1_half[0].cur[57]`` to ``cur[106]``                       +11.6
 ==================================================================  ========  ========
 
-==============================================  ========  ========
-Port paths, worst of each kind                  r2s       r2
-==============================================  ========  ========
-setup at SS, from an input (``cur_valid``)      +134.8    +117.0
-setup at SS, to an output (``out_valid``)       +205.7    +240.9
-hold at FF, from an input                       +15.4     +13.7
-hold at FF, to an output (``out_data``)         +42.8     +40.6
-==============================================  ========  ========
+The five worst port paths of each kind, by slack and port:
 
-The worst input for hold is ``cur_data[139]`` in ``tnr_r2s`` and
-``axi_wdata[19]`` in ``tnr_r2``.
+========================  =============================================  =============================================
+Kind                      ``tnr_r2s``                                    ``tnr_r2``
+========================  =============================================  =============================================
+setup at SS, from inputs  +134.8, +146.7 ``cur_valid``; +154.9,          +117.0, +131.1 ``cur_valid``; +141.3,
+                          +164.8, +170.1 ``ref_valid``                   +149.3, +153.4 ``ref_valid``
+setup at SS, to outputs   +205.7 ``out_valid``, +258.2 ``ref_ready``,    +240.9 ``out_valid``, +250.2 ``cur_ready``,
+                          +267.6 ``cur_ready``, +332.7 and +345.4        +260.2 ``ref_ready``, +317.7 and +336.8
+                          ``scan_out``                                   ``scan_out``
+hold at FF, from inputs   +15.4 ``cur_data[139]``, +15.5 and +15.5       +13.7, +13.7 ``axi_wdata[19]``,
+                          ``axi_wdata``, +15.8 ``cur_data[168]``,        ``axi_wvalid``, +13.8 ``axi_wdata[11]``,
+                          +15.8 ``axi_wdata[0]``                         +13.8 ``axi_awaddr[11]``, +13.9 ``axi_wdata[8]``
+hold at FF, to outputs    +42.8 to +43.3 ``out_data``                    +40.6 ``axi_bresp[0]``, +41.2 to +41.6
+                                                                         ``out_data`` and ``axi_wready``
+========================  =============================================  =============================================
+
 
 Setup lost 2.2 ps, on the same paths: the ``u_select`` to ``u_sad`` row sums
 limit both layouts. The worst of them has 815.3 ps of data delay against

@@ -11,17 +11,18 @@ tape-out record and pin table, and the Makefile's lists of frozen levels and
 their figures. ``tnr_1250_r2``'s run is at 8cbeaab. Each ran with 4 threads,
 two at a time.
 
-================================================  ==========  =====================================  ========
-Command                                           Commit      Verdict                                Minutes
-================================================  ==========  =====================================  ========
-``make OUTLINE=small signoff                      8cbeaab     SIGNOFF PASS, 30 groups, record        41
-SIGNOFF_ARGS=--release``                                      18 of 18, DIGEST PASS
-``make signoff``                                  b20eca5     SIGNOFF PASS, 30 groups, record        46
-                                                              17 of 17, DIGEST PASS
-``make GRADE=1250 signoff``                       8cbeaab     SIGNOFF OPEN on coverage alone, 29     44
-                                                              groups passed, record 17 of 17,
-                                                              DIGEST PASS
-================================================  ==========  =====================================  ========
+===============  ==========  ========  ===============================================
+Level            Commit      Minutes   Command and verdict
+===============  ==========  ========  ===============================================
+``tnr_r2s``      8cbeaab     41        ``make OUTLINE=small signoff
+                                       SIGNOFF_ARGS=--release``: SIGNOFF PASS, 30
+                                       groups, record 18 of 18, DIGEST PASS
+``tnr_r2``       b20eca5     46        ``make signoff``: SIGNOFF PASS, 30 groups,
+                                       record 17 of 17, DIGEST PASS
+``tnr_1250_r2``  8cbeaab     44        ``make GRADE=1250 signoff``: SIGNOFF OPEN on
+                                       coverage alone, 29 groups passed, record 17 of
+                                       17, DIGEST PASS
+===============  ==========  ========  ===============================================
 
 ::
 
