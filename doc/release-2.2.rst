@@ -127,7 +127,11 @@ equal to ``eco/tnr_r2s.digest``. ``make signoff`` at b20eca5, after the
 derivative's last change to a layout input, rebuilt ``tnr_r2`` with SIGNOFF
 PASS and its final DEF equal to its tape-out record. ``make GRADE=1250
 signoff`` at 8cbeaab gave SIGNOFF OPEN on the grade's coverage ``tool:`` row
-alone, with its final DEF equal to its record, as in release 2.1.
+alone, with its final DEF equal to its record, as in release 2.1. On clean
+clones of this release's commit, 6da77e3, ``.ci/run`` passed in 14 minutes
+and ``make OUTLINE=small signoff`` and ``make signoff`` gave SIGNOFF PASS with
+their records matched, ``tnr_r2``'s at the second attempt after the disk
+filled during the first (runs/signoff-17).
 
 Open items:
 

@@ -62,3 +62,24 @@ and figures of signoff-12 and signoff-14, with their final DEFs equal to
 their tape-out records, so the derivative's work left both as taped out.
 The grade's run is the plain ``make GRADE=1250 signoff``; its ``--release``
 run fails on the coverage row, as signoff-15 recorded, and was not repeated.
+
+At the release commit
+---------------------
+
+Release 2.2 is stated at 6da77e3, which changes only documents and records
+after 8cbeaab. Clean clones of it gave:
+
+* ``.ci/run`` with an empty home passed in 14 minutes, with ``make
+  check-figures`` printing each level's figures and the derivative's flow
+  through placement, its abstract check and its failing cases.
+* ``make OUTLINE=small signoff`` gave SIGNOFF PASS with 30 groups, record 18
+  of 18, the final DEF equal to ``eco/tnr_r2s.digest`` and our own checks
+  passed (45 minutes, beside the run below).
+* ``make signoff`` for ``tnr_r2`` first gave SIGNOFF FAIL on its faults
+  group alone, with the other 29 groups, the record and the tape-out record
+  passed: the machine's disk filled while the bench of fault ``cur_closed``
+  was compiled (``cannot write PCH file: No space left on device``), so that
+  fault's run never started. Old build folders were removed and the run was
+  repeated from an empty build folder: SIGNOFF PASS with 30 groups, the
+  faults group's 12 of 12 included, record 17 of 17, the final DEF equal to
+  ``eco/tnr_r2.digest`` and our own checks passed (47 minutes).

@@ -37,11 +37,16 @@ stack.
 
 ## Status
 
-This is release 2.2, described in the [release note](doc/release-2.2.rst).
-It adds the derivative `tnr_r2s` to release 2.1 (commit 2f46de8), whose
-`tnr_r2` and `tnr_1250_r2` it keeps unchanged. Every layout and sign-off
-input of the release is at commit 8cbeaab; later commits change only
-documents and records.
+This is release 2.2, commit 6da77e3, described in the
+[release note](doc/release-2.2.rst). It adds the derivative `tnr_r2s` to
+release 2.1 (commit 2f46de8), whose `tnr_r2` and `tnr_1250_r2` it keeps
+unchanged. Every layout and sign-off input of the release is at commit
+8cbeaab, and 6da77e3 and later commits change only documents and records.
+On clean clones of 6da77e3, `.ci/run` passed in 14 minutes, and `make
+OUTLINE=small signoff` and `make signoff` gave SIGNOFF PASS with their
+tape-out records matched (signoff-17). The first `tnr_r2` run there failed
+its faults group when the machine's disk filled and one fault's bench could
+not be compiled; the repeat from an empty build folder passed.
 
 - `tnr_r2s`: `make OUTLINE=small signoff` gives **SIGNOFF PASS** with the
   area, aspect and power goals, every group included (signoff-16, working
