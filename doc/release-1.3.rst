@@ -3,11 +3,13 @@ Daffodil-TNR release 1.3
 ==========================
 
 Release 1.3 puts ECO 1 on the 1.25 GHz grade's frozen base, in metal only,
-so that both products read register map revision 2 and run the same
-software. The patches, the bench and its lock are ECO 1's, and both bases
+so that both products read register map revision 2 (ID 0x544E5202 and the
+sticky STATUS bit ``OUT_STALL``) and run the same software. The patches, the bench and its lock are ECO 1's, and both bases
 and their RTL and scripts stay as release 1.2 froze them. It is commit
-c007690, tagged ``v1.3``, and its clean-checkout run is signoff-11. Release 1.2 (commit 2581b68, ``v1.2``) holds the two bases and ECO 1
-on the 1.0625 GHz base, and its figures stay in its own release note.
+c007690 (its tag ``v1.3`` did not reach the repository), and its
+clean-checkout run is signoff-11. Release 1.2 (commit 2581b68) holds the
+two bases and ECO 1 on the 1.0625 GHz base, and its figures stay in its own
+release note.
 
 What changed
 ============
@@ -127,3 +129,306 @@ Open items and known weaknesses
   treats every M9 strap as an ideal source.
 * Capture with ``scan_en`` at 0 and ``scan_mode`` at 1 is not a signed-off
   mode.
+
+Figures by level
+================
+
+These tables stood in the README until release 2.2. Each figure names the
+run and commit that made it, and the levels' verdicts were:
+
+* ``tnr``, the 1.0625 GHz base: **SIGNOFF PASS** (signoff-08, signoff-11,
+  records-02).
+* ``tnr_eco1``, ECO 1 on it: **SIGNOFF PASS** (signoff-10, signoff-11,
+  records-02).
+* ``tnr_1250``, the 1.25 GHz base, and ``tnr_1250_eco1``, ECO 1 on it:
+  **SIGNOFF OPEN** on one ``tool:`` row each, the coverage build's reset run at
+  800 ps; their ``--release`` runs fail on that row alone (signoff-11,
+  records-02).
+
+Base, 1.0625 GHz
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run, commit
+   * - core_clk period, SS 0.63 V 100 C with 5% OCV
+     - 941 ps
+     - setup slack +51.4 ps
+     - signoff-08, 63548bb
+   * - hold, FF
+     - 0 ps
+     - +10.4 ps
+     - signoff-08, 63548bb
+   * - cfg_clk
+     - 1,882 ps, core_clk / 2
+     - met in both modes
+     - signoff-08, 63548bb
+   * - scan shift, 16 chains at 100 MHz
+     - met
+     - setup +298.3 ps at SS; shift simulation through all chains passes
+     - signoff-08, 63548bb
+   * - pixel and AXI4-Lite port budgets
+     - 375 and 1,030 ps each way
+     - met (timing check ``slack``)
+     - signoff-08, 63548bb
+   * - throughput
+     - 64 cycles per block
+     - 64
+     - signoff-08, 63548bb
+   * - SLVT share
+     - at most 25% of cells
+     - 1.77%
+     - signoff-08, 63548bb
+   * - outline
+     - die 234.36 x 117.18 um, fixed at RTL freeze
+     - 27,462.3 um2 (goal met), 53.4% utilization
+     - signoff-08, 63548bb
+   * - placed cells
+     - about 42,500 (planned; first estimate 47,000)
+     - 42,873 with 798 spare cells
+     - signoff-08, 63548bb
+   * - spare cells
+     - islands about 20 um apart, about 1.5% of cells
+     - 57 islands of 14, 1.86%; every cell within 13.7 um of one
+     - spares-01, 63548bb
+   * - static IR drop, macros at 2.5 mW
+     - 2% per rail
+     - 0.45% VDD, 0.49% VSS
+     - signoff-08, 63548bb
+   * - power, workload at TT
+     - none
+     - 40.7 mW (estimate)
+     - signoff-08, 63548bb
+   * - DRC, LVS, antennas
+     - clean
+     - clean; ASAP7 has no antenna rules
+     - signoff-08, 63548bb
+   * - coverage
+     - 90% lines and branches
+     - 99.8% lines, 99.2% branches
+     - signoff-08, 63548bb
+   * - mutants
+     - 26 of 30, 14 of 20 control
+     - 30 of 30, 17 of 20; the 3 survivors proved equivalent
+     - signoff-08, 63548bb; mutants-01
+
+
+Base, 1.25 GHz grade
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run, commit
+   * - core_clk period, SS 0.63 V 100 C with 5% OCV
+     - 800 ps
+     - setup slack +13.5 ps
+     - signoff-08, 22cca31
+   * - hold, FF
+     - 0 ps
+     - +13.3 ps
+     - signoff-08, 22cca31
+   * - cfg_clk
+     - 1,600 ps, core_clk / 2
+     - met in both modes
+     - signoff-08, 22cca31
+   * - scan shift, 16 chains at 100 MHz
+     - met
+     - setup +207.0 ps at SS; shift simulation through all chains passes
+     - signoff-08, 22cca31
+   * - pixel and AXI port budgets
+     - 375 and 1,030 ps each way
+     - met
+     - signoff-08, 22cca31
+   * - throughput
+     - 64 cycles per block
+     - 64
+     - signoff-08, 22cca31
+   * - SLVT share
+     - at most 25% of cells
+     - 6.01%
+     - signoff-08, 22cca31
+   * - outline
+     - the base's die
+     - 27,462.3 um2 (goal met), 53.4% utilization
+     - signoff-08, 22cca31
+   * - placed cells
+     - about 42,500
+     - 42,961 with 798 spare cells
+     - signoff-08, 22cca31
+   * - static IR drop, macros at 3.0 mW
+     - 2% per rail
+     - 0.53% VDD, 0.58% VSS
+     - signoff-08, 22cca31
+   * - power, workload at TT
+     - none
+     - 48.1 mW (estimate)
+     - signoff-08, 22cca31
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - signoff-08, 22cca31
+   * - coverage
+     - 90% lines and branches
+     - open: the coverage build fails one run at 800 ps (tool row); 99.8% and 99.2% at 941 ps on the same RTL
+     - signoff-08, 22cca31
+   * - mutants
+     - 26 of 30, 14 of 20 control
+     - 30 of 30, 17 of 20
+     - signoff-08, 22cca31
+
+
+ECO 1 on the 1.0625 GHz base
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run, commit
+   * - function
+     - register map revision 2
+     - bench passes on the patched RTL, and 7 of its 12 runs fail on the base's RTL
+     - eco1-01, signoff-08
+   * - metal only
+     - no cell added, removed, moved or resized
+     - 0, 0, 0, 0; 13 spare cells rewired
+     - signoff-08, 9ce2490+
+   * - nets rerouted
+     - the ECO's own
+     - 30 of 30, on M2 to M5; M6 to M9 unchanged (frozen layers)
+     - signoff-08, 9ce2490+
+   * - frozen base
+     - base layers, pins, pin order, outline, ports, clock tree
+     - frozen 13 of 13
+     - signoff-08, 9ce2490+
+   * - core_clk period, SS
+     - 941 ps
+     - setup slack +51.4 ps (base +51.4)
+     - signoff-08, 9ce2490+
+   * - hold, FF
+     - 0 ps
+     - +9.9 ps (base +10.4)
+     - signoff-08, 9ce2490+
+   * - paths through the ECO's cells
+     - met
+     - setup +1,217 ps at SS, hold +25.8 ps at FF
+     - eco1-01, 9ce2490+
+   * - power, workload at TT
+     - none
+     - 40.7 mW, as the base (estimate)
+     - signoff-08, 9ce2490+
+   * - DRC, LVS
+     - clean
+     - clean
+     - signoff-08, 9ce2490+
+   * - coverage
+     - 90% lines and branches
+     - 99.8% lines, 99.2% branches
+     - signoff-08, 9ce2490+
+   * - mutants
+     - 26 of 30, 14 of 20 control
+     - 30 of 30, 17 of 20
+     - signoff-08, 9ce2490+
+
+
+Commit ``9ce2490+`` is that commit with the bench and model patches that
+c6a273a committed unchanged (runs/signoff-08.rst). Rebuilt with release
+1.3's shared ECO scripts at commit c808ca5, every figure of this table came
+out equal (signoff-10).
+
+ECO 1 on the 1.25 GHz base
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run, commit
+   * - function
+     - register map revision 2
+     - bench passes on the patched RTL at 800 ps, and 7 of its 12 runs fail on the base's RTL
+     - eco1-1250-01, c808ca5
+   * - metal only
+     - no cell added, removed, moved or resized
+     - 0, 0, 0, 0; 13 spare cells rewired
+     - signoff-10, c808ca5
+   * - nets rerouted
+     - the ECO's own
+     - 29 of 29, on M2 to M5; M6 to M9 unchanged (frozen layers)
+     - signoff-10, c808ca5
+   * - frozen base
+     - base layers, pins, pin order, outline, ports, clock tree
+     - frozen 13 of 13
+     - signoff-10, c808ca5
+   * - repair step
+     - only the ECO's paths below zero
+     - none below zero, nothing changed
+     - eco1-1250-01, c808ca5
+   * - core_clk period, SS
+     - 800 ps
+     - setup slack +13.5 ps (base +13.5)
+     - signoff-10, c808ca5
+   * - hold, FF
+     - 0 ps
+     - +13.3 ps (base +13.3)
+     - signoff-10, c808ca5
+   * - paths through the ECO's cells
+     - met
+     - setup +909.9 ps at SS, hold +36.7 ps at FF
+     - eco1-1250-01, c808ca5
+   * - static IR drop, macros at 3.0 mW
+     - 2% per rail
+     - 0.58%, as the base
+     - signoff-10, c808ca5
+   * - power, workload at TT
+     - none
+     - 48.15 mW, as the base (estimate)
+     - signoff-10, c808ca5
+   * - DRC, LVS
+     - clean
+     - clean
+     - signoff-10, c808ca5
+   * - coverage
+     - 90% lines and branches
+     - open: the coverage build fails the reset run at 800 ps as the grade's does (tool row); stand-in passes
+     - signoff-10, c808ca5
+   * - mutants
+     - 26 of 30, 14 of 20 control
+     - 30 of 30, 17 of 20
+     - signoff-10, c808ca5
+
+Rebuilding release 1.3
+======================
+
+Main's lock now holds revision 2's bench and limits, so a release 1.3 level
+rebuilds from a clean checkout of c007690 with release 1.3's locked files
+(the lock as it stood at that release) beside it as its lock:
+
+.. code-block:: sh
+
+   mkdir rel13 && cd rel13
+   git clone <this repository> tnr && git -C tnr checkout c007690
+   mkdir shared && cp -r <release 1.3's locked files> shared/lock
+   cd tnr && rsync -rl --exclude pending ../shared/lock/ .
+   make signoff SIGNOFF_ARGS=--release                  # tnr
+   make ECO=1 signoff SIGNOFF_ARGS=--release            # tnr_eco1
+   make GRADE=1250 signoff SIGNOFF_ARGS=--release       # tnr_1250
+   make GRADE=1250 ECO=1 signoff SIGNOFF_ARGS=--release # tnr_1250_eco1
+
+The recipe was run once for the four levels (runs/records-02.rst): the
+verdicts were those above, every record check passed, and each final DEF
+matched its record in ``eco/``. Releases 1.0 (06c3c9e), 1.1 (51c9049) and
+1.2 (2581b68) rebuild from their own commits in the same way; their tables
+are in their release notes.
