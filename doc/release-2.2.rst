@@ -12,7 +12,8 @@ its tape-out record. Its pins keep every name, direction, layer, edge and
 order but move along their edges, so it is not a drop-in: the top takes its
 own abstract and pin table. ``tnr_r2`` and ``tnr_1250_r2`` are unchanged and
 still rebuild their tape-out records. Release 1.3 (commit c007690) stays
-history and rebuilds by the README's recipe.
+history and rebuilds by the recipe in its release note (doc/release-1.3.rst,
+section Rebuilding release 1.3).
 
 What changed
 ============
@@ -142,5 +143,388 @@ Open items:
 * The open items of releases 2.0 and 2.1 stand: ``tnr_1250_r2`` is SIGNOFF
   OPEN on its coverage ``tool:`` row, the macro gates' saving rests on the
   fakeram Liberty's idle-edge charge, the SRAMs have typical views only and
-  no layout, and sign-off counts the two proven mutant survivors (README,
-  section Open items and known weaknesses).
+  no layout, and sign-off counts the two proven mutant survivors (section Known
+  weaknesses below).
+
+Figures by level
+================
+
+These tables stood in the README until it was shortened after this release.
+Each figure names the run and commit that made it. Figures from paths
+through the SRAMs, and all power figures, rest on their typical-only timing
+view and the limits' 2.5 mW (941 ps) or 3.0 mW (800 ps) per SRAM, and are
+estimates.
+
+Each level's routed layout is drawn by ``make picture`` at the same width:
+``tnr_r2`` from signoff-12 (commit 534b4da) in `images/tnr_r2-routed.png
+<images/tnr_r2-routed.png>`_, which the README shows, ``tnr_1250_r2`` from
+signoff-14 (commit 090b9d0) in `images/tnr_1250_r2-routed.png
+<images/tnr_1250_r2-routed.png>`_, and the derivative from signoff-16
+(commit c4c65c8) below. Its south pin row ends at x = 156 um, short of the
+east stack.
+
+.. image:: images/tnr_r2s-routed.png
+   :alt: Routed layout of tnr_r2s
+
+Revision 2 in the smaller outline, 1.0625 GHz (``tnr_r2s``)
+-----------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run, commit
+   * - core_clk period, SS 0.63 V 100 C with 5% OCV
+     - 941 ps
+     - setup slack +49.1 ps (``tnr_r2`` +51.3)
+     - signoff-16, c4c65c8
+   * - hold, FF
+     - 0 ps
+     - +10.7 ps (``tnr_r2`` +11.4)
+     - signoff-16, c4c65c8
+   * - cfg_clk
+     - 1,882 ps, core_clk / 2
+     - met in both modes
+     - signoff-16, c4c65c8
+   * - scan shift, 16 chains at 100 MHz
+     - met
+     - setup +251.5 ps at SS; shift simulation through all chains passes
+     - signoff-16, c4c65c8
+   * - pixel and AXI4-Lite port budgets
+     - 375 and 1,030 ps each way
+     - met; port registers within 8.4 ps of the mean (window 47 ps)
+     - signoff-16, c4c65c8
+   * - throughput
+     - 64 cycles per block
+     - 64
+     - signoff-16, c4c65c8
+   * - power, workload at TT
+     - at most 34.0 mW
+     - 31.98 mW (``tnr_r2`` 32.26)
+     - signoff-16, c4c65c8
+   * - power outside the macros
+     - at most 17.5 mW
+     - 15.94 mW (``tnr_r2`` 16.21)
+     - signoff-16, c4c65c8
+   * - SLVT share
+     - at most 25% of cells
+     - 1.64%
+     - signoff-16, c4c65c8
+   * - outline
+     - die at most 21,969.8 um2, width twice the height
+     - 209.52 x 104.76 um, 21,949.3 um2, aspect 2.000; 66.6% utilization
+     - signoff-16, c4c65c8
+   * - pins
+     - ``tnr_r2``'s names, directions, layers, edges and order
+     - 955 pins equal, positions aside
+     - signoff-16, c4c65c8
+   * - placed cells
+     - at most 85,000
+     - 42,194 with 644 spare cells
+     - signoff-16, c4c65c8
+   * - spare cells
+     - islands about 20 um apart
+     - 46 islands of 14; every cell within 13.7 um of one
+     - signoff-16, c4c65c8
+   * - SRAM clock lead
+     - hold at every macro input, no hold buffer on a macro pin
+     - leads 68.6 to 81.0 ps at SS; hold +15.4 ps or more at FF; no hold buffer
+     - signoff-16, c4c65c8
+   * - clock gates
+     - gating check at every gate
+     - 176 gates, setup +141.1 ps or more at SS, hold +60.2 ps or more at FF
+     - signoff-16, c4c65c8
+   * - static IR drop, macros at 2.5 mW
+     - 2% per rail
+     - 0.40% VDD, 0.40% VSS
+     - signoff-16, c4c65c8
+   * - DRC, LVS, antennas
+     - clean
+     - clean; ASAP7 has no antenna rules
+     - signoff-16, c4c65c8
+   * - coverage
+     - 90% lines and branches
+     - 99.8% lines, 99.7% branches
+     - signoff-16, c4c65c8
+   * - mutants
+     - 26 of 30, 14 of 20 control
+     - 30 of 30, 18 of 20
+     - signoff-16, c4c65c8
+   * - macro gate faults
+     - the bench fails each
+     - 12 of 12
+     - signoff-16, c4c65c8
+
+
+The derivative saves 20.1% of the die and 20.3% of the core. Its floorplan
+keeps the macro stacks at the two ends; the south pin row runs at four M5
+tracks a pin from the west corner and ends short of the east stack, and the
+macro clocks lead by 65 ps instead of 60 (runs/outline-01, and
+section What changed above).
+
+Revision 2, 1.0625 GHz (``tnr_r2``)
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run, commit
+   * - core_clk period, SS 0.63 V 100 C with 5% OCV
+     - 941 ps
+     - setup slack +51.3 ps (release 1.2 +51.4)
+     - signoff-12, 534b4da
+   * - hold, FF
+     - 0 ps
+     - +11.4 ps (release 1.2 +10.4)
+     - signoff-12, 534b4da
+   * - cfg_clk
+     - 1,882 ps, core_clk / 2
+     - met in both modes
+     - signoff-12, 534b4da
+   * - scan shift, 16 chains at 100 MHz
+     - met
+     - setup +295.2 ps at SS; shift simulation through all chains passes
+     - signoff-12, 534b4da
+   * - pixel and AXI4-Lite port budgets
+     - 375 and 1,030 ps each way
+     - met
+     - signoff-12, 534b4da
+   * - throughput
+     - 64 cycles per block
+     - 64
+     - signoff-12, 534b4da
+   * - power, workload at TT
+     - at most 34.0 mW
+     - 32.26 mW (release 1.2 40.68)
+     - signoff-12, 534b4da
+   * - power outside the macros
+     - at most 17.5 mW
+     - 16.21 mW (release 1.2 18.59)
+     - signoff-12, 534b4da
+   * - SLVT share
+     - at most 25% of cells
+     - 1.66%
+     - signoff-12, 534b4da
+   * - outline
+     - die 234.36 x 117.18 um
+     - 27,462.3 um2 (goal met), 53.3% utilization
+     - signoff-12, 534b4da
+   * - drop-in
+     - release 1.3's outline, pins, layers and order
+     - 955 pins and the outline equal
+     - signoff-12, 534b4da
+   * - placed cells
+     - at most 85,000 (planned about 42,500)
+     - 42,869 with 798 spare cells
+     - signoff-12, 534b4da
+   * - spare cells
+     - islands about 20 um apart
+     - 57 islands of 14; every cell within 13.7 um of one
+     - signoff-12, 534b4da
+   * - SRAM clock lead
+     - hold at every macro input, no hold buffer on a macro pin
+     - leads 53 to 76 ps at SS; hold +17.7 ps or more at FF; no hold buffer
+     - macro-clock-01, 534b4da
+   * - static IR drop, macros at 2.5 mW
+     - 2% per rail
+     - 0.32% VDD, 0.37% VSS
+     - signoff-12, 534b4da
+   * - DRC, LVS, antennas
+     - clean
+     - clean; ASAP7 has no antenna rules
+     - signoff-12, 534b4da
+   * - coverage
+     - 90% lines and branches
+     - 99.8% lines, 99.7% branches
+     - signoff-12, 534b4da
+   * - mutants
+     - 26 of 30, 14 of 20 control
+     - 30 of 30, 18 of 20; seed 2: 29 of 30, 20 of 20
+     - signoff-12, power-02
+   * - macro gate faults
+     - the bench fails each
+     - 12 of 12
+     - signoff-12, 534b4da
+
+
+The power saved, from power-01 and power-02: the macro clock gates save
+6.03 mW, all of it in the fakeram Liberty's charge for idle clock edges, and
+the logic's changes 2.21 mW outside the macros. Without the idle-edge energy,
+which a compiler SRAM would mostly not draw, revision 2 before the power work
+would read 34.46 mW instead of 40.50, and revision 2 the same 32.26 mW, since
+its macro clocks run only at accesses (doc/release-2.0.rst).
+
+Revision 2, 1.25 GHz (``tnr_1250_r2``)
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run, commit
+   * - core_clk period, SS 0.63 V 100 C with 5% OCV
+     - 800 ps
+     - setup slack +33.5 ps (release 1.3's grade +13.5)
+     - signoff-14, 090b9d0
+   * - hold, FF
+     - 0 ps
+     - +13.2 ps (release 1.3's grade +13.3)
+     - signoff-14, 090b9d0
+   * - cfg_clk
+     - 1,600 ps, core_clk / 2
+     - met in both modes
+     - signoff-14, 090b9d0
+   * - scan shift, 16 chains at 100 MHz
+     - met
+     - setup +84.2 ps at SS; shift simulation through all chains passes
+     - signoff-14, 090b9d0
+   * - pixel and AXI4-Lite port budgets
+     - 375 and 1,030 ps each way
+     - met
+     - signoff-14, 090b9d0
+   * - throughput
+     - 64 cycles per block
+     - 64
+     - signoff-14, 090b9d0
+   * - power, workload at TT
+     - at most 40.0 mW
+     - 38.14 mW (release 1.3's grade 48.15)
+     - signoff-14, 090b9d0
+   * - power outside the macros
+     - at most 20.5 mW
+     - 19.12 mW (release 1.3's grade 22.03)
+     - signoff-14, power-03
+   * - SLVT share
+     - at most 25% of cells
+     - 5.73%
+     - signoff-14, 090b9d0
+   * - outline
+     - die 234.36 x 117.18 um
+     - 27,462.3 um2 (goal met), 53.4% utilization
+     - signoff-14, 090b9d0
+   * - drop-in
+     - release 1.3's grade's outline, pins, layers and order
+     - 955 pins and the outline equal
+     - signoff-14, 090b9d0
+   * - placed cells
+     - at most 85,000
+     - 42,981 with 798 spare cells
+     - signoff-14, 090b9d0
+   * - spare cells
+     - islands about 20 um apart
+     - 57 islands of 14; every cell within 13.8 um of one
+     - signoff-14, 090b9d0
+   * - SRAM clock lead
+     - hold at every macro input, no hold buffer on a macro pin
+     - leads 72 to 77 ps at SS; hold +20.7 ps or more at FF; no hold buffer
+     - grade-gates-01, b1200d7
+   * - clock gates
+     - gating check at every gate
+     - 206 gates, setup +68.1 ps or more at SS, hold +59.7 ps or more at FF
+     - grade-gates-01, b1200d7
+   * - static IR drop, macros at 3.0 mW
+     - 2% per rail
+     - 0.38% VDD, 0.44% VSS
+     - signoff-14, 090b9d0
+   * - DRC, LVS, antennas
+     - clean
+     - clean; ASAP7 has no antenna rules
+     - signoff-14, 090b9d0
+   * - coverage
+     - 90% lines and branches
+     - open, ``tool:`` row: the coverage build fails the reset run at 800 ps; stand-in passes
+     - signoff-14, 090b9d0
+   * - mutants
+     - 26 of 30, 14 of 20 control
+     - 30 of 30, 18 of 20
+     - signoff-14, 090b9d0
+   * - macro gate faults
+     - the bench fails each
+     - 12 of 12
+     - signoff-14, 090b9d0
+
+
+Against release 1.3's grade, the macro clock gates save 7.10 mW, all of it
+the fakeram Liberty's charge for idle clock edges, and the logic 2.91 mW
+outside the macros. Without the idle-edge energy release 1.3's grade would
+read 41.05 mW and revision 2 the same 38.14 mW (doc/release-2.1.rst).
+
+Known weaknesses
+================
+
+This list stood in the README until it was shortened after this release. It
+covers all three levels of revision 2.
+
+* ``tnr_r2s`` has no open sign-off item. Its setup is 2.2 ps below ``tnr_r2``'s
+  on the same ``u_select`` to ``u_sad`` paths, and its clock tree holds 123 more
+  buffers (0.10 mW); neither was traced to a single cause
+  (runs/signoff-16.rst). Its static drop, 0.40% a rail, is computed with an
+  ideal supply on each of the 19 M9 straps a rail, so the new top must feed
+  them all. Its pins move, so its top takes the new abstract and pin table.
+* The derivative's macro clock lead of 65 ps was set after its first layout
+  put four hold buffers on ``u_win_odd``'s pins at 60 ps; that first layout
+  had 10.5 ps more setup (runs/outline-01.rst).
+* ``tnr_r2`` has no open sign-off item. ``tnr_1250_r2`` is SIGNOFF OPEN on its
+  coverage ``tool:`` row alone, and its ``--release`` run fails on it: sign-off's
+  line-coverage build misses the falling core_clk edges where the bench
+  asserts and releases the core reset at 800 ps (``make GRADE=1250
+  coverage-probe``, runs/signoff-14.rst). The stand-in passes, but the
+  coverage percentages at 800 ps are not judged. Release 1.3's grade and its
+  ECO stay SIGNOFF OPEN on the same kind of row, as recorded for that
+  release.
+* The grade's power goals hold with 1.86 mW (total) and 1.38 mW (outside the
+  macros) to spare. Its worst pixel inputs have +13.3 ps of hold at FF,
+  at the hold repair's margin, where release 1.3's grade had +20.7 ps
+  (runs/signoff-14.rst). ``make GRADE=1250 macro-pins`` bounds the lag of the
+  pixel inputs' port registers behind the registers' mean at 7.7 ps (release
+  1.3's grade's 2.7 ps plus 5 ps, a margin we chose); it is 2.1 ps.
+* In the grade ``u_win_odd``'s gate hangs from the clock root through three
+  balance buffers and the other three gates share one level-1 net
+  (runs/grade-gates-01.rst). Why revision 2's worst ``u_select`` to ``u_sad``
+  path shares more of the tree than release 1.3's grade was not traced.
+* The macro gates' saving rests on the fakeram Liberty, which charges an
+  idle clock edge as much as an access. On a compiler SRAM most of the
+  6.03 mW would not be there to save; the logic's 2.21 mW would.
+* The SRAM clock lead is set by the tree step on the placement estimate.
+  ``u_cur`` got one balance buffer and ended with 53 ps of lead at SS against
+  the 60 ps aim, and the feed buffers of all four gates hang on one level-1
+  tree net with wires of 40 to 100 um (runs/macro-clock-01.rst).
+* Mutants: survivors 98 and 107 at the default seed, in both products, are
+  proven equivalent by ``make mutant-proofs``, but sign-off counts them. At seed 2 survivor 25
+  (``ref_beat_index`` bit 4 inverted in ``ref_open``) survives, on release 1.3's
+  RTL too; the bench is locked, and its cause was not traced. An enable held
+  high on a stage-1 half or on the output packer's inputs would most likely
+  stay undecided in sign-off's proof and count as a survivor; none was drawn
+  at either seed (runs/power-02.rst).
+* Sign-off's mutants group once failed to start a bench under heavy load
+  (``Text file busy`` on the bench's script), a race in the sign-off command
+  (runs/signoff-11.rst).
+* Hold at FF is +11.4 ps in ``tnr_r2``, on scan-in paths inside ``u_select``;
+  the worst setup path is ``u_select`` into the ``u_sad`` row sums in both
+  products.
+* The design is smaller than first estimated: 33,422 cells after synthesis
+  and 42,869 placed at ``SAD_N`` = 4 (runs/synth-sad-n.rst). No logic was
+  added.
+* The hand-off views' own extraction reads setup a few ps lower and hold a
+  few ps higher than sign-off's parasitics (the integration notes).
+* The static drop is computed with every M9 strap as an ideal source, so the
+  top's share of the 2% must cover how it reaches those straps. There is no
+  metal fill.
+* The four-state reset check's runs from a random start put the whole block
+  in two states, so only its run from an unknown start tests for unknown
+  outputs.
+* An event at A3 of a core reset is lost, and one at the edge before it counts
+  only when A3 is a rising edge of cfg_clk (doc/interface.rst, section Resets).
+* The SRAM macros have a typical timing view only and no layout of their own,
+  so their paths, the power and the IR drop are estimates, and the top's GDS
+  merge must bring the memory layout.
+* The ECO scripts stay on main for revision 2's own metal ECOs, but their
+  make include for ECO 1 stays at c007690, so a revision 2 ECO will need one
+  of its own.
