@@ -7,7 +7,7 @@ THREADS ?= 4
 # product (tnr_r2, 941 ps), GRADE=1250 the 1.25 GHz one (tnr_1250_r2, 800 ps), and OUTLINE=small
 # the 1.0625 GHz product in the derivative's smaller outline (tnr_r2s, 941 ps). Each level has
 # its own build folder, design description, flow settings, periods and view names. Release
-# 1.3's levels rebuild from commit c007690 (README, section Rebuilding release 1.3).
+# 1.3's levels rebuild from commit c007690 (doc/release-1.3.rst, section Rebuilding release 1.3).
 GRADE ?=
 OUTLINE ?=
 ifeq ($(GRADE)/$(OUTLINE),/)
@@ -451,7 +451,7 @@ freeze-record: $(FINAL_DEF)
 freeze-check: $(FINAL_DEF)
 	python3 flow/def_digest.py $(FINAL_DEF) --name $(LEVEL) --check $(FREEZE_RECORD)
 
-# Picture of the routed layout for the README (doc/images/tnr-routed.png)
+# Picture of the routed layout (doc/images/LEVEL-routed.png)
 picture: $(VIEWS)/$(VIEW).gds
 	QT_QPA_PLATFORM=offscreen WIRES=1 WIDTH=800 DEF=$(FINAL_DEF) PNG=$(BUILD)/$(VIEW)-routed.png \
 		LEFS="$(CELL_LEFS)" openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
