@@ -451,7 +451,7 @@ freeze-record: $(FINAL_DEF)
 freeze-check: $(FINAL_DEF)
 	python3 flow/def_digest.py $(FINAL_DEF) --name $(LEVEL) --check $(FREEZE_RECORD)
 
-# Picture of the routed layout (doc/images/LEVEL-routed.png)
+# Picture of the routed layout, build/LEVEL/LEVEL-routed.png, copied to doc/images by hand
 picture: $(VIEWS)/$(VIEW).gds
 	QT_QPA_PLATFORM=offscreen WIRES=1 WIDTH=800 DEF=$(FINAL_DEF) PNG=$(BUILD)/$(VIEW)-routed.png \
 		LEFS="$(CELL_LEFS)" openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1 \

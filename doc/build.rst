@@ -15,7 +15,8 @@ Level            Make variables     Design description    Flow settings         
 ===============  =================  ====================  =======================  =====================  =================
 
 Every target below takes these variables, so ``make GRADE=1250 macro-pins``
-reports on the 1.25 GHz product. Each level's sign-off configuration is
+reports on the 1.25 GHz product. ``check-figures``, ``ci-grade``,
+``ci-outline`` and ``outline-faults`` pick their own levels. Each level's sign-off configuration is
 ``signoff/LEVEL.toml`` beside its limits ``signoff/LEVEL.limits.toml``.
 ``THREADS`` (4 unless given) is the thread count that the steps are given.
 
@@ -29,7 +30,8 @@ The build needs the sign-off command ``signoff``, OpenROAD-flow-scripts in
 ``$FLOW_HOME`` (``/opt/orfs/flow`` unless set), OpenROAD with OpenSTA, Yosys
 with SBY, ABC and Z3, KLayout, Verilator, and the four tools named in
 tools/README.rst, which also says which tool runs each step. ``make tools``
-fails if one of them is missing.
+fails if the sign-off command, one of those four tools or the flow scripts is
+missing. It does not look for the open tools.
 
 The test command
 ================
@@ -39,7 +41,8 @@ packages that it needs where they are missing (make, gawk, python3,
 coreutils, patch and rsync), sets an empty home folder and runs it. It runs
 these steps in order and stops at the first failure:
 
-#. ``tools``: every tool command and the flow scripts are installed.
+#. ``tools``: the sign-off command, the four tools of tools/README.rst and
+   the flow scripts are installed.
 #. ``check-figures``: prints the figures that our floorplan, cell, read-back
    and macro clock checks take at each level, and fails if a frozen level no
    longer has the figures it was signed off with.
@@ -61,9 +64,9 @@ these steps in order and stops at the first failure:
 #. ``early``: sign-off's early run on the placed DEF.
 #. ``check-faults``: our own checks on bad inputs. The floorplan check must
    reject four faulty copies of the placed design, the scan shift must fail
-   on the one chain that was cut, the reset check must fail on a ready flop
-   left without reset, and the spare measurement must fail without the four
-   islands nearest the middle.
+   on the one chain that was cut, the reset check must fail on a copy of the
+   RTL with a ready flop left without reset, and the spare measurement must
+   fail without the four islands nearest the middle.
 #. ``mutant-proofs``: formal equivalence runs for the mutants that sign-off
    leaves as survivors. Every proof must pass, and the miter of each broken
    mutant must fail.
@@ -77,9 +80,11 @@ these steps in order and stops at the first failure:
    (``grade-bench``) with its failing copy of the RTL.
 #. ``ci-outline``: for ``tnr_r2s``, the flow through placement with the
    constraint, floorplan and spare checks, sign-off's early run, the
-   abstract check against ``tnr_r2``'s pin table with its failing case, and
-   the failing cases of the floorplan check (the west stack lowered into its
-   strip) and of the cell check at the derivative's figures.
+   abstract check against release 1.3's pin table (``eco/tnr_r13_pins.txt``,
+   which ``tnr_r2`` matches) positions aside, with its failing case, and the
+   failing cases of the floorplan check (its five faulty copies, the west
+   stack lowered into its strip among them) and of the cell check at the
+   derivative's figures.
 
 On a clean clone of release 2.2's commit, 6da77e3, ``.ci/run`` passed in
 14 minutes (runs/signoff-17).
@@ -111,7 +116,8 @@ then our own checks on the final layout:
   each mode at each corner (skew, balance and the port registers' window),
 * the spare islands' reach and chains,
 * the drop-in check of the routed abstract against release 1.3's pin table
-  (for ``tnr_r2s``, the abstract check against ``tnr_r2``'s),
+  (for ``tnr_r2s``, the abstract check against the same table, positions
+  aside),
 * the tape-out record check of a frozen level's final DEF,
 * for the grade, the four-state ``reset_core`` run at 800 ps.
 
@@ -154,13 +160,14 @@ Target                          What it does
 ``early``                       sign-off's early run on the placed DEF
 ``mutant-proofs``               formal equivalence runs for sign-off's surviving mutants
 ``dropin-check-placed``         placed abstract against release 1.3's pin table of the product
-``abstract-check-placed``       ``tnr_r2s`` only: placed abstract against ``tnr_r2``'s pin
-                                table by name, direction, layer, edge and order, positions
-                                aside
+``abstract-check-placed``       ``tnr_r2s`` only: placed abstract against release 1.3's pin
+                                table, which ``tnr_r2`` matches, by name, direction, layer,
+                                edge and order, positions aside
 ``grade-bench``                 ``GRADE=1250`` only: the ``reset_core`` run at 800 ps in the
                                 four-state simulator, the stand-in for the coverage row
 ``ci-grade``, ``ci-outline``    the test command's steps for ``tnr_1250_r2`` and ``tnr_r2s``
-``tools``                       every tool and the flow scripts are installed
+``tools``                       the sign-off command, the four tools of tools/README.rst
+                                and the flow scripts are installed
 ==============================  ===============================================================
 
 Failing cases, each of which must fail on a bad input:
@@ -168,13 +175,14 @@ Failing cases, each of which must fail on a bad input:
 ==============================  ===============================================================
 Target                          Bad input
 ==============================  ===============================================================
-``check-faults``                the four below on the placed design
+``check-faults``                the four below, on the placed design and, for the reset
+                                check, on the RTL
 ``floorplan-check-faults``      four faulty copies of the placed design (a luma macro
                                 flipped, a pixel pin moved to the north edge, the keep-outs
                                 removed, a scan flop's scan input cut), and for ``tnr_r2s``
                                 the west stack lowered into its strip
 ``scan-shift-broken``           one scan chain cut
-``reset-xcheck-broken``         one ready flop left without reset
+``reset-xcheck-broken``         a copy of the RTL with one ready flop left without reset
 ``measure-spares-fault``        the four spare islands nearest the middle removed
 ``dropin-check-broken``         one pin moved by two tracks
 ``abstract-check-broken``       two pins of one layer exchanged
@@ -187,8 +195,9 @@ Target                          Bad input
 ``macro-pins-fault``            FF parasitics with twenty times the capacitance on the port
                                 registers' clock nets (needs sign-off's parasitics)
 ``outline-faults``              for ``tnr_r2s``, the checks that take the derivative's own
-                                figures on bad inputs at those figures: the west stack lowered
-                                into its strip, every logic cell placed twice (placed and
+                                figures on bad inputs at those figures: the floorplan check's
+                                five faulty copies (the west stack lowered into its strip
+                                among them), every logic cell placed twice (placed and
                                 routed), a GDS one row taller than its outline, and the port
                                 registers' clock nets at twenty times their capacitance
 ==============================  ===============================================================
@@ -206,20 +215,25 @@ Target                          What it does
                                 the top would, into ``views/readback.txt``
 ``dropin-check``                routed abstract against release 1.3's pin table of the product,
                                 ``eco/tnr_r13_pins.txt`` or ``eco/tnr_1250_eco1_r13_pins.txt``
-``abstract-check``              ``tnr_r2s`` only: the routed abstract against ``tnr_r2``'s pin
-                                table
+``abstract-check``              ``tnr_r2s`` only: the routed abstract against release 1.3's
+                                pin table, positions aside
 ``measure``                     the cell check and the clock measurement of each mode and
                                 corner on the final layout
+``measure-cells``               the cell check alone: utilization and SLVT share of the final
+                                layout
+``reset-xcheck-netlist``        the four-state reset check on a netlist given as
+                                ``RESET_XCHECK_NETLIST``
 ``freeze-check``                a frozen level's rebuilt final DEF against its tape-out record
 ==============================  ===============================================================
 
-Reports, after ``make signoff`` unless noted:
+Reports. Most read sign-off's results and run after ``make signoff``; the
+others build what they need, as noted:
 
 ==============================  ===============================================================
 Target                          What it does
 ==============================  ===============================================================
 ``congestion``                  the router's trial route on the tree database: the tightest
-                                area against easy capacity (after ``make cts``)
+                                area against easy capacity (builds through the tree stage)
 ``paths``                       the five worst setup paths at SS and hold paths at FF, with
                                 clock arrivals
 ``port-paths``                  the five worst paths from the data inputs and to the outputs
@@ -236,8 +250,10 @@ Target                          What it does
 ``coverage-probe``              ``GRADE=1250`` only: a copy of sign-off's coverage build with a
                                 probe of every clock edge and reset change around the failing
                                 beat
-``picture``                     the routed layout's picture (``build/LEVEL/LEVEL-routed.png``)
-``spare-picture``               the placement with the spare islands marked
+``picture``                     the routed layout's picture (``build/LEVEL/LEVEL-routed.png``,
+                                builds the views)
+``spare-picture``               the placement with the spare islands marked (builds the final
+                                layout)
 ==============================  ===============================================================
 
 Records and tables, written once and committed:

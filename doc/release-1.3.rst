@@ -133,7 +133,7 @@ Open items and known weaknesses
 Figures by level
 ================
 
-These tables stood in the README until release 2.2. Each figure names the
+These tables stood in the README until it was shortened after release 2.2. Each figure names the
 run and commit that made it, and the levels' verdicts were:
 
 * ``tnr``, the 1.0625 GHz base: **SIGNOFF PASS** (signoff-08, signoff-11,

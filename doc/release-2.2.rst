@@ -131,8 +131,9 @@ signoff`` at 8cbeaab gave SIGNOFF OPEN on the grade's coverage ``tool:`` row
 alone, with its final DEF equal to its record, as in release 2.1. On clean
 clones of this release's commit, 6da77e3, ``.ci/run`` passed in 14 minutes
 and ``make OUTLINE=small signoff`` and ``make signoff`` gave SIGNOFF PASS with
-their records matched, ``tnr_r2``'s at the second attempt after the disk
-filled during the first (runs/signoff-17).
+their records matched, ``tnr_r2``'s at the second attempt. The first failed
+its faults group when the disk filled and fault ``cur_closed``'s bench could
+not be compiled (runs/signoff-17).
 
 Open items:
 
@@ -472,7 +473,8 @@ covers all three levels of revision 2.
   put four hold buffers on ``u_win_odd``'s pins at 60 ps; that first layout
   had 10.5 ps more setup (runs/outline-01.rst).
 * ``tnr_r2`` has no open sign-off item. ``tnr_1250_r2`` is SIGNOFF OPEN on its
-  coverage ``tool:`` row alone, and its ``--release`` run fails on it: sign-off's
+  coverage ``tool:`` row alone, and its ``--release`` run fails on it, since a
+  release run excuses no pending row (runs/signoff-15). Sign-off's
   line-coverage build misses the falling core_clk edges where the bench
   asserts and releases the core reset at 800 ps (``make GRADE=1250
   coverage-probe``, runs/signoff-14.rst). The stand-in passes, but the

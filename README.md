@@ -34,15 +34,15 @@ edge, pixel pins along the south edge.
 | hold at FF | 0 ps | +11.4 ps | +13.2 ps | +10.7 ps |
 | cfg_clk, half of core_clk | 1,882, 1,600, 1,882 ps | met | met | met |
 | scan shift, 16 chains at 100 MHz | met | +295.2 ps | +84.2 ps | +251.5 ps |
-| pixel and AXI4-Lite port budgets | 375 and 1,030 ps | met | met | met |
+| pixel and AXI4-Lite port budgets | 375 and 1,030 ps each way | met | met | met |
 | throughput | 64 cycles a block | 64 | 64 | 64 |
 | power, workload at TT (estimate) | 34.0, 40.0, 34.0 mW | 32.26 mW | 38.14 mW | 31.98 mW |
-| power outside the macros (estimate) | 17.5, 20.5, 17.5 mW | 16.21 mW | 19.12 mW (power-03) | 15.94 mW |
+| power outside the macros (estimate) | 17.5, 20.5, 17.5 mW | 16.21 mW | 19.12 mW | 15.94 mW |
 | SLVT share | 25% of cells | 1.66% | 5.73% | 1.64% |
 | die | 234.36 x 117.18 um, for `tnr_r2s` 21,969.8 um2 at 2:1 | 27,462.3 um2 | 27,462.3 um2 | 21,949.3 um2 |
 | pins | release 1.3's, for `tnr_r2s` those of `tnr_r2` with positions aside | 955 equal | 955 equal | 955 equal |
 | placed cells | 85,000 | 42,869 | 42,981 | 42,194 |
-| spare islands, every cell within | about 20 um | 13.7 um | 13.8 um | 13.7 um |
+| spare islands about 20 um apart, reach from every cell | 15 um | 13.7 um | 13.8 um | 13.7 um |
 | SRAM clock lead at SS, hold at macro inputs at FF | hold met, no hold buffer on a macro pin | 53 to 76 ps, +17.7 ps, no buffer (macro-clock-01) | 72 to 77 ps, +20.7 ps, no buffer (grade-gates-01, b1200d7) | 68.6 to 81.0 ps, +15.4 ps, no buffer |
 | clock gates, gating check | met | not reported | +68.1 ps setup, +59.7 ps hold (grade-gates-01, b1200d7) | +141.1 ps setup, +60.2 ps hold |
 | static IR drop, worst rail (estimate) | 2% | 0.37% | 0.44% | 0.40% |
@@ -62,21 +62,22 @@ Each level's own table, with more figures and comparisons, is in the
 ## Status
 
 This is release 2.2, commit 6da77e3. Every layout and sign-off input has its
-final content at 8cbeaab, and later commits change only documents and records.
-On a clean clone of 6da77e3 with an empty home folder, `.ci/run` passed in
-14 minutes (signoff-17).
+final content at 8cbeaab. Later commits change only documents, records and
+two Makefile comments. On a clean clone of 6da77e3 with an empty home
+folder, `.ci/run` passed in 14 minutes (signoff-17).
 
 - `tnr_r2`: **SIGNOFF PASS** (signoff-12), frozen with `eco/tnr_r2.digest`.
   Clean clones of b20eca5 and 6da77e3 rebuilt it to that record (signoff-17).
 - `tnr_r2s`: **SIGNOFF PASS** (signoff-16), frozen with `eco/tnr_r2s.digest`.
-  Its `--release` run at 8cbeaab and a clean clone of 6da77e3 passed with the
-  record matched (signoff-17).
+  Its `--release` run at 8cbeaab, and `make OUTLINE=small signoff` on a clean
+  clone of 6da77e3, passed with the record matched (signoff-17).
 - `tnr_1250_r2`: **SIGNOFF OPEN**, not signed off, and frozen with
   `eco/tnr_1250_r2.digest`. All groups pass but coverage, a `tool:` row in
-  `signoff/pending`. Sign-off's coverage build misses a clock edge where the
-  bench asserts the core reset at 800 ps, and did so again at 5e56521
-  (coverage-01). The stand-in, the same run in the four-state simulator
-  (`make GRADE=1250 grade-bench`), passes.
+  `signoff/pending`. Sign-off's coverage build misses the falling core_clk
+  edges where the bench asserts and releases the core reset at 800 ps
+  (signoff-14). It failed the same way, on beat 11, when tried again at
+  5e56521 (coverage-01). The stand-in, the same run in the four-state
+  simulator (`make GRADE=1250 grade-bench`), passes.
 - Release 1.3 (commit c007690) is history. Its figures and rebuild recipe
   are in [its release note](doc/release-1.3.rst).
 
