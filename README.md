@@ -63,8 +63,8 @@ Each level's own table, with more figures and comparisons, is in the
 
 This is release 2.2, commit 6da77e3. Every layout and sign-off input has its
 final content at 8cbeaab. Later commits change only documents, records and
-two Makefile comments. On a clean clone of 6da77e3 with an empty home
-folder, `.ci/run` passed in 14 minutes (signoff-17).
+two Makefile comments. On clean clones with an empty home folder, `.ci/run`
+passed in 14 minutes at 6da77e3 (signoff-17) and in 17 minutes at 690db29.
 
 - `tnr_r2`: **SIGNOFF PASS** (signoff-12), frozen with `eco/tnr_r2.digest`.
   Clean clones of b20eca5 and 6da77e3 rebuilt it to that record (signoff-17).
