@@ -350,7 +350,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(LEVEL).bench
 
 ci: tools check-figures bench reset-xcheck check floorplan-check measure-spares scan-shift equiv early check-faults \
-	mutant-proofs dropin-check-placed dropin-check-broken ci-grade ci-outline
+	mutant-proofs-ci dropin-check-placed dropin-check-broken ci-grade ci-outline
 
 # The 1.25 GHz product: its flow through placement with the constraint and supply checks, the
 # floorplan and spare checks, sign-off's early run, the drop-in check against release 1.3's
@@ -402,7 +402,8 @@ level-figures:
 			echo "FAIL $(LEVEL) is frozen with: $(FROZEN_FIGURES_$(LEVEL))"; exit 1; fi)
 
 # Everything from the sources: the layout and its views, the sign-off command, then our own
-# checks on the final layout. SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.
+# checks on the final layout and every mutant proof. SIGNOFF_ARGS=--record renews the figures
+# in runs/signoff.csv.
 # Each part runs even when an earlier one fails, and the target
 # fails if any did. SIGNOFF OPEN exits 0.
 signoff: views
@@ -417,7 +418,7 @@ signoff: views
 FINAL_HELD = -o $(VIEWS)/$(VIEW).gds -o $(VIEWS)/$(VIEW).v -o $(FINAL_DEF)
 
 final-checks: scan-shift-final reset-xcheck-final measure measure-spares-final $(if $(OUTLINE),abstract-check,dropin-check) \
-	$(if $(filter $(LEVEL),$(FROZEN_LEVELS)),freeze-check) $(if $(GRADE),grade-bench)
+	$(if $(filter $(LEVEL),$(FROZEN_LEVELS)),freeze-check) $(if $(GRADE),grade-bench) mutant-proofs
 
 # The spare islands' reach and chains on the final layout
 measure-spares-final: $(FINAL_DEF)

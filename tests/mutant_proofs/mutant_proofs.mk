@@ -1,32 +1,51 @@
-# Proofs that two surviving mutants of the sign-off draw change no output, included by the top Makefile
+# Proofs that surviving mutants of sign-off's draws change no output, included by the top Makefile
 
 MUTANT_PROOFS_DIR ?= $(BUILD)/mutant_proofs
 MUTANT_PROOFS_SRC := tests/mutant_proofs
 
 # Each mutant's proof copies the instances of its region from the mutant design
-MUTANT_PROOFS := 98 107
+MUTANT_PROOFS := 98 107 25
 MUTANT_PROOF_REGION_98 := u_buffers
 MUTANT_PROOF_REGION_107 := u_chroma,u_blend
+MUTANT_PROOF_REGION_25 := u_buffers
+
+# Mutant 25 is proven at a cut point on the reference port's accept, with one level of helper
+# invariant
+MUTANT_PROOF_CUT_25 := u_buffers.ref_beat_accept
+MUTANT_PROOF_HELPERS_25 := $(MUTANT_PROOFS_SRC)/helpers_25.sv
+MUTANT_PROOF_TASKS_25 := level1 miter
 
 # Mutants that change outputs must fail the same proofs. The bench catches 29 (the proof of
-# 98), and blend_valid is 107's change one stage later (that of 107).
-MUTANT_PROOFS_BROKEN := 29 blend_valid
+# 98) and 93 of the seed-2 draw (that of 25), blend_valid is 107's change one stage later, and
+# ref_full is 25 with a wrong bank test at beat 0, the only reader of the count that 25 changes.
+# ref_full's counterexample lies over a hundred cycles deep and takes the engine up to three
+# minutes, so it is listed apart.
+MUTANT_PROOFS_BROKEN := 29 blend_valid 93
+MUTANT_PROOFS_BROKEN_LONG := ref_full
 MUTANT_PROOF_REGION_29 := $(MUTANT_PROOF_REGION_98)
 MUTANT_PROOF_REGION_blend_valid := $(MUTANT_PROOF_REGION_107)
+MUTANT_PROOF_REGION_93 := $(MUTANT_PROOF_REGION_25)
+MUTANT_PROOF_CUT_93 := $(MUTANT_PROOF_CUT_25)
+MUTANT_PROOF_HELPERS_93 := $(MUTANT_PROOF_HELPERS_25)
+MUTANT_PROOF_TASKS_93 := $(MUTANT_PROOF_TASKS_25)
+MUTANT_PROOF_REGION_ref_full := $(MUTANT_PROOF_REGION_25)
+MUTANT_PROOF_CUT_ref_full := $(MUTANT_PROOF_CUT_25)
+MUTANT_PROOF_HELPERS_ref_full := $(MUTANT_PROOF_HELPERS_25)
+MUTANT_PROOF_TASKS_ref_full := $(MUTANT_PROOF_TASKS_25)
 
 MUTANT_PROOF_SCRIPTS := $(addprefix $(MUTANT_PROOFS_SRC)/,boxes.v prepare.ys flatten.ys tnr_miter.sv miter.sby \
-	mutate.sh region_miter.py proof_netlist.py share_init.py)
+	mutate.sh region_miter.py proof_netlist.py share_init.py helpers_25.sv)
 
 # $(call mutant_proof_read,FILES,JSON): elaborate the design with its hierarchy
 mutant_proof_read = yosys -q -l $(basename $(2)).log -p "read_verilog -sv $(MUTANT_PROOFS_SRC)/boxes.v; \
 	read_slang --top $(TOP) --keep-hierarchy -D SYNTHESIS $(1); \
 	script $(MUTANT_PROOFS_SRC)/prepare.ys; write_json $(2)"
 
-.PHONY: mutant-proofs
+.PHONY: mutant-proofs mutant-proofs-ci
 .PRECIOUS: $(MUTANT_PROOFS_DIR)/%/model.json
 
 # The proofs run one after the other, each on up to $(THREADS) processes
-.NOTPARALLEL: mutant-proofs
+.NOTPARALLEL: mutant-proofs mutant-proofs-ci
 
 $(MUTANT_PROOFS_DIR)/original.json: $(DESIGN_FILES) $(MUTANT_PROOF_SCRIPTS)
 	@test -n "$(DESIGN_FILES)" || (echo "mutant proofs: no design files"; exit 1)
@@ -63,20 +82,31 @@ $(MUTANT_PROOFS_DIR)/%/status.txt: $(MUTANT_PROOFS_DIR)/%/model.json
 		done > status.txt; \
 		echo "seconds $$(( $$(date +%s) - start ))" >> status.txt
 
-# Every task of every proof completes as PASS, and the miter of each broken mutant fails
-mutant-proofs: $(foreach number,$(MUTANT_PROOFS) $(MUTANT_PROOFS_BROKEN),$(MUTANT_PROOFS_DIR)/$(number)/status.txt)
-	@status=0; \
-	for number in $(MUTANT_PROOFS) $(MUTANT_PROOFS_BROKEN); do \
+# Every task of every proof completes as PASS, and the miter of each broken mutant fails.
+# $(call mutant_proofs_report,PROVEN,BROKEN)
+mutant_proofs_report = \
+	status=0; \
+	for number in $(1) $(2); do \
 		result=$(MUTANT_PROOFS_DIR)/$$number/status.txt; \
 		echo "mutant $$number: $$(grep -v '^seconds' $$result | tr '\n' ' ')($$(sed -n 's/^seconds //p' $$result) s)"; \
 	done; \
-	for number in $(MUTANT_PROOFS); do \
+	for number in $(1); do \
 		grep -v '^seconds' $(MUTANT_PROOFS_DIR)/$$number/status.txt | grep -qv ' PASS$$' \
 			&& { echo "mutant $$number: not proven"; status=1; }; \
 	done; \
-	for number in $(MUTANT_PROOFS_BROKEN); do \
+	for number in $(2); do \
 		grep -qx 'miter FAIL' $(MUTANT_PROOFS_DIR)/$$number/status.txt \
 			|| { echo "mutant $$number: the proof did not fail"; status=1; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "mutant proofs: FAILED"; else echo "mutant proofs: passed"; fi; \
 	exit $$status
+
+mutant_proof_results = $(foreach number,$(1),$(MUTANT_PROOFS_DIR)/$(number)/status.txt)
+
+mutant-proofs: $(call mutant_proof_results,$(MUTANT_PROOFS) $(MUTANT_PROOFS_BROKEN) $(MUTANT_PROOFS_BROKEN_LONG))
+	@$(call mutant_proofs_report,$(MUTANT_PROOFS),$(MUTANT_PROOFS_BROKEN) $(MUTANT_PROOFS_BROKEN_LONG))
+
+# CI leaves out the long broken setups, which make signoff runs
+mutant-proofs-ci: $(call mutant_proof_results,$(MUTANT_PROOFS) $(MUTANT_PROOFS_BROKEN))
+	@echo "mutant proofs: $(MUTANT_PROOFS_BROKEN_LONG) left to make signoff"
+	@$(call mutant_proofs_report,$(MUTANT_PROOFS),$(MUTANT_PROOFS_BROKEN))

@@ -21,6 +21,29 @@ case $mutant in
     edit="175s/correct_valid <= wait_valid;/correct_valid <= 1'b1;/"
     ;;
 
+  # Seed 2: u_buffers.ref_open taken at beat 16 instead of beat 0 (ref_beat_index bit 4 inverted)
+  25)
+    file=rtl/tnr_buffers.sv
+    lines=1
+    edit="156s/(ref_beat_index == 6'd0)/({ref_beat_index[5], ~ref_beat_index[4], ref_beat_index[3:0]} == 6'd0)/"
+    ;;
+
+  # Seed 2, caught by the bench: u_buffers.cur_beat_accept with its bank test inverted
+  93)
+    file=rtl/tnr_buffers.sv
+    lines=1
+    edit="155s/(cur_owned != 2'd2)/(cur_owned == 2'd2)/"
+    ;;
+
+  # Not drawn by sign-off: 25, and the reference port takes a third block while it owns both
+  # banks. The helper of 25 still holds, and the outputs differ once two blocks are waiting.
+  ref_full)
+    file=rtl/tnr_buffers.sv
+    lines=2
+    edit="154s/(ref_owned != 2'd2)/(ref_owned != 2'd3)/
+156s/(ref_beat_index == 6'd0)/({ref_beat_index[5], ~ref_beat_index[4], ref_beat_index[3:0]} == 6'd0)/"
+    ;;
+
   # Not drawn by sign-off: the change of 107 one stage later, where the valid is an output of
   # the region (u_blend.blend_valid high in every cycle after a reset)
   blend_valid)

@@ -169,7 +169,8 @@ def main():
 
     # Cut points: the mutant region reads the original's value of the net, and mutant_match
     # also requires that the mutant's own value is equal. By induction over the cycles this
-    # proves the same as the region without the cut.
+    # proves the same as the region without the cut. A cut on an output of the region leaves
+    # the output comparison on the mutant's own value.
     for net in args.cut:
         original = module["netnames"].get(net)
         mutant_name = net.replace(".", SUFFIX + ".", 1)
@@ -177,10 +178,10 @@ def main():
         if original is None or copy is None or len(copy["bits"]) != len(original["bits"]):
             fail(f"no cut point {net} in both the original and the mutant region")
         moved_to = dict(zip(copy["bits"], original["bits"]))
-        if moved_to.keys() & set(cells["$mutant$compare"]["connections"]["B"]):
-            fail(f"{net} is an output of the region")
         readers = 0
-        for cell in cells.values():
+        for name, cell in cells.items():
+            if name == "$mutant$compare":
+                continue
             for pin, bits in cell["connections"].items():
                 if cell["port_directions"].get(pin) == "input" and moved_to.keys() & set(bits):
                     cell["connections"][pin] = [moved_to.get(bit, bit) for bit in bits]
