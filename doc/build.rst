@@ -67,9 +67,13 @@ these steps in order and stops at the first failure:
    on the one chain that was cut, the reset check must fail on a copy of the
    RTL with a ready flop left without reset, and the spare measurement must
    fail without the four islands nearest the middle.
-#. ``mutant-proofs``: formal equivalence runs for the mutants that sign-off
-   leaves as survivors. Every proof must pass, and the miter of each broken
-   mutant must fail.
+#. ``mutant-proofs-ci``: formal equivalence runs for the mutants that
+   sign-off leaves as survivors (98 and 107 at the default seed, 25 at seed
+   2). Every proof must pass, and the miter of each broken mutant must fail.
+   It leaves out ``ref_full``, a broken setup of 25's proof whose
+   counterexample takes the engine up to three minutes to find, so CI stays
+   within 20 minutes. ``make signoff`` runs it with the rest
+   (``make mutant-proofs``).
 #. ``dropin-check-placed`` and ``dropin-check-broken``: the placed abstract
    against release 1.3's pin table, and a copy with one pin moved by two
    tracks, which must fail on that pin.
@@ -119,7 +123,9 @@ then our own checks on the final layout:
   (for ``tnr_r2s``, the abstract check against the same table, positions
   aside),
 * the tape-out record check of a frozen level's final DEF,
-* for the grade, the four-state ``reset_core`` run at 800 ps.
+* for the grade, the four-state ``reset_core`` run at 800 ps,
+* every mutant proof with its broken setups (``make mutant-proofs``), which
+  read only the RTL.
 
 Every part runs even when an earlier one fails, and the target fails if any
 did. SIGNOFF OPEN does not fail it, so the verdict must be read in the
@@ -158,7 +164,10 @@ Target                          What it does
 ``scan-shift``                  shift simulation through every chain of the placed netlist
 ``equiv``                       equivalence of the placed netlist and the RTL
 ``early``                       sign-off's early run on the placed DEF
-``mutant-proofs``               formal equivalence runs for sign-off's surviving mutants
+``mutant-proofs``               formal equivalence runs for sign-off's surviving mutants,
+                                every broken setup included
+``mutant-proofs-ci``            the same without ``ref_full``, the broken setup that runs
+                                longest
 ``dropin-check-placed``         placed abstract against release 1.3's pin table of the product
 ``abstract-check-placed``       ``tnr_r2s`` only: placed abstract against release 1.3's pin
                                 table, which ``tnr_r2`` matches, by name, direction, layer,

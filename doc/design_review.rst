@@ -210,8 +210,13 @@ seven more points (T1 to T7). None needed a change of the RTL.
      - Three control mutants survive the sign-off draw, argued equivalent
        only by reasoning.
      - low
-     - Formal equivalence runs with the state each needs.
-     - mutants-01, ``make mutant-proofs``.
+     - Formal equivalence runs with the state each needs. Revision 2's
+       survivors are 98 and 107 at the default seed and 25 at seed 2. 25
+       only moves the reference port's bank count from beat 0 to beat 16,
+       and the count is read only at beat 0.
+     - mutants-01, mutants-02 (25, proven at a cut point with one helper
+       level, and two mutants that fail the same proof), ``make
+       mutant-proofs``.
    * - T4
      - West of ``u_win_chroma`` global route keeps about one track of margin
        (120% of easy capacity), so a metal ECO would start from no room.
@@ -491,7 +496,8 @@ command's rules on locks, goals, power and mutants, and found four faults
      - signoff-12: faults 12 of 12; mutants 30 of 30 and 18 of 20 (survivors
        98 and 107, both older than revision 2, proven by ``make
        mutant-proofs``); seed 2: 29 of 30 and 20 of 20 (survivor 25, which
-       also survives on release 1.3's RTL at that seed); the one enable held
+       also survives on release 1.3's RTL at that seed, proven equivalent in
+       mutants-02); the one enable held
        high that was drawn (``g_cur_half[0]``) was set aside as an unused
        read, and no draw held a macro gate open (power-02).
    * - P3

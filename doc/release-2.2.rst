@@ -144,7 +144,7 @@ Open items:
 * The open items of releases 2.0 and 2.1 stand: ``tnr_1250_r2`` is SIGNOFF
   OPEN on its coverage ``tool:`` row, the macro gates' saving rests on the
   fakeram Liberty's idle-edge charge, the SRAMs have typical views only and
-  no layout, and sign-off counts the two proven mutant survivors (section Known
+  no layout, and sign-off counts the proven mutant survivors (section Known
   weaknesses below).
 
 Figures by level
@@ -331,6 +331,10 @@ Revision 2, 1.0625 GHz (``tnr_r2``)
      - hold at every macro input, no hold buffer on a macro pin
      - leads 53 to 76 ps at SS; hold +17.7 ps or more at FF; no hold buffer
      - macro-clock-01, 534b4da
+   * - clock gates
+     - gating check at every gate
+     - 176 gates, setup +142.5 ps or more at SS, hold +63.4 ps or more at FF
+     - clock-gates-01, 9e85cfb
    * - static IR drop, macros at 2.5 mW
      - 2% per rail
      - 0.32% VDD, 0.37% VSS
@@ -498,10 +502,13 @@ covers all three levels of revision 2.
   ``u_cur`` got one balance buffer and ended with 53 ps of lead at SS against
   the 60 ps aim, and the feed buffers of all four gates hang on one level-1
   tree net with wires of 40 to 100 um (runs/macro-clock-01.rst).
-* Mutants: survivors 98 and 107 at the default seed, in both products, are
-  proven equivalent by ``make mutant-proofs``, but sign-off counts them. At seed 2 survivor 25
-  (``ref_beat_index`` bit 4 inverted in ``ref_open``) survives, on release 1.3's
-  RTL too; the bench is locked, and its cause was not traced. An enable held
+* Mutants: survivors 98 and 107 at the default seed, in both products, and
+  survivor 25 at seed 2 (``ref_beat_index`` bit 4 inverted in ``ref_open``,
+  on release 1.3's RTL too) are proven equivalent by ``make mutant-proofs``,
+  but sign-off counts them. Mutant 25 moves the reference port's bank count
+  from beat 0 of a block to beat 16, and the count is read only at beat 0, so
+  no bench can catch it. Its proof came after this release, at commit 2880cbe
+  (runs/mutants-02.rst). An enable held
   high on a stage-1 half or on the output packer's inputs would most likely
   stay undecided in sign-off's proof and count as a survivor; none was drawn
   at either seed (runs/power-02.rst).

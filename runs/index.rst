@@ -46,6 +46,8 @@ outline-01      b3ae5e1     global route, 3      +44.7     0        +7.4       0
 signoff-16      c4c65c8     sign-off (PASS)      +49.1     0        +28.1      0         0       7,892
 signoff-17      8cbeaab     release, 3 levels    +49.1     0        +28.1      0         0       7,892
 coverage-01     5e56521     coverage (OPEN)      n/a       n/a      n/a        n/a       n/a     n/a
+clock-gates-01  9e85cfb     gating check         +51.3     0        +29.1      0         0       7,954
+mutants-02      2880cbe     formal proofs        n/a       n/a      n/a        n/a       n/a     n/a
 ==============  ==========  ===================  ========  =======  =========  ========  ======  ========
 
 Records: ``synth-sad-n.rst``, ``place-01.rst``, ``layout_trial.rst``, ``scan-order-01.rst``,
@@ -55,7 +57,11 @@ Records: ``synth-sad-n.rst``, ``place-01.rst``, ``layout_trial.rst``, ``scan-ord
 ``records-01.rst``, ``eco1-1250-01.rst``, ``signoff-10.rst``, ``signoff-11.rst``,
 ``power-01.rst``, ``records-02.rst``, ``power-02.rst``, ``macro-clock-01.rst``, ``signoff-12.rst``, ``signoff-13.rst``,
 ``power-03.rst``, ``grade-gates-01.rst``, ``signoff-14.rst``, ``signoff-15.rst``,
-``outline-01.rst``, ``signoff-16.rst``, ``signoff-17.rst``, ``coverage-01.rst``.
+``outline-01.rst``, ``signoff-16.rst``, ``signoff-17.rst``, ``coverage-01.rst``,
+``clock-gates-01.rst``, ``mutants-02.rst``.
+clock-gates-01 is ``tnr_r2`` again, rebuilt from a clean clone (PASS, +51.3 ps and +11.4 ps
+of hold at FF, as signoff-12), with the gating check on that layout. mutants-02 proves
+seed-2 survivor 25 on the frozen RTL.
 From outline-01 on the rows are the derivative ``tnr_r2s``, revision 2 in the 380-row outline,
 at 941 ps. outline-01's row is its first trial at global route with the flow's own slacks
 (trials 2 and 3 are in the record), and signoff-16 reads +10.7 ps of hold at FF. signoff-17

@@ -44,7 +44,7 @@ edge, pixel pins along the south edge.
 | placed cells | 85,000 | 42,869 | 42,981 | 42,194 |
 | spare islands about 20 um apart, reach from every cell | 15 um | 13.7 um | 13.8 um | 13.7 um |
 | SRAM clock lead at SS, hold at macro inputs at FF | hold met, no hold buffer on a macro pin | 53 to 76 ps, +17.7 ps, no buffer (macro-clock-01) | 72 to 77 ps, +20.7 ps, no buffer (grade-gates-01, b1200d7) | 68.6 to 81.0 ps, +15.4 ps, no buffer |
-| clock gates, gating check | met | not reported | +68.1 ps setup, +59.7 ps hold (grade-gates-01, b1200d7) | +141.1 ps setup, +60.2 ps hold |
+| clock gates, gating check | met | +142.5 ps setup, +63.4 ps hold (clock-gates-01, 9e85cfb) | +68.1 ps setup, +59.7 ps hold (grade-gates-01, b1200d7) | +141.1 ps setup, +60.2 ps hold |
 | static IR drop, worst rail (estimate) | 2% | 0.37% | 0.44% | 0.40% |
 | DRC, LVS, antennas | clean | clean | clean | clean |
 | coverage, lines and branches | 90% | 99.8%, 99.7% | open (`tool:` row) | 99.8%, 99.7% |
@@ -54,20 +54,24 @@ edge, pixel pins along the south edge.
 Where a limit has three values, they are for the three levels in column
 order. Figures on paths through the SRAMs, the power and the IR drop rest on
 the SRAMs' typical-only timing view and the limits' 2.5 mW (941 ps) or 3.0 mW
-(800 ps) a macro, so they are estimates. The gating check of `make
-clock-gates` came after `tnr_r2` was signed off and was not run on its layout.
+(800 ps) a macro, so they are estimates. `tnr_r2`'s gating check was run
+on its layout rebuilt from a clean clone, which matched the tape-out record.
 Each level's own table, with more figures and comparisons, is in the
 [release note](doc/release-2.2.rst), section Figures by level.
 
 ## Status
 
 This is release 2.2, commit 6da77e3. Every layout and sign-off input has its
-final content at 8cbeaab. Later commits change only documents, records and
-two Makefile comments. On clean clones with an empty home folder, `.ci/run`
-passed in 14 minutes at 6da77e3 (signoff-17) and in 17 minutes at 690db29.
+final content at 8cbeaab. Later commits change documents and records, and
+one check input: from 2880cbe the mutant proofs (`tests/mutant_proofs`)
+also prove seed-2 survivor 25, and `make signoff` runs every proof. No RTL,
+bench, constraint, flow setting or sign-off configuration changed. On clean
+clones with an empty home folder, `.ci/run` passed in 14 minutes at 6da77e3
+(signoff-17) and in 17 minutes at 690db29.
 
 - `tnr_r2`: **SIGNOFF PASS** (signoff-12), frozen with `eco/tnr_r2.digest`.
-  Clean clones of b20eca5 and 6da77e3 rebuilt it to that record (signoff-17).
+  Clean clones of b20eca5 and 6da77e3 (signoff-17) and of 9e85cfb
+  (clock-gates-01) rebuilt it to that record.
 - `tnr_r2s`: **SIGNOFF PASS** (signoff-16), frozen with `eco/tnr_r2s.digest`.
   Its `--release` run at 8cbeaab, and `make OUTLINE=small signoff` on a clean
   clone of 6da77e3, passed with the record matched (signoff-17).
@@ -95,8 +99,9 @@ note lists every other known weakness.
   of the 2% must cover how it feeds them, all 19 straps a rail in `tnr_r2s`.
 - `tnr_r2s` is not a drop-in: its pins move along their edges, so its top
   takes its own abstract and the pin table `eco/tnr_r2s_pins.txt`.
-- Sign-off counts mutant survivors 98 and 107, which `make mutant-proofs`
-  proves equivalent to the RTL.
+- Sign-off counts mutant survivors 98 and 107, and 25 of its seed-2 draw,
+  which `make mutant-proofs` proves equivalent to the RTL (mutants-01,
+  mutants-02).
 
 ## Using it
 
