@@ -71,8 +71,8 @@ these steps in order and stops at the first failure:
    sign-off leaves as survivors (98 and 107 at the default seed, 25 at seed
    2). Every proof must pass, and the miter of each broken mutant must fail.
    It leaves out ``ref_full``, a broken setup of 25's proof whose
-   counterexample takes the engine up to three minutes to find, so CI stays
-   within 20 minutes. ``make signoff`` runs it with the rest
+   counterexample takes the engine up to two and a half minutes to find, so
+   CI stays within 20 minutes. ``make signoff`` runs it with the rest
    (``make mutant-proofs``).
 #. ``dropin-check-placed`` and ``dropin-check-broken``: the placed abstract
    against release 1.3's pin table, and a copy with one pin moved by two

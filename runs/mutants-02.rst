@@ -34,8 +34,9 @@ one are dropped. Its index leaves 0 only when beat 0 is taken and returns to
 instead, so it holds one bank less while the index is 1 to 16 and the same
 count whenever the index is 0, the only time the count is read. A reset in
 that window clears the count and the index in the same cycle, since both
-units take the same core reset. No output can change, and the locked bench
-has no way to catch the mutant.
+units take the same core reset. No output can change in function mode, and
+the locked bench has no way to catch the mutant. (The count sits on a scan
+chain, so scan shift does see it.)
 
 Proof
 -----
@@ -54,10 +55,15 @@ lets the mutant copy read the original's accept, and the proof then also
 requires the copy's own accept to be equal in every cycle, so by induction it
 holds for the region without the cut. ``proof_netlist.py`` accepted no cut on
 an output of the region before. It now leaves the output comparison on the
-mutant's own value, and rows 93 and ``ref_full`` below show that the setup
-still fails when the accept differs.
+mutant's own value. Row ``ref_full`` below shows that a wrong reference
+accept is still caught at the cut, and row 93 that the other outputs are
+still compared.
 
-The proof ran out of time twice before the cut was used:
+The proof ran out of time twice before the cut was used. The third row
+was run after the proof passed, to see whether the helper is needed. The
+second row's status file was reused by the next attempt, so its figures are
+from that run's output as printed, not from a kept file.
+
 
 ========================  ==========================  ================  =====
 Setup                     Task                        Result            Time
@@ -68,8 +74,9 @@ cut, no helper            miter                       TIMEOUT           602 s
 cut, helper               level1, miter               PASS, PASS        22 s
 ========================  ==========================  ================  =====
 
-Every proof and its failing setups, run with ``make mutant-proofs`` at
-2880cbe on 4 threads, 8.6 minutes in all:
+Every proof and its failing setups, run with ``make mutant-proofs`` on the
+tree committed as 2880cbe, on 4 threads and beside the third row's run,
+8.6 minutes in all:
 
 ============  ==================  ================================  ===================  =====
 Mutant        Region              Method                            Result               Time
@@ -79,8 +86,8 @@ Mutant        Region              Method                            Result      
 25            u_buffers           cut, 1 helper level               PASS, PASS           22 s
 29 (caught)   as 98               same                              FAIL at step 63      30 s
 blend_valid   as 107              same                              FAIL at step 4       38 s
-93 (caught)   as 25               same                              level1 FAIL, FAIL    24 s
-                                                                    at step 1
+93 (caught)   as 25               same                              level1 FAIL at step  24 s
+                                                                    5, FAIL at step 1
 ref_full      as 25               same                              level1 PASS, FAIL    94 s
                                                                     at step 119
 ============  ==================  ================================  ===================  =====
@@ -90,10 +97,10 @@ Mutant 93 is the seed-2 draw's caught mutant in the same bank logic
 not drawn by sign-off: it is 25 with the bank test at beat 0 comparing with 3,
 so the port takes a third block while it owns both banks. Its helper still
 holds, and the miter finds the wrong accept once two blocks are waiting,
-over a hundred cycles in (127 in an earlier run, 147 s). It shows that
-assuming the helper hides no deep difference. It takes up to three minutes,
-so CI's ``mutant-proofs-ci`` leaves it out and ``make signoff`` runs every
-proof.
+over a hundred cycles in (127 in an earlier run, 147 s). So a difference
+this deep is still found with the helper assumed. It takes up to two and a
+half minutes, so CI's ``mutant-proofs-ci`` leaves it out and ``make
+signoff`` runs every proof.
 
 Not checked
 -----------
@@ -101,5 +108,6 @@ Not checked
 As in mutants-01, the proofs cover function mode only, with ``scan_en`` and
 ``scan_mode`` at 0, from states reached after both resets. Sign-off still
 counts 25 as a survivor at seed 2 (29 of 30, against a bar of 26), because
-its own proof of about a minute leaves it undecided. The seed-2 draw was run
+its own two short proofs (about 35 s together in the seed-2 run) leave it
+undecided. The seed-2 draw was run
 with the mutants group alone; the other groups were not run for this record.

@@ -18,8 +18,8 @@ MUTANT_PROOF_TASKS_25 := level1 miter
 # Mutants that change outputs must fail the same proofs. The bench catches 29 (the proof of
 # 98) and 93 of the seed-2 draw (that of 25), blend_valid is 107's change one stage later, and
 # ref_full is 25 with a wrong bank test at beat 0, the only reader of the count that 25 changes.
-# ref_full's counterexample lies over a hundred cycles deep and takes the engine up to three
-# minutes, so it is listed apart.
+# ref_full's counterexample lies over a hundred cycles deep and takes the engine up to two and a
+# half minutes, so it is listed apart.
 MUTANT_PROOFS_BROKEN := 29 blend_valid 93
 MUTANT_PROOFS_BROKEN_LONG := ref_full
 MUTANT_PROOF_REGION_29 := $(MUTANT_PROOF_REGION_98)
@@ -34,7 +34,7 @@ MUTANT_PROOF_HELPERS_ref_full := $(MUTANT_PROOF_HELPERS_25)
 MUTANT_PROOF_TASKS_ref_full := $(MUTANT_PROOF_TASKS_25)
 
 MUTANT_PROOF_SCRIPTS := $(addprefix $(MUTANT_PROOFS_SRC)/,boxes.v prepare.ys flatten.ys tnr_miter.sv miter.sby \
-	mutate.sh region_miter.py proof_netlist.py share_init.py helpers_25.sv)
+	mutate.sh region_miter.py proof_netlist.py share_init.py helpers_25.sv mutant_proofs.mk)
 
 # $(call mutant_proof_read,FILES,JSON): elaborate the design with its hierarchy
 mutant_proof_read = yosys -q -l $(basename $(2)).log -p "read_verilog -sv $(MUTANT_PROOFS_SRC)/boxes.v; \
