@@ -68,12 +68,11 @@ these steps in order and stops at the first failure:
    RTL with a ready flop left without reset, and the spare measurement must
    fail without the four islands nearest the middle.
 #. ``mutant-proofs-ci``: formal equivalence runs for the mutants that
-   sign-off leaves as survivors (98 and 107 at the default seed, 25 at seed
-   2). Every proof must pass, and the miter of each broken mutant must fail.
-   It leaves out ``ref_full``, a broken setup of 25's proof whose
-   counterexample takes the engine up to two and a half minutes to find, so
-   CI stays within 20 minutes. ``make signoff`` runs it with the rest
-   (``make mutant-proofs``).
+   sign-off leaves as survivors at the default seed (98 and 107). Every
+   proof must pass, and the miter of each broken mutant must fail. The proof
+   of seed-2 survivor 25 and its two broken setups run in ``make signoff``
+   only (``make mutant-proofs``), since with 25 and 93 in it the test
+   command took 20.3 minutes on a clean clone, past its aim of 20.
 #. ``dropin-check-placed`` and ``dropin-check-broken``: the placed abstract
    against release 1.3's pin table, and a copy with one pin moved by two
    tracks, which must fail on that pin.
@@ -166,8 +165,7 @@ Target                          What it does
 ``early``                       sign-off's early run on the placed DEF
 ``mutant-proofs``               formal equivalence runs for sign-off's surviving mutants,
                                 every broken setup included
-``mutant-proofs-ci``            the same without ``ref_full``, the broken setup that runs
-                                longest
+``mutant-proofs-ci``            the same without 25's proof and its broken setups
 ``dropin-check-placed``         placed abstract against release 1.3's pin table of the product
 ``abstract-check-placed``       ``tnr_r2s`` only: placed abstract against release 1.3's pin
                                 table, which ``tnr_r2`` matches, by name, direction, layer,

@@ -98,14 +98,19 @@ not drawn by sign-off: it is 25 with the bank test at beat 0 comparing with 3,
 so the port takes a third block while it owns both banks. Its helper still
 holds, and the miter finds the wrong accept once two blocks are waiting,
 over a hundred cycles in (127 in an earlier run, 147 s). So a difference
-this deep is still found with the helper assumed. It takes up to two and a
-half minutes, so CI's ``mutant-proofs-ci`` leaves it out and ``make
-signoff`` runs every proof.
+this deep is still found with the helper assumed.
+
+``make signoff`` runs every proof. CI ran 25 and 93 at first, leaving out
+only ``ref_full``, and ``.ci/run`` then took 1,215 s on a clean clone of
+319c1c6 (20.3 minutes, against 17.2 minutes at 690db29), past its aim of 20
+minutes. CI's ``mutant-proofs-ci`` now leaves out 25's proof and both its
+broken setups, and runs only 98, 107, 29 and ``blend_valid``.
 
 Not checked
 -----------
 
-As in mutants-01, the proofs cover function mode only, with ``scan_en`` and
+CI does not run 25's proof. As in mutants-01, the proofs cover function
+mode only, with ``scan_en`` and
 ``scan_mode`` at 0, from states reached after both resets. Sign-off still
 counts 25 as a survivor at seed 2 (29 of 30, against a bar of 26), because
 its own two short proofs (about 35 s together in the seed-2 run) leave it

@@ -18,10 +18,8 @@ MUTANT_PROOF_TASKS_25 := level1 miter
 # Mutants that change outputs must fail the same proofs. The bench catches 29 (the proof of
 # 98) and 93 of the seed-2 draw (that of 25), blend_valid is 107's change one stage later, and
 # ref_full is 25 with a wrong bank test at beat 0, the only reader of the count that 25 changes.
-# ref_full's counterexample lies over a hundred cycles deep and takes the engine up to two and a
-# half minutes, so it is listed apart.
-MUTANT_PROOFS_BROKEN := 29 blend_valid 93
-MUTANT_PROOFS_BROKEN_LONG := ref_full
+MUTANT_PROOFS_BROKEN := 29 blend_valid 93 ref_full
+
 MUTANT_PROOF_REGION_29 := $(MUTANT_PROOF_REGION_98)
 MUTANT_PROOF_REGION_blend_valid := $(MUTANT_PROOF_REGION_107)
 MUTANT_PROOF_REGION_93 := $(MUTANT_PROOF_REGION_25)
@@ -32,6 +30,9 @@ MUTANT_PROOF_REGION_ref_full := $(MUTANT_PROOF_REGION_25)
 MUTANT_PROOF_CUT_ref_full := $(MUTANT_PROOF_CUT_25)
 MUTANT_PROOF_HELPERS_ref_full := $(MUTANT_PROOF_HELPERS_25)
 MUTANT_PROOF_TASKS_ref_full := $(MUTANT_PROOF_TASKS_25)
+
+# CI stays within 20 minutes without 25's proof and its broken setups, which make signoff runs
+MUTANT_PROOFS_SIGNOFF_ONLY := 25 93 ref_full
 
 MUTANT_PROOF_SCRIPTS := $(addprefix $(MUTANT_PROOFS_SRC)/,boxes.v prepare.ys flatten.ys tnr_miter.sv miter.sby \
 	mutate.sh region_miter.py proof_netlist.py share_init.py helpers_25.sv mutant_proofs.mk)
@@ -103,10 +104,11 @@ mutant_proofs_report = \
 
 mutant_proof_results = $(foreach number,$(1),$(MUTANT_PROOFS_DIR)/$(number)/status.txt)
 
-mutant-proofs: $(call mutant_proof_results,$(MUTANT_PROOFS) $(MUTANT_PROOFS_BROKEN) $(MUTANT_PROOFS_BROKEN_LONG))
-	@$(call mutant_proofs_report,$(MUTANT_PROOFS),$(MUTANT_PROOFS_BROKEN) $(MUTANT_PROOFS_BROKEN_LONG))
-
-# CI leaves out the long broken setups, which make signoff runs
-mutant-proofs-ci: $(call mutant_proof_results,$(MUTANT_PROOFS) $(MUTANT_PROOFS_BROKEN))
-	@echo "mutant proofs: $(MUTANT_PROOFS_BROKEN_LONG) left to make signoff"
+mutant-proofs: $(call mutant_proof_results,$(MUTANT_PROOFS) $(MUTANT_PROOFS_BROKEN))
 	@$(call mutant_proofs_report,$(MUTANT_PROOFS),$(MUTANT_PROOFS_BROKEN))
+
+mutant_proofs_ci = $(filter-out $(MUTANT_PROOFS_SIGNOFF_ONLY),$(1))
+
+mutant-proofs-ci: $(call mutant_proof_results,$(call mutant_proofs_ci,$(MUTANT_PROOFS) $(MUTANT_PROOFS_BROKEN)))
+	@echo "mutant proofs: $(MUTANT_PROOFS_SIGNOFF_ONLY) left to make signoff"
+	@$(call mutant_proofs_report,$(call mutant_proofs_ci,$(MUTANT_PROOFS)),$(call mutant_proofs_ci,$(MUTANT_PROOFS_BROKEN)))

@@ -64,7 +64,8 @@ Each level's own table, with more figures and comparisons, is in the
 This is release 2.2, commit 6da77e3. Every layout and sign-off input has its
 final content at 8cbeaab. Later commits change documents and records, and
 one check input: from 2880cbe the mutant proofs (`tests/mutant_proofs`)
-also prove seed-2 survivor 25, and `make signoff` runs every proof. No RTL,
+also prove seed-2 survivor 25, and `make signoff` runs every proof, while
+CI leaves 25's proof out to stay within 20 minutes. No RTL,
 bench, constraint, flow setting or sign-off configuration changed. On clean
 clones with an empty home folder, `.ci/run` passed in 14 minutes at 6da77e3
 (signoff-17) and in 17 minutes at 690db29.
