@@ -23,3 +23,8 @@ It took 124 s and failed exactly as before, on the same beat:
 The row in ``signoff/pending`` stays as it is, with its stand-in
 ``make GRADE=1250 grade-bench``. Only the coverage group ran. The other
 groups were not run again here; signoff-17 holds the level's last full run.
+
+The same command ran again at commit 20e91bc, whose design and bench are
+those of 8cbeaab too, with the same sign-off version, into
+``build/signoff/retry_cov_1250b``. It took 138 s and failed on the same beat
+at 1238.800 ns, so the row stays.
