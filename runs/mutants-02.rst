@@ -104,7 +104,27 @@ this deep is still found with the helper assumed.
 only ``ref_full``, and ``.ci/run`` then took 1,215 s on a clean clone of
 319c1c6 (20.3 minutes, against 17.2 minutes at 690db29), past its aim of 20
 minutes. CI's ``mutant-proofs-ci`` now leaves out 25's proof and both its
-broken setups, and runs only 98, 107, 29 and ``blend_valid``.
+broken setups, and runs only 98, 107, 29 and ``blend_valid``. ``.ci/run``
+then passed in 1,044 s on a clean clone of 2d9a593.
+
+``make signoff`` on another clean clone of 2d9a593, from an empty build
+folder, gave SIGNOFF PASS for ``tnr_r2`` with record 17 of 17, DIGEST PASS
+against ``eco/tnr_r2.digest``, and every proof as above, in 55 minutes:
+
+.. code-block:: text
+
+   mutant 98: miter PASS (20 s)
+   mutant 107: miter PASS (95 s)
+   mutant 25: level1 PASS miter PASS (21 s)
+   mutant 29: miter FAIL (24 s)
+   mutant blend_valid: miter FAIL (30 s)
+   mutant 93: level1 FAIL miter FAIL (20 s)
+   mutant ref_full: level1 PASS miter FAIL (25 s)
+   mutant proofs: passed
+   make signoff: passed
+
+``ref_full``'s counterexample was at step 125 there. The engine's time on it
+ranged from 25 s to 147 s over the four runs.
 
 Not checked
 -----------

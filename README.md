@@ -68,11 +68,12 @@ also prove seed-2 survivor 25, and `make signoff` runs every proof, while
 CI leaves 25's proof out to stay within 20 minutes. No RTL,
 bench, constraint, flow setting or sign-off configuration changed. On clean
 clones with an empty home folder, `.ci/run` passed in 14 minutes at 6da77e3
-(signoff-17) and in 17 minutes at 690db29.
+(signoff-17), and in 17 minutes at 690db29 and at 2d9a593 (mutants-02).
 
 - `tnr_r2`: **SIGNOFF PASS** (signoff-12), frozen with `eco/tnr_r2.digest`.
-  Clean clones of b20eca5 and 6da77e3 (signoff-17) and of 9e85cfb
-  (clock-gates-01) rebuilt it to that record.
+  Clean clones of b20eca5 and 6da77e3 (signoff-17), 9e85cfb
+  (clock-gates-01) and 2d9a593 (mutants-02, with every mutant proof) rebuilt
+  it to that record.
 - `tnr_r2s`: **SIGNOFF PASS** (signoff-16), frozen with `eco/tnr_r2s.digest`.
   Its `--release` run at 8cbeaab, and `make OUTLINE=small signoff` on a clean
   clone of 6da77e3, passed with the record matched (signoff-17).
