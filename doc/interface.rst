@@ -79,7 +79,9 @@ both high. The usual stream rules hold on every port:
 The block keeps these rules on ``out_*``. The DMA must not assume that
 ``ref_ready`` stays high. It falls for a few cycles of each block while a
 macro's holding register is full (about five cycles a block at full rate), while
-no bank is free for a new block, and in a reset.
+no bank is free for a new block, and in a reset. Both ready outputs also fall
+after a short block, for about one cycle per missing beat while the zero beats
+are written.
 
 Reference block
 ---------------
@@ -141,8 +143,9 @@ Block order and rate
 Reference block n pairs with current block n, and output block n is the
 result of that pair. Output blocks leave in input order, each ending with
 ``out_last`` on its beat 11. The two input streams are independent. A stream
-can deliver the whole of the next block while the other stream is still on
-the current one, and further beats wait at ready.
+can deliver the whole of the next block and the first two beats of the block
+after it while the other stream is still on the current one, and further
+beats wait at ready.
 
 With both input streams at full rate and ``out_ready`` high, one block leaves
 every 64 core_clk cycles. ``out_valid`` is then high for 12 of those cycles,
@@ -180,9 +183,10 @@ Backpressure
 ``out_ready`` can be low in any cycle. The block then holds ``out_valid`` and
 the beat, counts each such cycle in CNT_OUT_STALL, and stops issuing once its
 output storage is full. The input ports keep accepting until both banks hold
-blocks that wait, and then hold ready low. No beat is lost or reordered. The
-DMA must not make ``out_ready`` wait for ``ref_ready`` or ``cur_ready``,
-because the block may need its output taken before it can accept more input.
+blocks that wait and the port holds two more beats, and then hold ready low.
+No beat is lost or reordered. The DMA must not make ``out_ready`` wait for
+``ref_ready`` or ``cur_ready``, because the block may need its output taken
+before it can accept more input.
 
 Register interface
 ==================
@@ -196,11 +200,13 @@ AWPROT and ARPROT. Address bits 1:0 are ignored.
 * A write is performed in the cycle after both its address and its data are
   held, and ``axi_bvalid`` rises at the end of that cycle and stays high
   until ``axi_bready``. ``axi_awready`` and ``axi_wready`` stay low from
-  their handshake until the write response has been taken.
+  their handshake until the write response has been taken, and are high
+  again in the next cycle.
 * A read is performed in the cycle after its address handshake and returns
   the register's value in that cycle. ``axi_rvalid`` rises at the end of
   that cycle and stays high until ``axi_rready``. ``axi_arready`` stays low
-  from its handshake until the read response has been taken.
+  from its handshake until the read response has been taken, and is high
+  again in the next cycle.
 * One write and one read are in progress at a time, and both can be
   performed in the same cycle.
 
@@ -352,9 +358,17 @@ Counters
 The counters are 32 bits and wrap from 0xFFFFFFFF to 0. They live in the cfg
 domain, which samples the core's event counts every cfg_clk cycle. An event
 is counted within two cfg_clk cycles (four core_clk cycles) of the core_clk
-edge at which it happens, and a counter can step by 2 in one cfg_clk cycle. A framing error
-is counted when the port finds it, and a clamped vector when beat 0 of its
-block is taken.
+edge at which it happens, and a counter can step by 2 in one cfg_clk cycle.
+
+A port counts a framing error or a clamped vector at the edge at which the
+beat that shows it leaves the port's two-beat input FIFO for the buffers:
+beat 0 for a clamped vector, and for a framing error the beat with an early
+last flag, or beat 47 (ref) or 11 (cur) without one. That edge comes at least
+one core_clk edge after the beat's transfer, later while its macro's holding
+register is full, no bank is free for its block or the port writes the zero
+beats of a short block, and no later than the edge before the stream's second
+transfer after that beat. The rules of Core reset alone apply to that edge,
+and an event whose beat is still in the FIFO at A3 is lost.
 
 Requests that meet
 ==================
@@ -381,8 +395,8 @@ Requests that meet
      - the take wins and COMMIT reads 0. The set taken is the one staged, since table writes were refused until then
    * - COMMIT written 0 after the core has taken the set but before COMMIT clears
      - too late, the block uses the new set and COMMIT reads 0
-   * - COMMIT written 0 while the core is in reset
-     - COMMIT reads 1, because the core reset sets it in every cfg_clk cycle
+   * - COMMIT written 0 while the core is in reset, or in the cfg_clk cycle that ends at the first cfg_clk edge after its R3
+     - COMMIT reads 1, because the core reset sets it one cfg_clk cycle after each edge that sees the core in reset
    * - commit pending while FRAME_SYNC is written
      - the take follows FRAME_SYNC as it is at the block's first quad
    * - ref and cur beats of different blocks
@@ -436,7 +450,8 @@ the next beat of each stream after the reset is beat 0 of a block.
 The cfg domain keeps its registers and counters and answers every access
 during the reset. It sees the core in reset at each rising edge of cfg_clk
 after the core's A3, up to and including its R3, and sets STATUS.CORE_RESET
-and CTRL.COMMIT in every cfg_clk cycle in which it sees the core in reset. A
+and CTRL.COMMIT one cfg_clk cycle after each edge at which it sees the core in
+reset, the last time at the first rising edge of cfg_clk after the core's R3. A
 reset of minimum length is always seen, so the first block after the reset
 takes the programmed set (with FRAME_SYNC = 1, the first block that carries
 frame_start). A take in the cycles just before the reset is lost with its
