@@ -341,10 +341,12 @@ Clocks, resets and modes
 ========  ============  ======  ==============================================
 Clock     Port          Period  Sinks
 ========  ============  ======  ==============================================
-core_clk  ``core_clk``  941 ps  pipeline, pixel ports, macros (about 12,000
-                                flip-flops)
-cfg_clk   ``cfg_clk``   1,882   AXI slave and register file (about 800
-                        ps      flip-flops)
+core_clk  ``core_clk``  941 ps  pipeline, pixel ports, macros (12,657
+                                flip-flops, and 77 to 99 spare flops from
+                                release 1.2)
+cfg_clk   ``cfg_clk``   1,882   AXI slave and register file (552 flip-flops,
+                        ps      551 in revision 1, and 15 or 17 spare flops
+                                from release 1.2)
 ========  ============  ======  ==============================================
 
 The 1.25 GHz speed grade of release 1.1 is the same design closed with
@@ -400,10 +402,10 @@ ends, the cfg domain adopts the core's running event counts and
 ``commit_toggle`` as its starting point, so no event or take is invented.
 
 A reset of the core domain alone loses the blocks in flight. The cfg domain
-keeps its registers and counters, sets STATUS.CORE_RESET and CTRL.COMMIT while
-it sees the core in reset, and clears its copies of the event counts and of
-``commit_toggle``, which the core resets to zero at the same time. The DMA
-restarts both streams at a block boundary.
+keeps its registers and counters, sets STATUS.CORE_RESET and CTRL.COMMIT one
+cfg_clk cycle after each edge at which it sees the core in reset, and clears
+its copies of the event counts and of ``commit_toggle``, which the core resets
+to zero at the same time. The DMA restarts both streams at a block boundary.
 
 Modes
 -----
@@ -421,13 +423,26 @@ Scan and clock gating
 =====================
 
 There are 16 scan chains. Chains 0 to 14 hold the core_clk flip-flops and
-chain 15 holds the cfg_clk flip-flops, so no chain crosses clocks and no
-lockup latch is needed. With 12,657 core flip-flops, a core chain holds 843 or
-844, against the 551 of the cfg chain. The chains are stitched after a first global placement, grouped by clock
+chain 15 holds the cfg_clk flip-flops, spare flops included, so no chain
+crosses clocks and no lockup latch is needed. The core chains differ in length
+by one flop at most. Each level's lengths are those of its scan order file,
+which a test program takes:
+
+=========================================  ==============================  ========
+Level                                      Chains 0 to 14                  Chain 15
+=========================================  ==============================  ========
+releases 1.0 and 1.1                       843 or 844, 12,657 in all       551
+``tnr``, ``tnr_1250``, ``tnr_eco1`` and    851 on 0 to 3, 850 on 4 to 14   568
+``tnr_1250_eco1``, from release 1.2
+``tnr_r2``                                 851 on 0 to 5, 850 on 6 to 14   567
+``tnr_1250_r2``                            851 on 0 to 3, 850 on 4 to 14   569
+``tnr_r2s``                                849 on 0 to 13, 848 on 14       567
+=========================================  ==============================  ========
+
+The chains are stitched after a first global placement, grouped by clock
 gate and then by location, so that chain neighbours share a branch of the
-clock tree. ASAP7's scan flip-flops have only a
-QN output, so each chain inverts from stage to stage and the scan shift
-simulation expects that. ``scan_out`` is tied low in the RTL until stitching.
+clock tree. ASAP7's scan flip-flops have only a QN output, so each chain
+inverts from stage to stage and the scan shift simulation expects that. ``scan_out`` is tied low in the RTL until stitching.
 
 Clock gates are instances of ``tnr_clock_gate``, the ICGx1_ASAP7_75t_L cell
 with its SE pin on ``scan_en``. They gate the row-register slots, groups of
