@@ -48,6 +48,7 @@ signoff-17      8cbeaab     release, 3 levels    +49.1     0        +28.1      0
 coverage-01     5e56521     coverage (OPEN)      n/a       n/a      n/a        n/a       n/a     n/a
 clock-gates-01  9e85cfb     gating check         +51.3     0        +29.1      0         0       7,954
 mutants-02      2880cbe     formal proofs        n/a       n/a      n/a        n/a       n/a     n/a
+interface-01    3b9f4d8     documents, 3 levels  n/a       n/a      n/a        n/a       n/a     n/a
 ==============  ==========  ===================  ========  =======  =========  ========  ======  ========
 
 Records: ``synth-sad-n.rst``, ``place-01.rst``, ``layout_trial.rst``, ``scan-order-01.rst``,
@@ -58,7 +59,9 @@ Records: ``synth-sad-n.rst``, ``place-01.rst``, ``layout_trial.rst``, ``scan-ord
 ``power-01.rst``, ``records-02.rst``, ``power-02.rst``, ``macro-clock-01.rst``, ``signoff-12.rst``, ``signoff-13.rst``,
 ``power-03.rst``, ``grade-gates-01.rst``, ``signoff-14.rst``, ``signoff-15.rst``,
 ``outline-01.rst``, ``signoff-16.rst``, ``signoff-17.rst``, ``coverage-01.rst``,
-``clock-gates-01.rst``, ``mutants-02.rst``.
+``clock-gates-01.rst``, ``mutants-02.rst``, ``interface-01.rst``.
+interface-01 settles six statements of the interface and the specification against the RTL
+and the scan order files of the three revision 2 levels, rebuilt to their tape-out records.
 clock-gates-01 is ``tnr_r2`` again, rebuilt from a clean clone (PASS, +51.3 ps and +11.4 ps
 of hold at FF, as signoff-12), with the gating check on that layout. mutants-02 proves
 seed-2 survivor 25 on the frozen RTL.
