@@ -28,3 +28,8 @@ The same command ran again at commit 20e91bc, whose design and bench are
 those of 8cbeaab too, with the same sign-off version, into
 ``build/signoff/retry_cov_1250b``. It took 138 s and failed on the same beat
 at 1238.800 ns, so the row stays.
+
+A third try ran at commit 3b9f4d8 in a clean clone, again with sign-off
+1.6d and the design and bench of 8cbeaab, into
+``build/signoff/retry_cov_39``. It took 153 s and failed on the same beat at
+1238.800 ns, so the row stays.

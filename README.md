@@ -65,7 +65,9 @@ This is release 2.2, commit 6da77e3. Every layout and sign-off input has its
 final content at 8cbeaab. Later commits change documents and records, and
 one check input: from 2880cbe the mutant proofs (`tests/mutant_proofs`)
 also prove seed-2 survivor 25, and `make signoff` runs every proof, while
-CI leaves 25's proof out to stay within 20 minutes. No RTL,
+CI leaves 25's proof out to stay within 20 minutes. From 8a6bd9d the
+interface and the specification give six timings and each level's scan
+chain lengths as the design has them (interface-01). No RTL,
 bench, constraint, flow setting or sign-off configuration changed. On clean
 clones with an empty home folder, `.ci/run` passed in 14 minutes at 6da77e3
 (signoff-17), and in 17 minutes at 690db29 and at 2d9a593 (mutants-02).
@@ -82,7 +84,7 @@ clones with an empty home folder, `.ci/run` passed in 14 minutes at 6da77e3
   `signoff/pending`. Sign-off's coverage build misses the falling core_clk
   edges where the bench asserts and releases the core reset at 800 ps
   (signoff-14). It failed the same way, on beat 11, when tried again at
-  5e56521 (coverage-01). The stand-in, the same run in the four-state
+  5e56521, 20e91bc and 3b9f4d8 (coverage-01). The stand-in, the same run in the four-state
   simulator (`make GRADE=1250 grade-bench`), passes.
 - Release 1.3 (commit c007690) is history. Its figures and rebuild recipe
   are in [its release note](doc/release-1.3.rst).
