@@ -218,7 +218,8 @@ with the block's without crossing. Each pixel port has 375 ps outside the
 block in each direction. The DMA must:
 
 * hold valid and the beat until it is taken, without waiting for ready,
-* cope with ``ref_ready`` low for a few cycles of every block,
+* cope with ``ref_ready`` and ``cur_ready`` low, as *Daffodil-TNR interface*,
+  section Handshake, gives,
 * never make ``out_ready`` wait for ``ref_ready`` or ``cur_ready``,
 * set frame_start (descriptor bit 19) on the first block of each frame when
   software uses frame-synchronous commits.

@@ -77,11 +77,11 @@ both high. The usual stream rules hold on every port:
 * ready can fall at any cycle without a beat being taken.
 
 The block keeps these rules on ``out_*``. The DMA must not assume that
-``ref_ready`` stays high. It falls for a few cycles of each block while a
-macro's holding register is full (about five cycles a block at full rate), while
-no bank is free for a new block, and in a reset. Both ready outputs also fall
-after a short block, for about one cycle per missing beat while the zero beats
-are written.
+``ref_ready`` or ``cur_ready`` stays high. A port holds ready low once its
+two-beat input FIFO is full behind a beat that waits: for a macro's holding
+register (ref, about five cycles a block at full rate), for a free bank, or,
+after a short block on that port, for about one cycle per missing beat while
+the zero beats are written. Both are low in a reset.
 
 Reference block
 ---------------
@@ -309,9 +309,9 @@ Bit  STATUS field  Set when
 5    OUT_STALL     revision 2 only: CNT_OUT_STALL takes a stall count
 ===  ============  ===========================================================
 
-Every STATUS bit is set in the cfg_clk cycle in which its event is seen,
-stays set until software clears it, and is cleared by writing 1 to it with
-``axi_wstrb[0]`` set. All six follow the same rules. A set and a clear in the
+Every STATUS bit is set at the end of the cfg_clk cycle in which its event
+is seen, stays set until software clears it, and is cleared by writing 1 to
+it with ``axi_wstrb[0]`` set. All six follow the same rules. A set and a clear in the
 same cycle leave the bit set, the cfg reset clears every bit, and a core
 reset alone clears none (CORE_RESET is then set). In revision 1, bit 5 reads
 0 and writing it has no effect.
@@ -364,10 +364,10 @@ A port counts a framing error or a clamped vector at the edge at which the
 beat that shows it leaves the port's two-beat input FIFO for the buffers:
 beat 0 for a clamped vector, and for a framing error the beat with an early
 last flag, or beat 47 (ref) or 11 (cur) without one. That edge comes at least
-one core_clk edge after the beat's transfer, later while its macro's holding
-register is full, no bank is free for its block or the port writes the zero
-beats of a short block, and no later than the edge before the stream's second
-transfer after that beat. The rules of Core reset alone apply to that edge,
+one core_clk edge after the beat's transfer, later while the FIFO's head waits
+for a full holding register, for a free bank or for the zero beats of a short
+block, and no later than the edge before the stream's second transfer after
+that beat. The rules of Core reset alone apply to that edge,
 and an event whose beat is still in the FIFO at A3 is lost.
 
 Requests that meet

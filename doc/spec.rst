@@ -167,14 +167,14 @@ With FRAME_SYNC set, a pending commit waits for a block with frame_start
 (descriptor bit 19), which the DMA sets on the first block of a frame. Per
 frame gains then switch at a frame boundary and never inside a frame.
 
-After a reset of the core domain alone, the core's working tables are back
-at their reset values while the registers still hold the programmed set. To
-avoid filtering with reset tables, the cfg domain sets COMMIT by itself while
-it sees the core in reset, so the first block after the reset takes the
-programmed set (with FRAME_SYNC set, the first block that carries
-frame_start). Software that was halfway through a table set must finish it
-before the DMA restarts the streams. It clears COMMIT, completes the set and
-sets COMMIT again.
+After a reset of the core domain alone, the core's working tables are back at
+their reset values while the registers still hold the programmed set. To avoid
+filtering with reset tables, the cfg domain sets COMMIT by itself one cfg_clk
+cycle after each edge at which it sees the core in reset, so the first block
+after the reset takes the programmed set (with FRAME_SYNC set, the first block
+that carries frame_start). Software that was halfway through a table set must
+finish it before the DMA restarts the streams. It clears COMMIT, completes the
+set and sets COMMIT again.
 
 Units
 =====
@@ -233,9 +233,10 @@ holds two rows in a word, and at N = 4 the two new rows of a quad row lie in
 different words, so some words are read twice.
 
 Reads are scheduled on demand, and a read always goes before a write. A port
-beat whose macro is busy waits in that macro's one-word holding register, and
-``ref_ready`` is low while the holding register of the beat's macro is full
-(about five cycles a block, in the chroma phase). The demand on one macro is
+beat whose macro is busy waits in that macro's one-word holding register. The
+next beat for a macro whose holding register is full waits at the head of the
+port's FIFO, and ``ref_ready`` falls once the FIFO is full behind it (about
+five cycles a block, in the chroma phase). The demand on one macro is
 at most four reads in an 8-cycle quad row. The worst cases are these:
 
 * the last quad row, which also loads the next block's first three rows of
@@ -345,7 +346,7 @@ core_clk  ``core_clk``  941 ps  pipeline, pixel ports, macros (12,657
                                 flip-flops, and 77 to 99 spare flops from
                                 release 1.2)
 cfg_clk   ``cfg_clk``   1,882   AXI slave and register file (552 flip-flops,
-                        ps      551 in revision 1, and 15 or 17 spare flops
+                        ps      551 in revision 1, and 15 to 17 spare flops
                                 from release 1.2)
 ========  ============  ======  ==============================================
 
@@ -428,16 +429,28 @@ crosses clocks and no lockup latch is needed. The core chains differ in length
 by one flop at most. Each level's lengths are those of its scan order file,
 which a test program takes:
 
-=========================================  ==============================  ========
-Level                                      Chains 0 to 14                  Chain 15
-=========================================  ==============================  ========
-releases 1.0 and 1.1                       843 or 844, 12,657 in all       551
-``tnr``, ``tnr_1250``, ``tnr_eco1`` and    851 on 0 to 3, 850 on 4 to 14   568
-``tnr_1250_eco1``, from release 1.2
-``tnr_r2``                                 851 on 0 to 5, 850 on 6 to 14   567
-``tnr_1250_r2``                            851 on 0 to 3, 850 on 4 to 14   569
-``tnr_r2s``                                849 on 0 to 13, 848 on 14       567
-=========================================  ==============================  ========
+.. list-table::
+   :header-rows: 1
+   :widths: 44 36 20
+
+   * - Level
+     - Chains 0 to 14
+     - Chain 15
+   * - releases 1.0 and 1.1
+     - 843 or 844, 12,657 in all
+     - 551
+   * - ``tnr``, ``tnr_1250``, ``tnr_eco1`` and ``tnr_1250_eco1``, from release 1.2
+     - 851 on 0 to 3, 850 on 4 to 14
+     - 568
+   * - ``tnr_r2``
+     - 851 on 0 to 5, 850 on 6 to 14
+     - 567
+   * - ``tnr_1250_r2``
+     - 851 on 0 to 3, 850 on 4 to 14
+     - 569
+   * - ``tnr_r2s``
+     - 849 on 0 to 13, 848 on 14
+     - 567
 
 The chains are stitched after a first global placement, grouped by clock
 gate and then by location, so that chain neighbours share a branch of the
