@@ -98,11 +98,33 @@ What changed
 ------------
 
 - *Daffodil-TNR interface*: the sections Handshake, Block order and rate,
-  Backpressure, Register interface, Counters, Requests that meet and Core
-  reset alone.
-- *Daffodil-TNR specification*: the Clocks table, the core reset paragraph
-  of Resets and the chain lengths in Scan and clock gating, now a table by
-  level.
+  Backpressure, Register interface, Register map (when a STATUS bit is set),
+  Counters, Requests that meet and Core reset alone.
+- *Daffodil-TNR specification*: the Clocks table, the core reset paragraphs
+  of Tables and commit and of Resets, the holding-register paragraph of
+  Memories and read schedule, and the chain lengths in Scan and clock
+  gating, now a table by level.
+- *Daffodil-TNR integration notes*: the DMA's list in Tile DMA points to the
+  interface's Handshake for when ready is low.
+
+A read of the first corrections against the RTL and the probe logs found
+four more faults, corrected in the same change:
+
+- The Handshake sentence said that both ready outputs fall after a short
+  block. Only the short block's own port falls, and only once its FIFO is
+  full (in the probe's short reference block ``cur_ready`` stayed high).
+- The Counters sentence named only the beat's own macro. A beat also waits
+  behind the FIFO's head, which can be a beat for the other macro, so the
+  delay is the head's wait (``tnr_buffers``, target by index parity). This
+  was read in the RTL and not simulated.
+- Three sentences still had the old timing of the core reset's set, or the
+  ready low without the FIFO.
+- The chain table had a wrapped first cell that docutils read as a row of
+  its own; it is now a list table.
+
+The spare flops of ``tnr_eco1`` and ``tnr_1250_eco1`` on cfg_clk are 16,
+since ECO 1 took one spare for STATUS bit 5, so the Clocks table gives 15 to
+17.
 
 Not done
 --------
@@ -111,6 +133,10 @@ Not done
   after the blocks have left and 16 more cycles have passed, and the probe
   is not kept, so a later change to the ports or the register file could
   make the documents wrong again unseen.
+- *Daffodil-TNR specification*, section Power grid and clock tree, plans
+  for about 800 port registers at the south edge, where the layouts' reports
+  count 1,083 (grade-gates-01) to 1,370 (layout_trial). That sentence is
+  outside the six statements and was left as written.
 - The stretch after a short block is given as about one cycle per missing
   beat. Later in a run it overlaps the wait for a free bank and can be
   longer, which the document's list of causes covers but does not add up.

@@ -66,8 +66,8 @@ final content at 8cbeaab. Later commits change documents and records, and
 one check input: from 2880cbe the mutant proofs (`tests/mutant_proofs`)
 also prove seed-2 survivor 25, and `make signoff` runs every proof, while
 CI leaves 25's proof out to stay within 20 minutes. From 8a6bd9d the
-interface and the specification give six timings and each level's scan
-chain lengths as the design has them (interface-01). No RTL,
+interface gives five timings as the design has them, and the specification
+each level's scan chain lengths and flop counts (interface-01). No RTL,
 bench, constraint, flow setting or sign-off configuration changed. On clean
 clones with an empty home folder, `.ci/run` passed in 14 minutes at 6da77e3
 (signoff-17), and in 17 minutes at 690db29 and at 2d9a593 (mutants-02).
