@@ -126,6 +126,14 @@ The spare flops of ``tnr_eco1`` and ``tnr_1250_eco1`` on cfg_clk are 16,
 since ECO 1 took one spare for STATUS bit 5, so the Clocks table gives 15 to
 17.
 
+CI
+--
+
+``.ci/run`` passed with an empty home folder on clean clones of b474f62 and
+fbb258a, run side by side (1,573 s and 1,574 s), and of fbb258a alone
+(1,500 s). No CI input changed after 2d9a593, whose run took 1,044 s
+(mutants-02), so the 25 minutes are the machine's, past the 20-minute aim.
+
 Not done
 --------
 

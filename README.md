@@ -70,7 +70,9 @@ interface gives five timings as the design has them, and the specification
 each level's scan chain lengths and flop counts (interface-01). No RTL,
 bench, constraint, flow setting or sign-off configuration changed. On clean
 clones with an empty home folder, `.ci/run` passed in 14 minutes at 6da77e3
-(signoff-17), and in 17 minutes at 690db29 and at 2d9a593 (mutants-02).
+(signoff-17), in 17 minutes at 690db29 and at 2d9a593 (mutants-02), and
+in 25 minutes at fbb258a with nothing else running (interface-01). No CI
+input changed after 2d9a593, so the machine ran slower.
 
 - `tnr_r2`: **SIGNOFF PASS** (signoff-12), frozen with `eco/tnr_r2.digest`.
   Clean clones of b20eca5 and 6da77e3 (signoff-17), 9e85cfb
